@@ -3,7 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 32,000 cells as placed; the ceiling is twice that
+# the first estimate was 32,000 cells as placed, and this setting is twice that; the frozen
+# RTL synthesizes to about 86,000 logic cells at BIN_LANES 5, the value nearest the estimate,
+# so the size bar of 1.5 times this setting holds the design within about 10% of its size
 cells = 64000
 
 [limits]
@@ -93,3 +95,8 @@ max = 60.0
 [[goal]]
 figure = "bench_result_latency_cycles"
 max = 11520
+
+# outline at RTL freeze: 52% starting utilization, width 1.3 times height
+[[goal]]
+figure = "die_area_um2"
+max = 3850000
