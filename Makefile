@@ -82,3 +82,4 @@ scan-shift:
 	bash scripts/scan_shift.sh --self-test $(FLOW_BUILD)/results/6_final.v $(FLOW_BUILD)/reports/scan_chains.rpt
 
 include flow/flow.mk
+include flow/probe.mk

@@ -205,3 +205,111 @@ Second reading
      - The store records where continuous storage began; a PSBCH symbol
        that starts before it gets zero LLRs.
      - ``test=adjacent`` at 3 dB.
+
+Floorplan revision
+==================
+
+The first floorplan stood the survivor, LLR, FFT and DMRS stores as shelves
+from the east edge with logic on both sides of each. The first full pass
+(runs 014 and 016) reached a routed, DRC- and LVS-clean database whose misses
+share that cause, and the findings below were read off it. The floorplan was
+then rewritten with one rule (doc/flow.rst, SRAMs). The revised arrangement was
+read before it was run by a reviewer who had no part in it and had only the
+requirements and the floorplan section, working fits, channels, tree paths and
+nets that turn round a store (F4 to F8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Every SRAM obstructs Metal1 to Metal4, so no vertical signal layer
+       crosses one. The east shelves put decoder and demodulation logic on
+       both sides of each store, and nets and clock leaves were routed round
+       their west ends: setup -2.59 ns over 239 endpoints, 128 slew and 81
+       capacitance violations, insertion delay 3.162 ns and skew 0.872 ns
+       (run 016).
+     - serious
+     - Stores against the north or south edge or in the west column, each
+       unit on the pin side of its stores (doc/flow.rst, SRAMs).
+     - Global-route probe and routed run of the revised floorplan (run 017).
+   * - C2
+     - ``result_out`` was placed at the north centre, about 1 mm from its
+       east pins, against the data flow and the 4.92 ns east budget inside
+       the block.
+     - serious
+     - East pins in a 500 um band beside the decoder, which writes the
+       result, so the placer draws ``result_out`` there.
+     - Placement of run 017, east port budgets in sign-off.
+   * - C3
+     - Floorplans were judged at placement, whose parasitics ignore macro
+       obstructions. Run 014 read 3.142 ns of insertion delay placed and
+       3.499 ns routed.
+     - serious
+     - ``make probe`` routes the tree database globally and reports setup in
+       both modes and the clock figures with global-route parasitics. On run
+       016's tree database it read -2.71 ns and 3.136 ns, against -2.59 ns and
+       3.162 ns routed.
+     - ``runs/017``.
+   * - C4
+     - The ECO's incremental detailed route stopped on pins without access
+       points (DRT-1231) next to cells that the repair had placed, three
+       times on run 016, and clearing more nets made it worse.
+     - serious
+     - See doc/flow.rst, Timing ECO.
+     - The ECO stage of ``make signoff``.
+   * - C5
+     - In ``shift`` the ``clk_rx`` registers arrive about 1.7 ns ahead of the
+       ``clk_core`` mean, so the port skew of ``clk_scan`` reads 1.66 ns against
+       1.2 (run 016).
+     - serious
+     - A target latency for each root in each mode (doc/flow.rst, Trunk),
+       built at the tree stage: ``clk_rx`` padded at its root towards 1.6 ns,
+       under the 1.8 ns ``rx_`` hold bound and within 0.9 ns of the
+       ``clk_core`` mean.
+     - Sign-off port skew in ``shift``, hold on the ``rx_`` inputs in ``func``.
+   * - C6
+     - Bench gaps that could still force an RTL change: no abort while the
+       decoder region is awake, two secondary detection lanes that never
+       score the true ID, no receive FIFO overflow, ``EMPTY_WINDOWS`` 0 and
+       non-reset ``SEARCH_THRESHOLD`` and ``SEARCH_SHIFT`` never tried, and RTL
+       assertions without a reset disable switched off in random-start runs.
+     - minor
+     - Directed bench runs and assertions (doc/verification.rst).
+     - The bench runs listed there, on the RTL and on the final netlist.
+   * - C7
+     - Mutants that a port-visible case can kill survive: the traceback start
+       state and run-in near the decoding limit, and the two unscored lanes.
+     - minor
+     - Cases near the decoding limit for each.
+     - Mutation runs; the remaining survivors are listed with the reason in
+       doc/verification.rst.
+   * - F1
+     - Demodulation needs about 0.81 mm2 at a density of 0.60 and only
+       0.27 mm2 fits in the FFT channel and beside the stores, so it cannot
+       share the middle with the search. Open capture channels would draw
+       other units' cells deep between two SRAMs.
+     - serious
+     - Demodulation in the middle above the keep-out, the search in the
+       north-west, capture channels blocked beyond a 40 um strip at each pin
+       edge.
+     - Global-route probe of run 017 with each unit's placed extent.
+   * - F2
+     - A DMRS and LLR stack on the east edge would be a shelf again, with the
+       demapper's read-modify-write of the LLR store sent round its end.
+     - serious
+     - DMRS store on the south edge west of the keep-out, the LLR store alone
+       on the east edge with its writer and reader on its pin side.
+     - The same probe.
+   * - F3
+     - AXI and east inputs with a 0 ns minimum delay against 2.4 ns of
+       insertion delay would miss hold by about 2.5 ns.
+     - none
+     - None needed: each port budget counts from the clock's mean arrival
+       inside the block, and the first full pass met hold at these ports.
+     - Sign-off hold at the fast corner.

@@ -182,14 +182,26 @@ SRAMs
 
 Every signal pin of the kit's SRAMs lies on one long edge on Metal2, the south
 edge in R0 and the north edge in MX, so each SRAM stands in R0 or MX with that
-edge towards its logic. ``flow/macros.tcl`` finds each one by master and by the
-unit in its instance path (``u_capture``, ``u_demod``, ``u_decoder``), snaps its
-lower-left corner to the site grid and to a row edge, and fixes it. Every pin
-edge has a channel of at least 100 um, and 150 um where two pin edges face each
-other, because the registers at the pins, their hold cells and the 376 pins of a
-pair need that width. Rows stop 10 um short of every SRAM.
+edge towards its logic. Every SRAM also obstructs Metal1 to Metal4 over its
+whole area. Neither vertical signal layer (Metal2, Metal4) crosses one, and
+only Metal5 crosses it east to west. An SRAM is therefore a wall to vertical
+routing along its whole width (417 to 784 um), and the floorplan follows one
+rule: no SRAM stands between two cells of the same unit, or between a unit and
+the pins or the neighbour that it talks to, except where the net runs east to
+west on Metal5. SRAMs stand against the north or south edge, where nothing lies
+beyond them, or in a column flush with the west edge that holds only SRAMs and
+the registers at their pins. Each unit lies on the pin side of its SRAMs in one
+connected region, which its regional tree covers without crossing an SRAM.
 
-.. list-table::
+``flow/macros.tcl`` finds each SRAM by master and by the unit in its instance
+path (``u_capture``, ``u_demod``, ``u_decoder``), snaps its lower-left corner to
+the site grid and to a row edge, and fixes it. Every pin edge has a channel of
+at least 100 um, and 150 um where two pin edges face each other, because the
+registers at the pins, their hold cells and the 376 pins of a pair need that
+width (review R9). Rows stop 10 um short of every SRAM. Gaps that no unit can
+use from its pin side are placement blockages.
+
+.. list-table:: SRAM places, run 017
    :header-rows: 1
 
    * - SRAM
@@ -197,74 +209,100 @@ pair need that width. Rows stop 10 um short of every SRAM.
      - size (um)
      - orientation
      - lower left (um)
-     - in front of the pins
+     - pins face
    * - capture bank 0
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - 416.64 x 191.34
      - MX
      - 15.36, 15.12
-     - 152.6 um to bank 1
+     - bank 1, 152.6 um
    * - capture bank 1
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - 416.64 x 191.34
      - R0
      - 15.36, 359.10
-     - 152.6 um to bank 0
+     - bank 0, 152.6 um
    * - capture bank 2
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - 416.64 x 191.34
      - MX
      - 15.36, 593.46
-     - 152.6 um to bank 3
+     - bank 3, 152.6 um
    * - capture bank 3
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - 416.64 x 191.34
      - R0
      - 15.36, 937.44
-     - 152.6 um to bank 2
+     - bank 2, 152.6 um
    * - DMRS store
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - 416.64 x 118.78
      - MX
-     - 1,804.32, 15.12
-     - 399.1 um to the FFT store
+     - 477.60, 15.12
+     - north, open
    * - FFT store
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - 702.83 x 136.97
-     - R0
-     - 1,517.76, 532.98
-     - 399.1 um to the DMRS store
+     - MX
+     - 1,517.76, 15.12
+     - north, LLR store's back at 150.3 um
    * - LLR store
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - 416.64 x 118.78
      - MX
-     - 1,804.32, 1,311.66
-     - 153.4 um to the survivor store
+     - 1,804.32, 302.40
+     - north, survivor store at 1,162.6 um
    * - survivor store
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.48 x 118.78
      - R0
      - 1,436.16, 1,583.82
-     - 153.4 um to the LLR store
+     - south, LLR store at 1,162.6 um
 
-The four capture SRAMs stand on the west edge as two face-to-face pairs, backs
-together 43.0 um apart (40 um rounded up to a row), a column 1,113.7 um tall.
-The rest of the west edge above them is left to ``rx_fifo`` and its pins.
+Each place follows from the data flow.
 
-The demodulation stores lie in the south-east. The DMRS store fits beside the
-keep-out in the corner with its pins north. The FFT store faces it with its pins
-south, its lower edge a pin channel (100 um) above the keep-out's top edge, and
-the demodulation logic fills the 399.1 um between the two. The plan put the FFT
-store above the keep-out because it is wider than the space beside the keep-out
-on a 1,750 um die. On this die the space is 878.9 um and the FFT store would fit
-beside it, but it stays just above the keep-out's top edge, so that the read
-path from the capture store, which runs north of the keep-out, reaches it
-without turning south. A store 703 um above the keep-out's edge would leave
-41 um to the LLR store, less than a pin channel.
+* The capture banks take samples from the front end and serve the FFT's reads,
+  both from the east. They stand in a column on the west edge as two
+  face-to-face pairs, backs together 43.0 um apart (40 um rounded up to a row),
+  and each pair's channel opens east. A placement blockage fills the middle
+  70 um of each channel, leaving a 40 um strip along each pin edge for the
+  registers at the pins and their hold cells, so that no other unit's cells
+  are drawn deep between two SRAMs. The gap between the pairs is blocked too.
+  The west edge above the column is left to ``rx_fifo`` and its pins.
+* The DMRS store is written and read by demodulation only. It stands on the
+  south edge against the keep-out's west side, pins north towards the
+  demodulation region above it. The 45.6 um between it and the capture column
+  is blocked.
+* The FFT store is the working store of the transform and the inverse DFT. It
+  stands on the south edge flush with the east edge, pins north. Its pin
+  channel opens north between its own west end and the LLR store's, and the
+  demodulation region continues into it from the middle.
+* The LLR store is written by the demapper (demodulation) and read by the
+  decoder, the one store that two regions share. It stands alone on the east
+  edge with its back to the FFT store's pins across a 150 um channel and its
+  own pins north, so that both its writer, at its west end, and its reader lie
+  on its pin side. The demapper's read-modify-write does not turn round it.
+* The survivor store is read and written by the decoder only. It stands in the
+  north-east corner on the north edge, pins south, above the decoder.
 
-The decoder stores lie in the north-east, the survivor store in the corner with
-its pins south and the LLR store facing it across the decoder's channel. The
-east pins lie between the FFT and LLR stores.
+The decoder fills the east between the LLR and survivor stores (1,162.6 um
+tall), with ``result_out`` at the east pins beside it. Demodulation takes the
+middle above the keep-out, the FFT channel and the DMRS pins. The search takes
+the north-west, the front end lies east of the capture column, and the
+sequencer, ``axi_slave`` and ``reg_file`` lie at the north centre under the
+``clk_core`` and AXI pins. The path from the capture banks to the FFT store runs
+north of the keep-out, with a register stage on each side of it. At a density
+of 0.60 the regions need about 0.81 mm2 for demodulation, 0.65 mm2 for the
+decoder, 0.51 mm2 for the search and 0.82 mm2 for the rest, against about
+2.84 mm2 free (review F1).
+
+The first floorplan (runs 010 to 016) stood the survivor, LLR, FFT and DMRS
+stores as shelves from the east edge with decoder and demodulation logic on
+both sides of each. Nets and clock leaves were routed round the shelves' west
+ends, and the routed database missed setup by 2.59 ns (run 016) and insertion
+delay by 0.46 ns while the placed one passed, because placement parasitics do
+not see a route round an SRAM. A floorplan is therefore judged at global route
+(`Global-route probe`_).
 
 Pins
 ----
@@ -289,7 +327,7 @@ the trunk's spine. Vertical pins are on Metal2 and horizontal ones on Metal3.
      - from 30% of the width to 20 um short of the survivor store, at most 70%
    * - east
      - ``res_*``, ``sf_strobe``
-     - between the FFT and LLR stores, 20 um clear of each
+     - 500 um centred between the LLR and survivor stores, beside the decoder
    * - south
      - none
      - excluded
@@ -436,6 +474,22 @@ least. A buffer at each ``scan_in`` and ``scan_out`` pin joins the chain to the
 port, and the tie cells on ``scan_out`` are removed. ``reports/scan_chains.rpt``
 lists each chain's clock, length and flip-flops in shift order, and the scan
 shift simulation reads it.
+
+Global-route probe
+==================
+
+Placement parasitics do not see a net routed round an SRAM, so a floorplan or
+tree change is judged at global route. ``make probe`` opens the tree database
+(``4_cts.odb``), routes it globally with the routing stage's layer settings,
+writes the global-route parasitics as SPEF and the congestion map, and then
+reports setup at the slow corner in ``func`` and ``shift`` and runs the clock
+report (insertion delay, skew, gate window) with those parasitics. It fails on
+overflow and on any session that cannot finish. Detailed routing starts only
+when the probe shows no overflow, setup nearly met and the clock figures within
+their limits. On run 016's tree database the probe read a setup slack of
+-2.71 ns over 188 endpoints and an insertion delay of 3.136 ns, against
+-2.59 ns over 239 endpoints and 3.162 ns routed and extracted, where placement
+parasitics had read 2.804 ns (run 017).
 
 Timing ECO
 ==========

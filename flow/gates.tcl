@@ -11,6 +11,13 @@ set fence_width [expr { 64 * $site_width }]
 set fence_height [expr { 4 * $row_height }]
 set core [$block getCoreArea]
 
+# result_out registers, held FIRM at the east pins through global placement
+foreach inst [$block getInsts] {
+  if { [string match "u_result_out.*" [$inst getName]] && [$inst getPlacementStatus] eq "FIRM" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # places a fence may not touch: SRAMs with their row halo, and hard blockages
 set obstacles {}
 foreach inst [$block getInsts] {

@@ -60,10 +60,25 @@ set north_high [expr { min(0.7 * $width, $decoder_left - 20.0) }]
 set_io_pin_constraint -pin_names [ports {s_axi_* clk_axi clk_scan rst_core_n rst_axi_n test_mode scan_*}] \
   -region [format "top:%.2f-%.2f" $north_low $north_high]
 
-# east: result stream and strobe, between the demodulation and decoder stores
-lassign [unit_macros u_demod] - - - demod_top
-lassign [unit_macros u_decoder] - decoder_bottom - -
-set_io_pin_constraint -pin_names [ports {res_* sf_*}] \
-  -region [format "right:%.2f-%.2f" [expr { $demod_top + 20.0 }] [expr { $decoder_bottom - 20.0 }]]
+# east: result stream and strobe, at the decoder between the LLR and survivor stores
+# result_out sits at these pins beside the decoder, so the band is kept short.
+set llr_top -1e9
+set survivor_bottom 1e9
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] || ![string match "u_decoder.*" [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$inst getOrient] eq "MX" } {
+    set llr_top [expr { double([$box yMax]) / $dbu }]
+  } else {
+    set survivor_bottom [expr { double([$box yMin]) / $dbu }]
+  }
+}
+set east_middle [expr { ($llr_top + $survivor_bottom) / 2.0 }]
+set east_low [expr { max($llr_top + 20.0, $east_middle - 250.0) }]
+set east_high [expr { min($survivor_bottom - 20.0, $east_middle + 250.0) }]
+set_io_pin_constraint -pin_names [ports {res_* sf_*}] -region [format "right:%.2f-%.2f" $east_low $east_high]
 
-puts [format "pins: west %.0f-%.0f, north %.0f-%.0f, clk_core at %.2f" $west_low $west_high $north_low $north_high $middle]
+puts [format "pins: west %.0f-%.0f, north %.0f-%.0f, east %.0f-%.0f, clk_core at %.2f" $west_low $west_high $north_low $north_high $east_low $east_high $middle]
+source flow/result_out.tcl

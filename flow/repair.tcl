@@ -11,6 +11,7 @@ source flow/macro_clock.tcl
 estimate_parasitics -placement
 
 source flow/balance.tcl
+source flow/rx_balance.tcl
 estimate_parasitics -placement
 
 repair_timing_helper

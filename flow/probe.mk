@@ -1,0 +1,20 @@
+# Global-route probe of the tree database (flow/probe.tcl), then setup in each mode and the
+# clock report with its parasitics. The probe fails on overflow and on a check that cannot run.
+PROBE_DB ?= $(FLOW_BUILD)/results/4_cts.odb
+PROBE_OUT ?= $(FLOW_BUILD)/probe
+
+.PHONY: probe
+probe:
+	mkdir -p $(PROBE_OUT)
+	QT_QPA_PLATFORM=offscreen PROBE_DB=$(PROBE_DB) PROBE_OUT=$(PROBE_OUT) \
+		openroad -gui -exit -no_init -threads $(FLOW_CORES) -log $(PROBE_OUT)/probe.log flow/probe.tcl > /dev/null
+	grep -A10 "Final congestion report" $(PROBE_OUT)/probe.log | tail -9
+	! grep -q "GRT-0116\|GRT-0119\|overflow on" $(PROBE_OUT)/probe.log || { echo "probe: global route overflows"; exit 1; }
+	for mode in func shift; do \
+		PROBE_DB=$(PROBE_DB) PROBE_SPEF=$(PROBE_OUT)/slow.spef PROBE_MODE=$$mode \
+			$(OPENROAD_CHECK) -log $(PROBE_OUT)/timing_$$mode.log flow/probe_timing.tcl > /dev/null || exit 1; \
+		grep "^probe" $(PROBE_OUT)/timing_$$mode.log; \
+	done
+	-CLOCK_DB=$(PROBE_DB) CLOCK_SPEF=$(PROBE_OUT)/slow.spef CLOCK_OUT=$(PROBE_OUT)/clock \
+		$(OPENROAD_CHECK) -log $(PROBE_OUT)/clock.log scripts/clock_report.tcl > /dev/null
+	grep "^clock_report" $(PROBE_OUT)/clock.log
