@@ -47,10 +47,12 @@ SIGNOFF_OUT = build/signoff/slss
 SPEF_SLOW = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 OWN_CHECKS = build/checks
 
+# RUN names the run in the hand-off views, which are written from this sign-off run's parasitics.
 signoff: layout
 	status=0; \
 	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_RUN=$(RUN) VIEWS_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 own-checks: check-floorplan-final clock-report enable-report idle-ratio xcheck-final scan-shift

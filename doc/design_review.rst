@@ -313,3 +313,49 @@ nets that turn round a store (F4 to F8).
      - None needed: each port budget counts from the clock's mean arrival
        inside the block, and the first full pass met hold at these ports.
      - Sign-off hold at the fast corner.
+   * - F4
+     - The free area was stated as about 2.84 mm2. With the 10 um row stop
+       round every SRAM, the blocked channel middles and gaps, and whole rows
+       only, the rows cover 2.774 mm2 against 2.79 mm2 that the regions need
+       at a density of 0.60, and the capture strips (0.044 mm2) serve capture
+       alone.
+     - minor
+     - None to the outline, which the specification fixes. A density of 0.60
+       is the placer's target, not a bound, and placement spreads the
+       remainder. The stated free area is corrected in doc/flow.rst.
+     - Placement and global route of run 017 without overflow.
+   * - F5
+     - At a density of 0.60 the decoder needs the east from about x = 1,652 um
+       over the full 1,142.6 um between the LLR and survivor stores, so the
+       demapper at the LLR store's west end and ``result_out`` at the east
+       pins fall inside that area.
+     - minor
+     - None needed for routing: the demapper lies on the LLR store's pin
+       side, where it writes, and ``result_out`` stands in three columns at the
+       east pins (``flow/result_out.tcl``).
+     - Placement of run 017 (each unit's placed extent in its record).
+   * - F6
+     - 212 of the FFT store's 372 pins, both clock pins among them, lie in the
+       pocket under the LLR store, which opens west only. A demodulation cell
+       placed above the LLR store that talks to those pins routes round the
+       store's west end, about 1.1 mm for 0.27 mm.
+     - minor
+     - The pocket is a clock zone with a tree of its own rooted at its mouth
+       (``flow/zones.tcl``). Setup and slew show any data net that turns
+       round the store.
+     - Global-route probe and routed timing of run 017.
+   * - F7
+     - The floorplan section did not say which tree clocks the LLR store,
+       which two regions use.
+     - minor
+     - The decoder region clocks it, and the decoder gate opens from the
+       demapper's first LLR write (doc/plan.rst, Memories). doc/flow.rst
+       says so beside the store.
+     - The SRAM select assertion in every bench run.
+   * - F8
+     - The netlist has 86,427 cells before scan, 2.7 times the first estimate
+       of 32,000, and the die is 63% larger than the first plan.
+     - none for the floorplan
+     - The size follows the frozen RTL at ``BIN_LANES`` 5, and the outline is
+       the specification's at freeze (``die_area_um2`` at most 3,850,000 um2).
+     - The floorplan check (die area and utilization).

@@ -278,7 +278,7 @@ Each place follows from the data flow.
   channel opens north between its own west end and the LLR store's, and the
   demodulation region continues into it from the middle.
 * The LLR store is written by the demapper (demodulation) and read by the
-  decoder, the one store that two regions share. It stands alone on the east
+  decoder, the one store that two regions share. The decoder region clocks it. It stands alone on the east
   edge with its back to the FFT store's pins across a 150 um channel and its
   own pins north, so that both its writer, at its west end, and its reader lie
   on its pin side. The demapper's read-modify-write does not turn round it.
@@ -288,13 +288,14 @@ Each place follows from the data flow.
 The decoder fills the east between the LLR and survivor stores (1,162.6 um
 tall), with ``result_out`` at the east pins beside it. Demodulation takes the
 middle above the keep-out, the FFT channel and the DMRS pins. The search takes
-the north-west, the front end lies east of the capture column, and the
-sequencer, ``axi_slave`` and ``reg_file`` lie at the north centre under the
-``clk_core`` and AXI pins. The path from the capture banks to the FFT store runs
+the north-west, the front end lies above the capture column beside
+``rx_fifo`` and the ``rx_`` pins, and the sequencer, ``axi_slave`` and
+``reg_file`` lie at the north centre under the ``clk_core`` and AXI pins. The path from the capture banks to the FFT store runs
 north of the keep-out, with a register stage on each side of it. At a density
 of 0.60 the regions need about 0.81 mm2 for demodulation, 0.65 mm2 for the
-decoder, 0.51 mm2 for the search and 0.82 mm2 for the rest, against about
-2.84 mm2 free (review F1).
+decoder, 0.51 mm2 for the search and 0.82 mm2 for the rest (review F1),
+against 2.77 mm2 of whole rows clear of the row stops and the blocked gaps
+(review F4). The density is the placer's target, not a bound.
 
 The first floorplan (runs 010 to 016) stood the survivor, LLR, FFT and DMRS
 stores as shelves from the east edge with decoder and demodulation logic on

@@ -37,7 +37,6 @@ route: cts
 # the routed database, its netlist and parasitics, and the GDS
 layout: route
 	$(ORFS) finish
-	$(MAKE) -f flow/flow.mk --no-print-directory views FLOW_BUILD=$(FLOW_BUILD)
 
 # Timing ECO on the finished database (flow/eco.tcl), then the final report and the GDS of
 # its result in a folder of its own. The finished database stays as the flow left it. The
@@ -51,11 +50,62 @@ eco:
 	$(ORFS) WORK_HOME=$(ECO_BUILD) RESULTS_DIR=$(ECO_BUILD)/results LOG_DIR=$(ECO_BUILD)/logs \
 		REPORTS_DIR=$(ECO_BUILD)/reports OBJECTS_DIR=$(ECO_BUILD)/objects do-6_final.sdc do-6_report do-gds
 
-# LEF and Liberty of the final database, each corner's timing model in a session of its own,
-# because with both corners loaded the fast model gets the slow corner's delays
+# Hand-off views of a routed database with the parasitics that its sign-off run extracted,
+# so the views need that run (VIEWS_SIGNOFF, the command's --out folder) on this database.
+# Each corner is timed in a session of its own, because with both corners loaded the fast
+# model gets the slow corner's delays. VIEWS_RUN is the run number that the files name.
+VIEWS_DB ?= $(FINAL_ODB)
+VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
+VIEWS_SIGNOFF ?= build/signoff/slss
+VIEWS_OUT ?= $(FLOW_BUILD)/views
+VIEWS_RUN ?=
+VIEWS_CORNER_slow = slow_1p08V_125C
+VIEWS_CORNER_fast = fast_1p32V_m40C
+VIEWS_LOGS = $(VIEWS_OUT)/logs
+HANDOFF = HANDOFF_DB=$(VIEWS_DB) HANDOFF_RUN=$(VIEWS_RUN) $(OPENROAD_CHECK) -no_splash
+
+# In func, chain 7 ends on a clk_rx flip-flop, so scan_out[7] is bounded by the crossing's
+# set_max_delay -ignore_clock_latency, which drops a reference pin's latency but not a number.
+VIEWS_LATENCY_IGNORED_func = scan_out[7]
+VIEWS_LATENCY_IGNORED_shift =
+
 views:
-	$(ORFS) CORNERS=slow do-generate_abstract
-	$(ORFS) CORNERS=fast do-generate_abstract
+	@test -n "$(VIEWS_RUN)" || { echo "views: VIEWS_RUN must name the run of $(VIEWS_DB)"; exit 1; }
+	@test -f $(VIEWS_DB) && test -f $(VIEWS_GDS) || { echo "views: no $(VIEWS_DB) or $(VIEWS_GDS)"; exit 1; }
+	@test ! $(VIEWS_DB) -nt $(VIEWS_GDS) || { echo "views: $(VIEWS_GDS) is older than $(VIEWS_DB)"; exit 1; }
+	@cmp -s $(VIEWS_DB) $(VIEWS_SIGNOFF)/layout/final.odb || { echo "views: $(VIEWS_SIGNOFF) holds no sign-off run of $(VIEWS_DB)"; exit 1; }
+	mkdir -p $(VIEWS_LOGS)
+	cp $(VIEWS_GDS) $(VIEWS_OUT)/slss.gds
+	for corner in slow fast; do \
+		case $$corner in slow) name=$(VIEWS_CORNER_slow) ;; fast) name=$(VIEWS_CORNER_fast) ;; esac; \
+		cp $(VIEWS_SIGNOFF)/parasitics/$$name.spef $(VIEWS_OUT)/slss_$$corner.spef || exit 1; \
+	done
+	HANDOFF_CORNER=slow HANDOFF_SPEF=$(VIEWS_OUT)/slss_slow.spef HANDOFF_SDC=constraints/slss_flow.sdc \
+		HANDOFF_LIBERTY=$(VIEWS_OUT)/slss_slow.lib HANDOFF_LEF=$(VIEWS_OUT)/slss.lef HANDOFF_NETLIST=$(VIEWS_OUT)/slss.v \
+		$(HANDOFF) scripts/handoff_liberty.tcl > $(VIEWS_LOGS)/liberty_slow.log 2>&1 || { tail -20 $(VIEWS_LOGS)/liberty_slow.log; exit 1; }
+	HANDOFF_CORNER=fast HANDOFF_SPEF=$(VIEWS_OUT)/slss_fast.spef HANDOFF_SDC=constraints/slss_flow.sdc \
+		HANDOFF_LIBERTY=$(VIEWS_OUT)/slss_fast.lib \
+		$(HANDOFF) scripts/handoff_liberty.tcl > $(VIEWS_LOGS)/liberty_fast.log 2>&1 || { tail -20 $(VIEWS_LOGS)/liberty_fast.log; exit 1; }
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			case $$mode in func) ignored='$(VIEWS_LATENCY_IGNORED_func)' ;; shift) ignored='$(VIEWS_LATENCY_IGNORED_shift)' ;; esac; \
+			settings="HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(VIEWS_OUT)/slss_$$corner.spef HANDOFF_SDC=constraints/slss_$$mode.sdc \
+				HANDOFF_OUT=$(VIEWS_OUT)/slss_$${mode}_$$corner.sdc HANDOFF_SLACKS=$(VIEWS_LOGS)/slss_$${mode}_$$corner.slacks"; \
+			env $$settings $(HANDOFF) scripts/handoff_sdc.tcl > $(VIEWS_LOGS)/sdc_$${mode}_$$corner.log 2>&1 \
+				|| { tail -20 $(VIEWS_LOGS)/sdc_$${mode}_$$corner.log; exit 1; }; \
+			env $$settings HANDOFF_LATENCY_IGNORED="$$ignored" $(HANDOFF) scripts/handoff_sdc_check.tcl \
+				> $(VIEWS_LOGS)/sdc_check_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS_LOGS)/sdc_check_$${mode}_$$corner.log; exit 1; }; \
+			grep "^handoff_sdc_check:" $(VIEWS_LOGS)/sdc_check_$${mode}_$$corner.log; \
+		done; \
+	done
+	HANDOFF_OUT=$(VIEWS_OUT)/slss_pins.rst $(HANDOFF) scripts/handoff_pins.tcl > $(VIEWS_LOGS)/pins.log 2>&1 \
+		|| { tail -20 $(VIEWS_LOGS)/pins.log; exit 1; }
+	TRUNK_DB=$(VIEWS_DB) TRUNK_RUN=$(VIEWS_RUN) TRUNK_THREADS=$(FLOW_THREADS) \
+		TRUNK_SDC_FUNC=constraints/slss_func.sdc TRUNK_SDC_SHIFT=constraints/slss_shift.sdc \
+		TRUNK_SPEF_SLOW=$(VIEWS_OUT)/slss_slow.spef TRUNK_SPEF_FAST=$(VIEWS_OUT)/slss_fast.spef \
+		TRUNK_OUT=$(VIEWS_OUT)/slss_trunk_plan.rst $(OPENROAD_CHECK) -no_splash scripts/trunk_plan.tcl \
+		> $(VIEWS_LOGS)/trunk_plan.log 2>&1 || { tail -20 $(VIEWS_LOGS)/trunk_plan.log; exit 1; }
+	ls -l $(VIEWS_OUT)
 
 # synthesis through placement, then the flow's gates on the placed database
 ci-flow: place

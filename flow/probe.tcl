@@ -6,7 +6,7 @@ file mkdir $out
 
 read_db $::env(PROBE_DB)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master {1P_512x32 1P_256x32 1P_256x64 2P_256x32} {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_${master}_c2_bm_bist_slow_1p08V_125C.lib
 }

@@ -45,7 +45,7 @@ proc open_check_session { db sdc_files spef } {
 
   read_db $db
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
       if { [$master isBlock] } {

@@ -1,0 +1,650 @@
+=====================================
+Pulasan-SLSS integration notes
+=====================================
+
+``slss`` is hardened as one flat block in IHP SG13G2, 2,236.32 by 1,719.90 um,
+with its signal pins on three edges and its supplies on TopMetal2 straps. It
+runs from ``clk_core`` at 115.2 MHz and takes ``clk_axi``, ``clk_rx`` and
+``clk_scan`` as separate pins. This document gives what the top needs to
+place, power, clock and time the block. The ports and registers are specified
+in :doc:`interface` and the design in :doc:`plan`.
+
+The figures are those of run 016, the current routed database, unless a
+table names another run. Run 016 is not signed off. Its open items are listed
+under `Known limitations`_, and the floorplan is being reworked for the
+release run, so pin positions, the trunk and every latency below will change.
+The generated tables are refreshed from the release database as described
+under `Refreshing the tables`_.
+
+Hand-off views
+==============
+
+``make views`` writes every view from one routed database and the parasitics
+that its sign-off run extracted. The database, the sign-off output folder and
+the run number are make variables, for example::
+
+   make views VIEWS_DB=build/slss/results/6_final.odb VIEWS_SIGNOFF=build/signoff/slss \
+       VIEWS_OUT=build/slss/views VIEWS_RUN=016
+
+The target fails when the sign-off folder holds a run of another database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - file
+     - content
+     - written by
+   * - ``slss.gds``
+     - layout, with the kit's SRAM cells merged
+     - the flow's final stage, copied
+   * - ``slss.lef``
+     - abstract, pins and an obstruction over the whole outline on every
+       layer
+     - ``write_abstract_lef`` in ``scripts/handoff_liberty.tcl``
+   * - ``slss_slow.lib``, ``slss_fast.lib``
+     - timing models at 1.08 V, 125 C and 1.32 V, -40 C (SRAMs at -55 C), one
+       corner per session, functional and shift arcs
+     - ``write_timing_model`` in ``scripts/handoff_liberty.tcl``
+   * - ``slss.v``, ``slss.pg.v``
+     - final netlist without fill cells, and the same with supply pins
+     - ``write_verilog`` in ``scripts/handoff_liberty.tcl``
+   * - ``slss_slow.spef``, ``slss_fast.spef``
+     - parasitics at the slow (maximum capacitance) and fast (minimum
+       capacitance) corners
+     - the sign-off command's extraction, copied
+   * - ``slss_func_slow.sdc``, ``slss_func_fast.sdc``,
+       ``slss_shift_slow.sdc``, ``slss_shift_fast.sdc``
+     - the constraints of each mode with the outside latencies as numbers,
+       one file per corner
+     - ``scripts/handoff_sdc.tcl``
+   * - ``slss_trunk_plan.rst``
+     - trunk buffers, branches, gate sites and latencies
+     - ``scripts/trunk_plan.tcl``
+   * - ``slss_pins.rst``
+     - pin map by edge, supply pins and keep-out
+     - ``scripts/handoff_pins.tcl``
+
+The timing models are written from the flow's constraints, which hold both
+modes with ``test_mode`` and ``scan_en`` free and ``clk_scan`` exclusive with
+the functional clocks. The clock ports carry no driving cell there, because
+the model would count its delay into every arc. Each model is written in an
+OpenROAD session with its corner alone, because with both corners loaded the
+fast model takes the slow corner's delays and hides hold misses at the top.
+
+The constraints in ``constraints/`` take each port budget from the clock
+arrival at the register nearest the mean, which a helper of the sign-off
+installation finds on the routed tree. The hand-off files write that
+register's early and late latency as numbers, measured on the named run at
+the file's corner, with the register's name in a comment. The files need
+nothing outside themselves. ``scripts/handoff_sdc_check.tcl`` reads each one
+in a fresh session and compares the worst setup and hold slack of every port
+with those of the original constraints. On run 016 every compared slack
+agreed within 0.5 ps at both corners, 431 in ``func`` and 384 in ``shift``,
+except one in ``func`` (see `Known limitations`_). Ports that no path starts
+from are untimed in both, and clock ports are left out, because their slack
+is that of every path of the clock.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 14 50
+
+   * - clock
+     - edge
+     - period (ns)
+     - uncertainty setup / hold (ns)
+     - source
+   * - ``clk_core``
+     - north
+     - 8.680
+     - 0.261 / 0.050
+     - chip PLL, at the middle of the north edge over the trunk's spine
+   * - ``clk_axi``
+     - north
+     - 17.360
+     - 0.521 / 0.050
+     - ``clk_core`` divided by 2 at the top, edge-aligned
+   * - ``clk_rx``
+     - west
+     - 65.104
+     - 1.954 / 0.050
+     - transceiver front end, with the samples, asynchronous to the others
+   * - ``clk_scan``
+     - north
+     - 40.000
+     - 1.200 / 0.050
+     - scan shift only
+
+Each functional clock enters a ``clock_mux`` that selects ``clk_scan`` while
+``test_mode`` is 1. The block's timing uses a 5% derate on cell and net
+delays, early and late.
+
+``clk_axi`` is defined in the block as a clock generated from the
+``clk_core`` pin, divided by two, with its rising edges on every other rising
+edge of ``clk_core`` and no delay between the two pins. Paths between the two
+clocks are timed as one clock, and AXI-side logic reads core-side registers
+directly. The top must therefore:
+
+* derive ``clk_axi`` from the same PLL output as ``clk_core``, by a divider
+  whose output rises with a rising edge of ``clk_core``,
+* deliver the rising edges of the two clocks to their pins at the same time,
+  at both corners, because any offset between the pins adds to the paths
+  between the two clocks as skew.
+
+Inside the block the ``clk_axi`` registers are balanced to the mean latency
+of ``clk_core``. The block's sign-off assumes no offset between the pins, and
+the slack of the paths between the two clocks is not reported on its own in
+run 016, so the offset that the top may leave has no figure yet.
+
+``clk_rx`` arrives with the samples, and the ``rx_`` budget is taken against
+the ``clk_rx`` pin. A sample is valid from 29.3 ns after a rising edge of
+``clk_rx`` at the pin until 2.0 ns after the next one. Hold binds at the slow
+corner there, so the block keeps its ``clk_rx`` latency, port driver and
+mux included, under 1.8 ns at the slow corner (0.978 ns at the latest
+register in run 016). The top keeps the
+data-to-clock skew at the west pins inside the budget and adds no delay to
+``clk_rx`` alone. In run 016 the ``clk_rx`` pin stands about 350 um north of
+the ``rx_data`` pins on the west edge (see `Pin map`_), and the top's routes
+to the two must match in delay.
+
+``clk_scan`` runs only during scan shift. In ``shift`` every register runs on
+it and every port is budgeted at 40% of its period against its mean arrival.
+
+Latencies
+---------
+
+Port budgets count from the mean clock arrival at the block's registers, so
+the top balances the clock of each register that talks to the block to the
+block's mean latency of that clock, counted from the block's clock pin.
+Latencies are late rising-edge arrivals from the clock pin with the 5% late
+derate. In ``shift`` the rows give ``clk_scan`` at the registers of each
+functional root.
+
+.. begin generated slss_trunk_plan.rst: Clock latencies by mode
+
+Generated by ``scripts/trunk_plan.tcl`` from run 016:
+
+.. table:: Clock latencies by mode
+
+   =====  ========  ========  =====  =============  =========  ===========  =============  =========  ===========
+   mode   clock     root      sinks  slow_earliest  slow_mean  slow_latest  fast_earliest  fast_mean  fast_latest
+   =====  ========  ========  =====  =============  =========  ===========  =============  =========  ===========
+   func   clk_core  clk_core  11013  2.267          2.491      3.125        1.024          1.145      1.600
+   func   clk_axi   clk_axi   123    2.732          2.744      2.760        1.128          1.142      1.160
+   func   clk_rx    clk_rx    235    0.807          0.942      0.978        0.315          0.380      0.402
+   shift  clk_scan  clk_core  11013  2.600          2.825      3.459        1.135          1.256      1.711
+   shift  clk_scan  clk_axi   123    3.022          3.034      3.050        1.222          1.236      1.254
+   shift  clk_scan  clk_rx    235    1.053          1.188      1.224        0.407          0.473      0.494
+   =====  ========  ========  =====  =============  =========  ===========  =============  =========  ===========
+
+.. end generated
+
+The hand-off SDC files give, for each clock with a mean-referenced budget,
+the early and late latency of the register nearest the mean. Run 016:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - slow early / late (ns)
+     - fast early / late (ns)
+   * - ``clk_core``
+     - func
+     - 2.2407 / 2.4908
+     - 1.0326 / 1.1445
+   * - ``clk_axi``
+     - func
+     - 2.4639 / 2.7432
+     - 1.0284 / 1.1411
+   * - ``clk_scan``
+     - shift
+     - 2.5141 / 2.7930
+     - 1.1184 / 1.2393
+
+Clock trunk
+-----------
+
+The ``clk_core`` trunk runs from the root mux under the north pin down a
+spine to a branch point at the die centre, and from there on five branches of
+equal planned length to the four regional gates and the ungated tap. The
+trunk nets carry a non-default rule of double width and double spacing. The
+tables give each buffer's place and the arrival at its output in ``func``,
+and each branch's length as the Manhattan distance through its buffers'
+centres from the branch point. In run 016 the ungated branch's last buffer
+stands at 881.52, 1,151.01 um, about 440 um from the tap at which the trunk
+placed it (979.76, 1,492.40 um), so that branch is longer than the others
+and its tap arrives 0.06 to 0.13 ns after the gates' clock pins.
+
+.. begin generated slss_trunk_plan.rst: Trunk buffers, Spine and branches, Regional gates, Regions of clk_core in func
+
+Generated by ``scripts/trunk_plan.tcl`` from run 016:
+
+.. table:: Trunk buffers
+
+   ===================  =============  =======  =======  ===================  =======  =======
+   buffer               cell           x_um     y_um     drives               slow_ns  fast_ns
+   ===================  =============  =======  =======  ===================  =======  =======
+   trunk_spine_0        sg13g2_buf_16  1124.40  1680.21  trunk_spine          0.374    0.149
+   trunk_spine_1        sg13g2_buf_16  1118.16  848.61   trunk_branch_point   0.649    0.306
+   trunk_capture_0      sg13g2_buf_16  1116.72  867.51   trunk_capture_net_0  0.786    0.367
+   trunk_capture_1      sg13g2_buf_16  725.04   1030.05  trunk_capture_net_1  0.944    0.442
+   trunk_capture_2      sg13g2_buf_16  331.44   1200.15  trunk_capture_tap    1.090    0.516
+   trunk_capture_gated  sg13g2_buf_16  346.32   1196.37  clk_capture_tree     1.455    0.672
+   trunk_decoder_0      sg13g2_buf_16  1118.16  863.73   trunk_decoder_net_0  0.785    0.366
+   trunk_decoder_1      sg13g2_buf_16  1366.32  1385.37  trunk_decoder_net_1  1.020    0.498
+   trunk_decoder_2      sg13g2_buf_16  1622.64  1283.31  trunk_decoder_tap    1.155    0.565
+   trunk_decoder_gated  sg13g2_buf_16  1622.64  1287.09  clk_decoder_tree     1.521    0.722
+   trunk_demod_0        sg13g2_buf_16  1118.16  871.29   trunk_demod_net_0    0.785    0.367
+   trunk_demod_1        sg13g2_buf_16  1295.28  1113.21  trunk_demod_net_1    0.940    0.439
+   trunk_demod_2        sg13g2_buf_16  1482.48  595.35   trunk_demod_tap      1.124    0.541
+   trunk_demod_gated    sg13g2_buf_16  1501.20  599.13   clk_demod_tree       1.517    0.706
+   trunk_search_0       sg13g2_buf_16  1118.16  875.07   trunk_search_net_0   0.787    0.368
+   trunk_search_1       sg13g2_buf_16  870.48   1154.79  trunk_search_net_1   0.942    0.439
+   trunk_search_2       sg13g2_buf_16  627.12   814.59   trunk_search_tap     1.081    0.507
+   trunk_search_gated   sg13g2_buf_16  627.12   825.93   clk_search_tree      1.437    0.660
+   trunk_ungated_0      sg13g2_buf_16  1118.16  856.17   trunk_ungated_net_0  0.786    0.366
+   trunk_ungated_1      sg13g2_buf_16  1049.04  1665.09  trunk_ungated_net_1  1.024    0.496
+   trunk_ungated_2      sg13g2_buf_16  881.52   1151.01  clock_ungated        1.212    0.592
+   ===================  =============  =======  =======  ===================  =======  =======
+
+.. table:: Spine and branches
+
+   =======  =========  ================  =======  =======
+   branch   length_um  end_um            slow_ns  fast_ns
+   =======  =========  ================  =======  =======
+   spine    837.84     1118.16, 848.61   0.649    0.306
+   capture  1138.26    331.44, 1200.15   1.090    0.516
+   decoder  1143.30    1622.64, 1283.31  1.155    0.565
+   demod    1146.78    1482.48, 595.35   1.124    0.541
+   search   1137.42    627.12, 814.59    1.081    0.507
+   ungated  1567.20    881.52, 1151.01   1.212    0.592
+   =======  =========  ================  =======  =======
+
+.. table:: Regional gates
+
+   ==============  ================  ====================================  =======  =======
+   gate            centre_um         site_um                               slow_ns  fast_ns
+   ==============  ================  ====================================  =======  =======
+   u_gate_capture  341.52, 1200.15   321.60, 1194.48 to 352.32, 1209.60    1.090    0.516
+   u_gate_decoder  1620.72, 1279.53  1616.64, 1273.86 to 1647.36, 1288.98  1.156    0.566
+   u_gate_demod    1480.56, 591.57   1476.48, 589.68 to 1507.20, 604.80    1.125    0.541
+   u_gate_search   626.64, 818.37    621.12, 812.70 to 651.84, 827.82      1.081    0.507
+   window                                                                  75 ps    59 ps
+   ==============  ================  ====================================  =======  =======
+
+.. table:: Regions of clk_core in func
+
+   =======  =====  =============  =========  ===========  =============  =========  ===========
+   region   sinks  slow_earliest  slow_mean  slow_latest  fast_earliest  fast_mean  fast_latest
+   =======  =====  =============  =========  ===========  =============  =========  ===========
+   capture  1367   2.276          2.445      2.649        1.024          1.096      1.230
+   decoder  1956   2.347          2.550      3.125        1.094          1.201      1.600
+   demod    3992   2.297          2.507      3.119        1.052          1.160      1.566
+   search   2836   2.308          2.466      2.501        1.041          1.114      1.134
+   ungated  862    2.267          2.433      2.579        1.048          1.122      1.185
+   =======  =====  =============  =========  ===========  =============  =========  ===========
+
+.. end generated
+
+Resets
+======
+
+Every reset is asynchronous and active low, asserted at once and released
+through a two-stage ``reset_sync`` on the clock of its own domain, so each
+clock must run for a release to take effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - reset
+     - edge
+     - clears
+   * - ``rst_core_n``
+     - north
+     - the search, capture, demodulation and decoder regions, the sequencer,
+       the result buffer, the core side of the receive FIFO and through it
+       the ``clk_rx`` side, ``STATUS``, the counters and the last result
+   * - ``rst_axi_n``
+     - north
+     - the AXI-side registers and any pending AXI transfer
+   * - ``rst_rx_n``
+     - west
+     - both sides of the receive FIFO, taken by the core as a stream break
+
+The resets may be asserted and released in any order and each may be used
+alone. At power-up the top holds all three low while the clocks start,
+releases them, and waits for the AXI readies before the first access. The
+readies rise on the fifth ``clk_axi`` edge after ``rst_axi_n`` is released,
+and on the third ``clk_axi`` edge after the core side has left reset, which
+itself follows two ``clk_core`` edges after ``rst_core_n`` is released. The
+receive FIFO leaves reset on two edges of each of its clocks. The delay of
+each reset from its pin to its ``reset_sync`` is bounded by 8.68 ns in the
+block, and the top gives it no other timing relation. During scan shift the
+three resets are held at 1.
+
+Port budgets
+============
+
+Every input is driven by sg13g2_buf_4 in the block's constraints. Outputs
+carry 10 fF and the AXI outputs 20 fF. Budgets count from the mean clock
+arrival at the block's registers, except at the ``rx_`` inputs, where they
+count from the ``clk_rx`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 12 14 14 10 14
+
+   * - ports
+     - mode
+     - clock
+     - input min / max (ns)
+     - output min / max (ns)
+     - load (fF)
+     - counted from
+   * - ``rx_data``, ``rx_valid``
+     - func
+     - ``clk_rx``
+     - 2.0 / 29.3
+     -
+     -
+     - pin
+   * - ``s_axi_*``
+     - func
+     - ``clk_axi``
+     - 0 / 8.7
+     - 0 / 8.7
+     - 20
+     - mean
+   * - ``res_tready`` in, ``res_tdata``, ``res_tvalid``, ``res_tlast``,
+       ``sf_strobe`` out
+     - func
+     - ``clk_core``
+     - 0 / 3.5
+     - 0 / 3.5
+     - 10
+     - mean
+   * - ``scan_in``, ``scan_en``, ``test_mode`` in, ``scan_out`` out
+     - func
+     - ``clk_core``
+     - 0 / 3.472
+     - 0 / 3.472
+     - 10
+     - mean
+   * - every port but ``clk_scan``
+     - shift
+     - ``clk_scan``
+     - 0 / 16.0
+     - 0 / 16.0
+     - 10, AXI 20
+     - mean
+   * - ``rst_core_n``, ``rst_axi_n``, ``rst_rx_n``
+     - func
+     - none
+     - at most 8.68 to the synchronizer
+     -
+     -
+     -
+
+Every AXI and result output comes from a flip-flop, and no input reaches an
+output in the same cycle. The AXI budgets add up to 17.4 ns, more than the
+16.84 ns that a ``clk_axi`` cycle leaves after uncertainty, so the top may
+not pass an AXI output combinationally back to an AXI input of the block
+within one cycle. ``res_tready`` reaches only the output registers.
+
+Pin map
+=======
+
+Signal pins stand on the north, east and west edges, vertical ones on
+Metal2 and horizontal ones on Metal3, and none on the south edge. Bus pins
+are ordered by ``place_pins`` inside each group's region, so a bus is listed
+with the span of its pins. Positions are pin centres in um from the die's
+lower left corner.
+
+.. begin generated slss_pins.rst: North edge, East edge, West edge
+
+Generated by ``scripts/handoff_pins.tcl`` from run 016:
+
+.. table:: North edge
+
+   =============  =========  ====  ======  ==================
+   port           direction  pins  layer   x_um
+   =============  =========  ====  ======  ==================
+   s_axi_awaddr   input      12    Metal2  671.52 to 1413.60
+   s_axi_bresp    output     2     Metal2  674.40 to 688.80
+   s_axi_rresp    output     2     Metal2  675.36 to 905.76
+   s_axi_wdata    input      32    Metal2  676.32 to 1411.68
+   s_axi_wstrb    input      4     Metal2  679.20 to 1396.32
+   s_axi_bready   input      1     Metal2  681.12
+   s_axi_wvalid   input      1     Metal2  684.00
+   rst_core_n     input      1     Metal2  684.96
+   s_axi_araddr   input      12    Metal2  687.84 to 1415.52
+   s_axi_bvalid   output     1     Metal2  693.60
+   s_axi_wready   output     1     Metal2  697.44
+   s_axi_awvalid  input      1     Metal2  700.32
+   s_axi_awready  output     1     Metal2  703.20
+   s_axi_rdata    output     32    Metal2  715.68 to 1027.68
+   scan_out       output     8     Metal2  717.60 to 727.20
+   s_axi_rready   input      1     Metal2  720.48
+   s_axi_arvalid  input      1     Metal2  721.44
+   rst_axi_n      input      1     Metal2  728.16
+   s_axi_arready  output     1     Metal2  732.00
+   s_axi_rvalid   output     1     Metal2  733.92
+   test_mode      input      1     Metal2  767.52
+   clk_scan       input      1     Metal2  768.48
+   clk_axi        input      1     Metal2  769.44
+   clk_core       input      1     Metal2  1118.40
+   scan_in        input      8     Metal2  1386.72 to 1393.44
+   scan_en        input      1     Metal2  1394.40
+   =============  =========  ====  ======  ==================
+
+.. table:: East edge
+
+   ==========  =========  ====  ======  ==================
+   port        direction  pins  layer   y_um
+   ==========  =========  ====  ======  ==================
+   res_tdata   output     64    Metal3  1235.22 to 1291.50
+   sf_strobe   output     1     Metal3  1236.06
+   res_tvalid  output     1     Metal3  1236.90
+   res_tready  input      1     Metal3  1237.74
+   res_tlast   output     1     Metal3  1238.58
+   ==========  =========  ====  ======  ==================
+
+.. table:: West edge
+
+   ========  =========  ====  ======  ==================
+   port      direction  pins  layer   y_um
+   ========  =========  ====  ======  ==================
+   rx_data   input      24    Metal3  1149.54 to 1168.86
+   rx_valid  input      1     Metal3  1169.70
+   rst_rx_n  input      1     Metal3  1170.54
+   clk_rx    input      1     Metal3  1519.14
+   ========  =========  ====  ======  ==================
+
+.. end generated
+
+Supplies and IR drop
+====================
+
+The block's supply pins are its TopMetal2 straps. They run east to west
+across the full die width, 2.2 um wide, each net every 75.6 um with the two
+nets interleaved, and each strap has a pin shape 2 um long at each end on the
+die edge. The straps feed TopMetal1 straps, which carry the supply down to
+the Metal1 rails of the rows and, through Metal5 straps, to the SRAMs'
+Metal4 pins. The top joins every strap.
+
+.. begin generated slss_pins.rst: Supply pins
+
+Generated by ``scripts/handoff_pins.tcl`` from run 016:
+
+.. table:: Supply pins
+
+   ===  =========  ======  ==========
+   net  layer      shapes  width_um
+   ===  =========  ======  ==========
+   VSS  TopMetal2  69      2.00, 2.20
+   VDD  TopMetal2  66      2.00, 2.20
+   ===  =========  ======  ==========
+
+.. end generated
+
+The static IR-drop limit of 3% per rail is shared between the levels,
+because their drops add. The block takes 1% per rail (12 mV at 1.2 V), and
+the top keeps the drop from its supply to the block's TopMetal2 pins within
+the remaining 2%. The block's own drop in run 016 was 0.11% on ``VSS`` and
+0.11% on ``VDD`` (1.33 mV), with every TopMetal2 pin shape held ideal and the
+power of the bench's workload. The figure is an estimate, because each SRAM
+enters the analysis through its abstract, as supply pins without its inner
+grid. A strap that the top leaves unconnected raises the block's drop.
+
+Keep-out
+========
+
+The keep-out for the chip's process and temperature monitor is centred on the
+south edge, a fifth of the die width by a quarter of its height. It holds no
+cells and no Metal1 to Metal4, so only the block's Metal5 signals and its
+TopMetal1 and TopMetal2 straps cross it. The block's abstract obstructs
+every layer over the whole outline, keep-out included, so a top that places
+the monitor there must cut the obstruction on Metal1 to Metal4 over the box. Metal5 and the straps above it
+stay the block's.
+
+.. begin generated slss_pins.rst: Keep-out
+
+Generated by ``scripts/handoff_pins.tcl`` from run 016:
+
+.. table:: Keep-out
+
+   =============  ===============  ========  =========  ==============================
+   lower_left_um  upper_right_um   width_um  height_um  routing_blocked
+   =============  ===============  ========  =========  ==============================
+   894.24, 0.00   1342.08, 430.92  447.84    430.92     Metal1, Metal2, Metal3, Metal4
+   =============  ===============  ========  =========  ==============================
+
+.. end generated
+
+Scan
+====
+
+Scan flip-flops replace every plain flip-flop except the two stages of each
+synchronizer. Eight chains are stitched after placement, ordered by
+location, each on one functional clock tree.
+
+.. list-table:: Scan chains, run 016
+   :header-rows: 1
+
+   * - chain
+     - ``scan_in`` / ``scan_out``
+     - functional clock
+     - flip-flops
+   * - 0 to 4
+     - ``[0]`` to ``[4]``
+     - ``clk_core``
+     - 1,831 each
+   * - 5
+     - ``[5]``
+     - ``clk_core``
+     - 1,827
+   * - 6
+     - ``[6]``
+     - ``clk_axi``
+     - 119
+   * - 7
+     - ``[7]``
+     - ``clk_rx``
+     - 225
+
+The chain lengths come from the flow's ``reports/scan_chains.rpt``, which
+lists each chain's flip-flops in shift order. For shift the top holds
+``test_mode`` at 1, which puts ``clk_scan`` on every root mux, holds the three
+resets at 1, and raises ``scan_en``, which also opens every regional clock
+gate. A chain then shifts one bit per rising edge of ``clk_scan``, and bit 0
+of a pattern appears at ``scan_out`` after as many edges as the chain has
+flip-flops. Each chain takes ``scan_in`` and drives ``scan_out`` through a
+buffer at the pin, and no chain has a lockup latch, because no chain crosses
+between trees. In ``func`` the top holds ``test_mode`` and ``scan_en`` at 0,
+and ``scan_out`` then carries the last flip-flop of each chain, which has no
+defined value. The shift simulation of all eight chains passed on run 016's
+netlist. No capture patterns are provided.
+
+Programming sequence
+====================
+
+The registers are listed in :doc:`interface`. After the resets, software
+brings the block up in this order:
+
+#. Read ``ID`` (0x000). It reads 0x534C_0105 in this build, with
+   ``BIN_LANES`` 5 in bits [7:0].
+#. Write ``WINDOW_PERIOD`` (0x008), ``WINDOW_LENGTH`` (0x00C),
+   ``SEARCH_THRESHOLD`` (0x010), ``SEARCH_SHIFT`` (0x014) and
+   ``EMPTY_WINDOWS`` (0x018), or keep their reset values (160 ms, 3 ms,
+   0x2000, 0 and 3).
+#. Write 0x3 to ``COMMAND`` (0x01C), which clears the sticky bits of
+   ``STATUS`` and every counter.
+#. Write 1 to ``CTRL`` (0x004). The block starts in acquisition.
+#. Take each result as two beats from the ``res_`` stream, or read the last
+   one from ``LAST_HEADER`` and ``LAST_PAYLOAD`` (0x030 to 0x03C), reading
+   ``RESULT_COUNT`` (0x028) before and after to get a consistent copy.
+#. Watch ``STATUS`` (0x020) and ``ERROR_COUNT`` (0x02C) for aborted
+   subframes and dropped samples.
+
+The block works from copies of the window and search registers. In tracking
+they are loaded when a window opens, so a change written during a window
+takes effect at the next one. In acquisition they are loaded on every cycle
+with no subframe in progress. To stop, software writes 0 to ``CTRL``. The
+block turns off at its next decision point, which in tracking with a window
+open is the close of that window, and ``STATUS.MODE`` and ``STATUS.GATES``
+then read 0.
+
+Known limitations
+=================
+
+* Run 016 is not signed off. Setup at the slow corner in ``func`` misses by
+  2.59 ns at 239 of 23,072 endpoints, on nets routed round the SRAM rows, and
+  hold at the fast corner by 0.011 ns at four SRAM address pins. The Liberty
+  models carry these paths as they are.
+* The ``clk_core`` insertion delay is 3.125 ns against 2.7 and its skew
+  0.858 ns against 0.6 (run 016, slow corner, from the latency tables), from
+  tree leaves routed round an SRAM row. The region means lie between 2.43
+  and 2.55 ns. The project's clock report gives 3.162 ns and 0.872 ns for the
+  same database. It reads the kit's cell Liberty from the PDK (revision
+  0.1.4), while sign-off and these tables read the flow's copy (revision
+  0.1.3).
+* 128 pins are over the slew limit and 81 over the capacitance limit, and
+  one clock buffer drives 16 loads against 8 (run 016).
+* One Metal5 short between ``net30244`` and a ``VDD`` strap, which the
+  router left, also fails LVS in run 016. The GDS holds it.
+* In scan shift the ``clk_rx`` registers sit 1.66 ns ahead of the
+  ``clk_core`` mean against a port skew limit of 1.2 ns (run 016).
+* Chain 7 ends on ``u_rx_fifo.write_gray[0]``, which feeds a synchronizer,
+  so the crossing check fails at ``scan_out[7]`` in run 016. The stitching
+  now keeps chain ends off such flip-flops, from the next run on.
+* In ``func`` chain 7 ends on a ``clk_rx`` flip-flop, so ``scan_out[7]`` is
+  bounded only by the crossing's ``set_max_delay -ignore_clock_latency``,
+  which drops a reference register's latency but not a number. At that port
+  the hand-off SDC is looser than the original constraints by the written
+  ``clk_core`` latency (2.49 ns at the slow corner in run 016). The
+  comparison script names the port and requires exactly that difference.
+* The abstract obstructs the keep-out on every layer (see `Keep-out`_).
+* The offset that the top may leave between the ``clk_core`` and ``clk_axi``
+  pins has no figure yet (see `Clocks`_).
+* The IR-drop figure is an estimate (see `Supplies and IR drop`_).
+
+Refreshing the tables
+=====================
+
+The tables of the trunk, the latencies, the pin map, the supply pins and the
+keep-out stand between ``begin generated`` and ``end generated`` comments,
+which name the file of ``make views`` and its tables. After ``make views`` on
+another database they are refreshed with::
+
+   python3 scripts/handoff_doc.py build/slss/views doc/integration.rst
+
+The run number in the text around them is changed by hand. The hand-off
+SDC latencies come from the comments at the head of the
+``slss_MODE_CORNER.sdc`` files, the scan chain lengths from the flow's
+``reports/scan_chains.rpt``, and the figures under `Known limitations`_ and
+`Supplies and IR drop`_ from the sign-off report of the run.
