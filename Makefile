@@ -7,7 +7,7 @@ CORES     ?= 8
 SIGNOFF   := signoff run signoff/slss.toml -j $(CORES)
 
 .PHONY: ci ci-long model-test unit cases bench coverage mutants xcheck early signoff own-checks scan-shift \
-	check-floorplan-final clock-report enable-report idle-ratio gate-workload xcheck-final
+	check-floorplan-final clock-report enable-report idle-ratio gate-workload xcheck-final netlist-bench
 
 # the long parts run side by side: mutants on 6 cores, the flow on 8
 ci: model-test unit xcheck bench coverage
@@ -55,7 +55,7 @@ signoff: layout
 	$(MAKE) --no-print-directory views VIEWS_RUN=$(RUN) VIEWS_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
-own-checks: check-floorplan-final clock-report enable-report idle-ratio xcheck-final scan-shift
+own-checks: check-floorplan-final clock-report enable-report idle-ratio xcheck-final scan-shift netlist-bench
 
 check-floorplan-final:
 	FLOORPLAN_DB=$(FINAL_ODB) FLOORPLAN_SETTINGS=flow/config.mk $(OPENROAD_CHECK) scripts/check_floorplan.tcl
@@ -78,6 +78,10 @@ gate-workload:
 
 xcheck-final:
 	bash scripts/xcheck_reset.sh $(FLOW_BUILD)/results/6_final.v
+
+# the bench runs that hold the directed checks, on the final netlist
+netlist-bench:
+	bash scripts/netlist_bench.sh $(FLOW_BUILD)/results/6_final.v stream_break registers offset_high offset_low crc_fail
 
 scan-shift:
 	bash scripts/scan_shift.sh $(FLOW_BUILD)/results/6_final.v $(FLOW_BUILD)/reports/scan_chains.rpt

@@ -200,8 +200,8 @@ access is to a whole 32-bit word. Addresses from 0x040 to 0x0FC and from
      - ``ID``
      - AXI
      - RO
-     - 0x534C_0109
-     - [31:16] 0x534C, [15:8] revision 1, [7:0] ``BIN_LANES``
+     - 0x534C_0105
+     - [31:16] 0x534C, [15:8] revision 1, [7:0] ``BIN_LANES`` (5 as built)
    * - 0x004
      - ``CTRL``
      - AXI
@@ -549,6 +549,12 @@ search if their regions are open.
 
 After a flush the search needs its window of 128 new decimated samples, and
 the front end 32 new raw samples, before a new confirmation can be made.
+
+The receive FIFO can only fill when raw samples arrive faster than the core
+reads them, which is faster than 15.36 Msps. The search needs at least 56
+``clk_core`` cycles between decimated samples, so from the first sample that
+comes sooner until the next stream break its candidates and confirmations are
+undefined. Below the rate at which the FIFO fills, no status shows this.
 
 Enable and register changes
 ---------------------------

@@ -9,7 +9,8 @@ beats that the reference model (:doc:`model`) writes for each case in
 inside the design. Verilator builds it with the kit's SRAM models and the
 design's own assertions, so the wake-latency and SRAM-select assertions are
 live in every run. Each run is one entry ``+test=NAME``, and a run passes when
-its last line is ``BENCH PASS``.
+its last line is ``BENCH PASS``. The bench is held to twelve runs, so later
+checks are added to the run whose subject they share.
 
 Testbench
 =========
@@ -89,7 +90,7 @@ Runs
        off at once, and set again, which starts acquisition.
      - R11
    * - ``test=registers``
-     - none
+     - ``search_settings``
      - Reset values, reserved bits, each byte strobe alone on every
        writable register, address bits [1:0], SLVERR on read-only and
        unmapped addresses, address and data in either order (also just
@@ -98,25 +99,36 @@ Runs
        the old value), back-to-back writes, back-to-back reads with
        ``arvalid`` held for the next address (taken only on the edge after
        the first data), responses held by ``bready`` and ``rready``,
-       acquisition on and off.
-     - AXI4-Lite port
+       acquisition on and off. Then a strong subframe with ``SEARCH_SHIFT`` 2
+       and ``SEARCH_THRESHOLD`` 0x9F27, the highest threshold at which the
+       model confirms it (at ``SEARCH_SHIFT`` 0 or 1 nothing is confirmed),
+       must decode exactly with the model's candidates. A replay at 0x9F28
+       must leave one candidate, no confirmation and no result.
+     - AXI4-Lite port, search settings
    * - ``test=offset_high``
-     - ``offset_high``
+     - ``offset_high``, ``low_snr_lane0``
      - +15 kHz at 25 dB. The subframe start, lane 4 and fine offset must be
-       exactly as the model gives them.
-     - offset range, R3, R4
+       exactly as the model gives them. Then, from a fresh raw count, a -1 dB
+       subframe whose ID the first secondary detection lane decides
+       (N_ID(1) mod 8 of 0) must decode exactly.
+     - offset range, R3, R4, detection lanes
    * - ``test=offset_low``
-     - ``offset_low``
-     - -15 kHz at 25 dB, with lane 0, checked as ``offset_high``.
-     - offset range, R3, R4
+     - ``offset_low``, ``low_snr_lane6``
+     - -15 kHz at 25 dB, with lane 0, checked as ``offset_high``. Then a
+       -1 dB subframe whose ID the seventh lane decides (N_ID(1) mod 8 of 6).
+     - offset range, R3, R4, detection lanes
    * - ``test=crc_fail``
-     - ``crc_fail``
+     - ``crc_fail``, ``traceback_start``, ``traceback_run_in``
      - A result with ``crc_ok`` 0 and ``CRC_FAILED``, taken under random
        ``res_tready``. Then ``CLEAR_STATUS`` and ``CLEAR_COUNTERS``, each with
        a read whose address is taken on the edge of the command's response,
        which must see the effect. The search counters clear with the event
-       counters.
-     - R11
+       counters. Then two subframes whose DMRS and broadcast-channel symbols
+       are 5 dB below the sync symbols, so that the decoder works near its
+       limit, must each decode exactly. In the first the traceback from
+       state 63 gives other bits than the traceback from the best state, and
+       in the second the traceback has not converged within its run-in.
+     - R11, traceback
    * - ``test=payload2``
      - ``payload2``, ``low_snr``, ``low_snr_lane3``, ``low_snr_lane7``
      - A second payload on root 26 at 6 dB, then both commands in one write.
@@ -148,8 +160,10 @@ Runs
        ``rst_rx_n`` held for 20 us during demodulation of a replay. Each
        sets ``ABORTED``, raises the abort count by one and closes the
        demodulation and decoder gates. A third replay with a gap 16 decimated
-       samples after the subframe's end decodes exactly.
-     - R5, S1
+       samples after the subframe's end decodes exactly. Three more replays
+       follow, each from acquisition with a fresh raw count and the sticky
+       bits cleared, and are listed below.
+     - R5, S1, receive FIFO overflow, ``EMPTY_WINDOWS`` 0
    * - ``test=mid_period``
      - ``mid_period``
      - A subframe found by continuous search 1.2 ms into the stream with
@@ -205,6 +219,34 @@ command toggles stand at 1 through every reset.
 
 Between these steps a decode from a clean start of the raw count must match
 the model, and a ``CLEAR_COUNTERS`` after ``rst_axi_n`` acts once.
+
+The later replays of the stream-break run are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - replay
+     - checks
+   * - gap with the decoder awake
+     - A gap of 200 cycles as soon as ``STATUS`` shows the decoder gate
+       open, which must be before the subframe's last sample has arrived (782
+       raw samples before it on the RTL). ``ABORTED`` is set,
+       the abort count rises by one, no result or strobe follows, and 3,000
+       cycles later only the search and capture gates are open.
+   * - overflow between windows
+     - The replay decodes with ``WINDOW_PERIOD`` 3, ``WINDOW_LENGTH`` 1 and
+       ``EMPTY_WINDOWS`` 0. Between windows 300 samples come at twice the
+       rate. The dropped-sample count rises, ``SAMPLE_DROPPED`` is set, no
+       abort is counted and the mode stays tracking between windows. The
+       next window opens as many raw samples late at the pins as were
+       counted dropped, within the tolerance below, and the block returns to
+       acquisition when that empty window closes.
+   * - overflow during demodulation
+     - 400 samples at twice the rate while the subframe is demodulated must
+       abort it and set ``SAMPLE_DROPPED``, with no result. The design's
+       assertions are held off from the burst to 200 cycles after the abort
+       (see Overrun of the search).
 
 Figures
 =======
@@ -293,22 +335,40 @@ search over each case. None of the cases drops a confirmation.
    * - ``mid_period``
      - 3
      - 37,465
+   * - ``low_snr_lane0``
+     - 2
+     - 12,678
+   * - ``low_snr_lane6``
+     - 2
+     - 10,512
+   * - ``traceback_start``
+     - 2
+     - 12,880
+   * - ``traceback_run_in``
+     - 2
+     - 14,968
+   * - ``search_settings``
+     - 2, and 1 at threshold 0x9F28
+     - 41,324
 
 Not covered
 ===========
 
-The bench does not overflow the receive FIFO, so ``SAMPLE_DROPPED`` and the
-dropped-sample count are only seen to stay 0. It cannot place a command in
-the same cycle as a counted or sticky event, because the command's crossing
-delay is not visible at the ports. A read registered within a setup time of
-a core reset does not arise in a simulation without delays. A spurious
-command after ``rst_core_n`` alone would act while the counters are already
-clear, so only the ``rst_axi_n`` case of review S3 is observable. Every run
-uses ``BIN_LANES`` 5 and the reset value of ``SEARCH_SHIFT``. Only the reset
-value of ``SEARCH_THRESHOLD`` ever reaches the search, and ``EMPTY_WINDOWS`` 0
-is not tried. Scan shift is checked by its own simulation, and review
-findings R9, R15, R16, R17 and R18's port budgets by the flow and sign-off
-timing.
+The bench cannot place a command in the same cycle as a counted or sticky
+event, because the command's crossing delay is not visible at the ports. A
+read registered within a setup time of a core reset does not arise in a
+simulation without delays. A spurious command after ``rst_core_n`` alone would
+act while the counters are already clear, so only the ``rst_axi_n`` case of
+review S3 is observable. Every run uses ``BIN_LANES`` 5, and ``SEARCH_SHIFT``
+and ``SEARCH_THRESHOLD`` reach the search at one setting each besides their
+reset values. Scan shift is checked by its own simulation, and review findings
+R9, R15, R16, R17 and R18's port budgets by the flow and sign-off timing.
+
+The receive FIFO overflows only when samples arrive faster than the
+specification's rate, so the bench sends short bursts at twice the rate. How
+many samples are dropped depends on the phase of the two clocks and on how
+early the FIFO reports full, so the count is checked against the delay of the
+next window and is otherwise only required to be above 0.
 
 The workload run is also simulated on the final netlist for the activity of
 the idle ratio (doc/checks.rst, Idle ratio), and the reset check and the scan
@@ -316,22 +376,66 @@ shift simulation run on the final netlist too. Two weaknesses were found on
 the way. The bench drives every reset low from time 0 with no earlier high
 level, so a two-state simulator sees no reset edge, and the gate-level run
 needs Verilator's ``--x-initial-edge`` to reset the regions behind closed
-gates. Several RTL assertions (for example in ``search.sv``, ``fft128.sv``
-and ``decoder_llr_store.sv``) have no reset disable and fire during reset
-when registers start at random values, so the RTL runs that tried random
-start values had assertions switched off.
+gates. The RTL assertions below have no reset disable. With registers
+started at random values and the edges at time 0 fired, they fail at time 0,
+while every region is still in reset.
 
-The lowest SNR is -1 dB, near the decoding limit, in ``low_snr``,
-``low_snr_lane3`` and ``low_snr_lane7``. Their IDs have N_ID(1) mod 8 of 1, 3
-and 7, and the other cases 2, 4, 5 and 7, so the secondary detection lanes
-that score N_ID(1) mod 8 of 0 and 6 only ever score wrong IDs. A fault that
-corrupts one of those two lanes can leave every result unchanged. At high
-SNR a lane that loses half its terms still decides the true ID, so a lane is
-only tested by a case near the limit.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-The stream breaks of ``test=stream_break`` fall early in demodulation,
-before the decoder region opens, so no run aborts a subframe while the
-decoder is awake.
+   * - assertion
+     - change that it needs
+   * - ``search.sv`` line 390, ``sample_spacing``
+     - ``disable iff (!rst_n)`` in the property
+   * - ``search_select.sv`` line 275, ``pending_overflow``
+     - ``disable iff (!rst_n)`` in the property
+   * - ``fft128.sv`` line 279
+     - ``rst_n`` added to the condition of the enclosing ``if``
+   * - ``sram_sp_512x32.sv`` line 34, ``sram_sp_256x32.sv`` line 34,
+       ``sram_sp_256x64.sv`` line 34, ``sram_dp_256x32.sv`` line 53
+     - the wrappers have no reset, so each needs its unit's ``rst_n`` as a
+       new port and in the condition of the ``if``, more than one line
+
+In a copy of the RTL with those changes, every run of the bench was run from
+random start values (seeds 1 and 2, ``--x-initial-edge``) with every other
+assertion on. Each passed except the stream-break run, whose only failure was
+the ``sample_spacing`` assertion during the overflow step (see Overrun of the
+search). With that run continued past the assertion, the rest of its checks
+passed.
+
+At high SNR a secondary detection lane that loses half its terms still
+decides the true ID, so a lane is only tested by a case near the limit. The
+cases at -1 dB have IDs with N_ID(1) mod 8 of 0, 1, 3, 6 and 7, and the
+other cases 2, 4, 5 and 7, so the lanes of 2, 4 and 5 score the true ID only
+at high SNR. The case generator requires the true ID's metric in
+``low_snr_lane0`` and ``low_snr_lane6`` to be below twice the next highest.
+A copy of the RTL in which lane 0 or lane 6 drops its odd terms failed
+``test=offset_high`` or ``test=offset_low`` on that case with another ID.
+
+Overrun of the search
+=====================
+
+At twice the rate the receive FIFO delivers a raw sample every 4 cycles, so
+the search gets a decimated sample every 32 cycles while its schedule needs
+56, and its ``sample_spacing`` assertion (``search.sv`` line 390) fails before
+the first sample is dropped. The first version of the overflow step stopped
+there. The ports were right once the run was continued past the assertion:
+34 of 400 samples dropped, the subframe aborted and counted, no result.
+
+Any overflow needs samples faster than the core drains them, which is outside
+the specification's rate, and the search is then overrun whatever the FIFO
+does. doc/interface.rst (Sample input) now says that the search's output is
+undefined from the first sample that comes too early until the stream break.
+The step therefore holds every design assertion off (``$assertoff``) from the
+burst to 200 cycles after the abort, because the bench may not name a signal
+inside the design, and judges the outcome at the ports. This is a weakness of
+the design, not of the bench: a rate between 1.07 times the specification's
+and the rate at which the FIFO overflows overruns the search on every sample
+and never drops one, so no status shows it.
+
+Known mutation survivors
+========================
 
 Some faults in the design cannot change anything at the ports, or change
 them only in cases that the bench does not have. Mutation runs report them as
@@ -355,13 +459,53 @@ surviving. The following are known.
      - Every sample before ``store_start`` enters the rotator as zero, so the
        column's soft bits are zero either way. Only the latency grows, and
        the latency is bounded, not fixed.
-   * - a wrong traceback start state, or bits emitted during the traceback
-       run-in
-     - Once the traceback has converged before its decided steps, the start
-       state no longer matters, and the run-in repeats the decided bits of
-       the same wrapped positions. The CRC register starts from zero and
-       returns to zero over a codeword that passes, so the repeated bits
-       leave a pass as a pass. Only a case near the decoding limit in which the
-       run-in has not converged could show them.
    * - a path metric bit lost while the trellis is stalled
      - It matters only when a state metric has reached 8,192 at a stall.
+
+A wrong traceback start state and bits emitted during the traceback run-in
+are shown by ``traceback_start`` and ``traceback_run_in``. In a copy of the
+RTL whose best-state scan took every candidate, so that the traceback started
+from state 63, ``test=crc_fail`` failed on ``traceback_start`` (payload and
+``crc_ok``). In a copy that emitted every traced bit, it failed on
+``traceback_run_in`` (``crc_ok``), while ``crc_fail`` itself still passed,
+because there the run-in repeats the decided bits and ``crc_ok`` stays 0.
+
+Netlist runs
+============
+
+``scripts/netlist_bench.sh NETLIST TEST...`` builds the bench against a
+final netlist and runs the named tests on it, with the cell models, SRAM
+models, random start values (seed 11) and ``--x-initial-edge`` of the
+workload's netlist run. A run passes when its last bench line is
+``BENCH PASS`` with no failure or failed assertion before it, and the script
+fails when any run fails, runs past its time limit or cannot be built. It
+reuses its build while the netlist, the bench and the script are unchanged.
+
+On run 016's final netlist the five runs that hold the later checks passed.
+The stream-break run passes there as on the RTL, and the netlist has no
+assertion to report the overrun of the search. The build took 476 s with
+two jobs. A copy of the netlist with ``res_tdata[63]`` stuck at 0 failed
+``test=offset_high`` with a header beat that lacks its tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - run
+     - result
+     - simulation time
+   * - ``test=stream_break``
+     - pass
+     - 443 s
+   * - ``test=registers``
+     - pass
+     - 144 s
+   * - ``test=offset_high``
+     - pass
+     - 121 s
+   * - ``test=offset_low``
+     - pass
+     - 160 s
+   * - ``test=crc_fail``
+     - pass
+     - 243 s

@@ -94,6 +94,7 @@ def process_subframe(units, read, store_start, confirmation, bin_lanes):
     ]
     transfers = units["demod_psbch"].demodulate(dmrs, sync["n_id"], symbols)
     decoded = units["decoder"].decode(transfers)
+    soft = units["decoder"].accumulate(transfers)
     header = header_beat(
         decoded["crc_ok"],
         confirmation["root"],
@@ -112,6 +113,8 @@ def process_subframe(units, read, store_start, confirmation, bin_lanes):
         "confirm_index": confirmation["index"],
         "root": confirmation["root"],
         "lane": confirmation["lane"],
+        "id_metrics": sync["id_metrics"],
+        "soft": soft,
     }
 
 

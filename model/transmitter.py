@@ -17,12 +17,13 @@ SAMPLE_MIN = -2048
 LEVEL = 256.0
 
 
-def subframe(n_id, payload, length, start, crc_mask=0, fs=RAW_RATE):
+def subframe(n_id, payload, length, start, crc_mask=0, fs=RAW_RATE, broadcast_gain=1.0):
     """Samples 0..length-1 with a sync subframe whose first sample is at start.
 
     start may be fractional. The waveform of each symbol is evaluated at the
     sample instants, so a fractional start is an exact delay of the
     band-limited symbol and samples outside the subframe are zero.
+    broadcast_gain scales the DMRS and PSBCH symbols against the sync symbols.
     """
     grid = sidelink.subframe_grid(n_id, payload, crc_mask)
     size = sidelink.fft_size(fs)
@@ -38,7 +39,8 @@ def subframe(n_id, payload, length, start, crc_mask=0, fs=RAW_RATE):
         if not inside.any():
             continue
         seconds = (offsets[inside] - begin - prefixes[symbol]) / fs
-        samples[inside] = sidelink.useful_part(grid[symbol], seconds)
+        scale = 1.0 if symbol in sidelink.PSSS_SYMBOLS + sidelink.SSSS_SYMBOLS else broadcast_gain
+        samples[inside] = scale * sidelink.useful_part(grid[symbol], seconds)
     return samples
 
 
@@ -72,15 +74,16 @@ def quantize(samples, level=LEVEL):
     return in_phase, quadrature
 
 
-def received(length, subframes, snr_db, rng, offset_hz=0.0, gain=1.0, level=LEVEL):
+def received(length, subframes, snr_db, rng, offset_hz=0.0, gain=1.0, level=LEVEL, broadcast_gain=1.0):
     """Sum of subframes through the channel with noise, as 12-bit I and Q.
 
     subframes holds (n_id, payload, start, crc_mask) tuples. The SNR refers to
-    the received power of a symbol, |gain|^2. snr_db of None gives no noise.
+    the received power of a sync symbol, |gain|^2. snr_db of None gives no
+    noise.
     """
     samples = np.zeros(length, dtype=complex)
     for n_id, payload, start, crc_mask in subframes:
-        samples += subframe(n_id, payload, length, start, crc_mask)
+        samples += subframe(n_id, payload, length, start, crc_mask, broadcast_gain=broadcast_gain)
     samples = apply_channel(samples, offset_hz, gain)
     if snr_db is not None:
         samples += noise(length, noise_power(snr_db, abs(gain) ** 2), rng)

@@ -112,7 +112,9 @@ attempt is to clear every signal wire, keep the global routes, and run the
 full detailed route on the repaired database, which costs about as long as
 the flow's own detailed routing.
 The test ECO on run 014's database, with 441 nets touched, had routed to no
-violation before an antenna round. Sign-off without the ECO
+violation before an antenna round.
+
+Sign-off without the ECO
 ========================
 
 The sign-off command ran on the finished database (before any ECO) with every

@@ -25,6 +25,7 @@ module slss_tb;
   localparam int RESULT_SENT = 0;
   localparam int RESULT_DROPPED = 1;
   localparam int ABORTED = 2;
+  localparam int SAMPLE_DROPPED = 3;
   localparam int CRC_FAILED = 4;
   localparam int SUBFRAME_ACTIVE = 10;
   localparam int RESULT_HELD = 11;
@@ -892,6 +893,34 @@ module slss_tb;
     expect_live(MODE_OFF, 4'd0, "disabled");
     expect_sticky(6'd0, "after enable and disable");
     expect_counts(0, 0, 0, 0, 0, 0, "after enable and disable");
+
+    run_search_settings();
+  endtask
+
+  // SEARCH_SHIFT 2 with the highest threshold that still confirms the case,
+  // then the next threshold up, which leaves one candidate and no confirmation
+  task automatic run_search_settings();
+    write_register(SEARCH_THRESHOLD, 32'h9F27);
+    write_register(SEARCH_SHIFT, 32'd2);
+    quiet_rx_restart();
+    run_decode("search_settings");
+
+    set_enable(1'b0);
+    quiet_rx_restart();
+    write_register(COMMAND, 32'h3);
+    write_register(SEARCH_THRESHOLD, 32'h9F28);
+    results = 0;
+    payload_beats = 0;
+    strobes = 0;
+    begin_case("search_settings", 160, 3, 3);
+    wait_raw(case_length + 8 * 200);
+    if (results != 0 || strobes != 0)
+      fail($sformatf("search_settings: %0d results and %0d strobes above the highest threshold", results, strobes));
+    expect_live(MODE_ACQUISITION, GATE_SEARCH | GATE_CAPTURE, "search_settings, threshold 0x9F28");
+    expect_counts(0, 0, 0, 0, 0, 0, "search_settings, threshold 0x9F28");
+    expect_register(SEARCH_CANDIDATES, '1, candidates_of("search_settings") & 32'hFFFF_0000 | 32'd1,
+                    "search_settings: one candidate and no confirmation at threshold 0x9F28");
+    expect_sticky(6'd0, "search_settings, threshold 0x9F28");
   endtask
 
   // waits and polls
@@ -976,6 +1005,11 @@ module slss_tb;
       "low_snr": return {16'd17153, 16'd2};
       "low_snr_lane3": return {16'd12519, 16'd2};
       "low_snr_lane7": return {16'd16597, 16'd2};
+      "low_snr_lane0": return {16'd12678, 16'd2};
+      "low_snr_lane6": return {16'd10512, 16'd2};
+      "traceback_start": return {16'd12880, 16'd2};
+      "traceback_run_in": return {16'd14968, 16'd2};
+      "search_settings": return {16'd41324, 16'd2};
       "adjacent": return {16'd21034, 16'd4};
       "mid_period": return {16'd37465, 16'd3};
       default: return 32'd0;
@@ -1131,6 +1165,13 @@ module slss_tb;
     run_after_restart("low_snr_lane7");
   endtask
 
+  // a strong subframe at a range edge, then a weak one whose ID the first or
+  // seventh secondary detection lane decides
+  task automatic run_offset(input string name, input string low_snr_name);
+    run_decode(name);
+    run_after_restart(low_snr_name);
+  endtask
+
   task automatic run_after_restart(input string name);
     set_enable(1'b0);
     quiet_rx_restart();
@@ -1166,6 +1207,11 @@ module slss_tb;
                     "crc_fail: SEARCH_CANDIDATES after CLEAR_COUNTERS");
     expect_sticky(6'd0, "crc_fail after both commands");
     check_last(expected_beats[0], expected_beats[1], "crc_fail, last result after the commands");
+
+    // two subframes near the decoder's limit
+    ready_mode = READY_ALWAYS;
+    run_after_restart("traceback_start");
+    run_after_restart("traceback_run_in");
   endtask
 
   // two subframes back to back
@@ -1303,9 +1349,172 @@ module slss_tb;
     expect_sticky(6'(1 << RESULT_SENT) | 6'(1 << ABORTED), "stream_break");
     if (results != 1 || strobes != 1)
       fail($sformatf("stream_break: %0d results and %0d strobes, expected one of each", results, strobes));
+
+    break_while_decoding(end_raw);
+    overflow_between_windows();
+    overflow_while_demodulating(end_raw);
   endtask
 
-  // realignment after a subframe found by continuous search
+  // samples at twice the rate, faster than the receive FIFO is read
+  task automatic overflow(input int samples);
+    real period;
+    period = rx_period_ns;
+    @(posedge clk_rx);
+    rx_period_ns = period / 2.0;
+    repeat (samples)
+      @(posedge clk_rx);
+    rx_period_ns = period;
+  endtask
+
+  // acquisition again from a fresh raw count, with the sticky bits cleared
+  task automatic restart_acquisition();
+    logic [31:0] status;
+    set_enable(1'b0);
+    quiet_rx_restart();
+    write_register(COMMAND, 32'h1);
+    set_enable(1'b1);
+    wait_status(LIVE, live(MODE_ACQUISITION, GATE_SEARCH | GATE_CAPTURE), 200, "acquisition after ENABLE", status);
+  endtask
+
+  // a gap after the demapper's first LLR write and before the subframe's end
+  task automatic break_while_decoding(input int unsigned end_raw);
+    logic [31:0] status;
+    restart_acquisition();
+    start_stream("stream_break");
+    wait_status(live(2'd0, GATE_DECODER) | ACTIVE, live(2'd0, GATE_DECODER) | ACTIVE, 200000,
+                "stream_break: decoder region awake", status);
+    if (rx_taken + 8 > end_raw)
+      fail("stream_break: the decoder region was seen awake only after the subframe's end");
+    $display("stream_break: gap with the decoder region awake at raw sample %0d, %0d before the end", rx_taken,
+             end_raw - rx_taken);
+    stream_on = 1'b0;
+    wait_core(200);
+    stream_on = 1'b1;
+    wait_status(LIVE | ACTIVE | HELD | STICKY,
+                live(MODE_ACQUISITION, GATE_SEARCH | GATE_CAPTURE) | status_bit(ABORTED), 2000,
+                "stream_break: abort with the decoder region awake", status);
+    wait_core(3000);
+    expect_register(STATUS, LIVE | ACTIVE | HELD | STICKY,
+                    live(MODE_ACQUISITION, GATE_SEARCH | GATE_CAPTURE) | status_bit(ABORTED),
+                    "stream_break: demodulation and decoder gates stay closed after the abort");
+    expect_counts(4, 0, 1, 0, 3, 0, "stream_break, abort with the decoder region awake");
+    if (results != 1 || strobes != 1)
+      fail("stream_break: a subframe aborted while decoding gave a result or a strobe");
+  endtask
+
+  // receive FIFO overflow during demodulation
+  task automatic overflow_while_demodulating(input int unsigned end_raw);
+    logic [31:0] status;
+    logic [31:0] counts;
+    restart_acquisition();
+    start_stream("stream_break");
+    wait_status(live(2'd0, GATE_DEMOD) | ACTIVE, live(2'd0, GATE_DEMOD) | ACTIVE, 100000,
+                "stream_break: demodulation before an overflow", status);
+    if (rx_taken + 800 > end_raw)
+      fail("stream_break: demodulation was seen only near the subframe's end");
+    // Samples at twice the rate overrun the search's 56-cycle schedule, whose output the
+    // specification leaves undefined until the stream break, so the design's assertions are
+    // held off until the abort and the outcome is judged at the ports.
+    $assertoff;
+    overflow(400);
+    wait_status(LIVE | ACTIVE | HELD | STICKY,
+                live(MODE_ACQUISITION, GATE_SEARCH | GATE_CAPTURE) | status_bit(ABORTED) | status_bit(SAMPLE_DROPPED),
+                2000, "stream_break: abort after an overflow", status);
+    wait_core(200);
+    $asserton;
+    read_register(ERROR_COUNT, counts);
+    $display("stream_break: %0d samples dropped of 400 at twice the rate", counts[31:16]);
+    if (counts[15:0] != 16'd4)
+      fail($sformatf("stream_break: abort count %0d after an overflow, expected 4", counts[15:0]));
+    expect_register(CONFIRM_COUNT, '1, 32'd6, "stream_break: CONFIRM_COUNT after an overflow");
+    expect_register(RESULT_COUNT, '1, 32'd2, "stream_break: RESULT_COUNT after an overflow");
+    if (counts[31:16] == 16'd0 || counts[31:16] > 16'd400)
+      fail($sformatf("stream_break: %0d samples dropped of 400 sent at twice the rate", counts[31:16]));
+    if (results != 1 || strobes != 1)
+      fail("stream_break: a subframe aborted by an overflow gave a result or a strobe");
+    wait_core(3000);
+    expect_live(MODE_ACQUISITION, GATE_SEARCH | GATE_CAPTURE, "stream_break, gates after an overflow");
+  endtask
+
+  // window seen open or closed within 4 raw samples after the one due
+  task automatic expect_window_change(input int unsigned due, input bit open, input string what);
+    logic [31:0] status;
+    int unsigned taken;
+    bit changed;
+    changed = 1'b0;
+    while (!changed) begin
+      read_status_taken(status, taken);
+      changed = (status[9:8] == MODE_WINDOW) == open;
+      if (changed && taken <= due)
+        fail($sformatf("%s before raw sample %0d arrived at the pins", what, due));
+      if (!changed && taken > due + 4) begin
+        fail($sformatf("%s not seen at raw sample %0d, due at %0d", what, taken, due));
+        break;
+      end
+    end
+    $display("%s at raw sample %0d, due at %0d", what, taken, due);
+  endtask
+
+  // an overflow between windows delays the next window by the samples lost,
+  // and EMPTY_WINDOWS 0 ends tracking after one empty window
+  task automatic overflow_between_windows();
+    logic [31:0] status;
+    logic [31:0] counts_before;
+    logic [31:0] counts_after;
+    int unsigned window;
+    int unsigned dropped;
+
+    write_register(WINDOW_PERIOD, 32'd3);
+    write_register(WINDOW_LENGTH, 32'd1);
+    write_register(EMPTY_WINDOWS, 32'd0);
+    restart_acquisition();
+    results = 0;
+    payload_beats = 0;
+    strobes = 0;
+    start_stream("stream_break");
+    decode_one("stream_break, EMPTY_WINDOWS 0", 200000);
+
+    read_register(ERROR_COUNT, counts_before);
+    overflow(300);
+    wait_core(100);
+    read_register(ERROR_COUNT, counts_after);
+    dropped = counts_after[31:16] - counts_before[31:16];
+    $display("stream_break: %0d samples dropped of 300 between windows", dropped);
+    if (dropped == 0)
+      fail("stream_break: no sample dropped by an overflow between windows");
+    if (counts_after[15:0] != counts_before[15:0])
+      fail("stream_break: an overflow with no subframe in progress aborted one");
+    expect_register(STATUS, LIVE | ACTIVE | HELD | STICKY,
+                    live(MODE_BETWEEN, 4'd0) | status_bit(RESULT_SENT) | status_bit(SAMPLE_DROPPED),
+                    "stream_break: tracking after an overflow between windows");
+
+    // the window timer counts delivered samples
+    window = 8 * int'(expected_beats[0][44:21]) + 2 * RAW_PER_MS + dropped;
+    while (rx_taken + 64 < window) begin
+      wait_core(512);
+      read_status(status);
+      if ((status & (LIVE | ACTIVE | HELD)) != live(MODE_BETWEEN, 4'd0))
+        fail($sformatf("stream_break: STATUS 0x%08h between windows", status));
+    end
+    expect_window_change(window, 1'b1, "stream_break: window open after an overflow");
+    expect_live(MODE_WINDOW, GATE_SEARCH | GATE_CAPTURE, "stream_break, window after an overflow");
+    while (rx_taken + 64 < window + RAW_PER_MS) begin
+      wait_core(512);
+      read_status(status);
+      if ((status & (LIVE | ACTIVE | HELD)) != live(MODE_WINDOW, GATE_SEARCH | GATE_CAPTURE))
+        fail($sformatf("stream_break: STATUS 0x%08h in the window", status));
+    end
+    expect_window_change(window + RAW_PER_MS, 1'b0, "stream_break: empty window closed with EMPTY_WINDOWS 0");
+    expect_live(MODE_ACQUISITION, GATE_SEARCH | GATE_CAPTURE, "stream_break, acquisition after one empty window");
+    expect_register(ERROR_COUNT, '1, counts_after, "stream_break: ERROR_COUNT after the empty window");
+    expect_register(CONFIRM_COUNT, '1, 32'd5, "stream_break: CONFIRM_COUNT after the empty window");
+    expect_register(RESULT_COUNT, '1, 32'd2, "stream_break: RESULT_COUNT after the empty window");
+    if (results != 1 || strobes != 1)
+      fail($sformatf("stream_break: %0d results and %0d strobes with EMPTY_WINDOWS 0, expected one of each",
+                     results, strobes));
+  endtask
+
+  // realignment counts_after a subframe found by continuous search
   task automatic read_status_taken(output logic [31:0] status, output int unsigned taken);
     read_register(STATUS, status);
     taken = read_taken;
@@ -1666,6 +1875,8 @@ module slss_tb;
     // not skewed by the rounding of the two periods
     if (test_name == "workload")
       rx_period_ns = 7.5 * core_period();
+    if (test_name == "stream_break")
+      watchdog_ms = 16.0;
     $display("test %s, clk_core %0.3f ns", test_name, period_ns);
     power_on();
     load_noise();
@@ -1673,8 +1884,8 @@ module slss_tb;
       "workload": run_workload();
       "no_signal": run_no_signal();
       "registers": run_registers();
-      "offset_high": run_decode("offset_high");
-      "offset_low": run_decode("offset_low");
+      "offset_high": run_offset("offset_high", "low_snr_lane0");
+      "offset_low": run_offset("offset_low", "low_snr_lane6");
       "crc_fail": run_crc_fail();
       "payload2": run_payload2();
       "adjacent": run_adjacent();

@@ -268,5 +268,5 @@ with ``llr_clear`` during decoding and during accumulation. The SRAM
 wrappers' region assertions and the decoder's own assertions are live.
 
 The unit test leaves ``abort`` unconnected, which Verilator ties low. At the
-top level the stream breaks of the bench fall before the decoder region
-opens, so no test yet aborts a subframe while the decoder is awake.
+top level ``test=stream_break`` breaks the stream once the decoder region is
+open and checks the abort, the closed gates and the next decode.
