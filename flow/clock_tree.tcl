@@ -1,2 +1,3 @@
 source flow/stitch.tcl
 source flow/trunk.tcl
+source flow/zones.tcl

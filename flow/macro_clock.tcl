@@ -1,5 +1,5 @@
 # Each SRAM clock pin waits on a net of its own (clk_REGION_macro_N) while the tree is
-# built. A buffer below the pin now drives it, fed from the nearest buffer of the region's
+# built. A buffer in front of the pin now drives it, fed from the nearest buffer of the region's
 # tree that drives only other tree buffers and has a load to spare under the kit's
 # fanout limit of 8, so the pin lands at about the depth of the registers around it.
 # flow/balance.tcl then brings each pin to its region's mean.
@@ -24,7 +24,24 @@ foreach macro_net [$block getNets] {
   set pin [lindex [$macro_net getITerms] 0]
   set box [$pin getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { [$box yMin] - 10 * $dbu }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set sram_box [[$pin getInst] getBBox]
+  if { $pin_y > ([$sram_box yMin] + [$sram_box yMax]) / 2 } {
+    set y [expr { [$sram_box yMax] + 10 * $dbu }]
+  } else {
+    set y [expr { [$sram_box yMin] - 10 * $dbu }]
+  }
+
+  # A pin in a clock zone (flow/zones.tcl) is fed from inside that zone only.
+  set zone ""
+  if { [info exists ::clock_zones] } {
+    foreach candidate $::clock_zones {
+      lassign $candidate left bottom right top
+      if { $x >= $left && $x <= $right && $y >= $bottom && $y <= $top } {
+        set zone $candidate
+      }
+    }
+  }
 
   # nearest inner tree buffer below this region's tap
   set best ""
@@ -47,20 +64,34 @@ foreach macro_net [$block getNets] {
       continue
     }
     lassign [$inst getLocation] inst_x inst_y
+    if { $zone ne "" } {
+      lassign $zone left bottom right top zone_net
+      if { $inst_x < $left || $inst_x > $right || $inst_y < $bottom || $inst_y > $top } {
+        continue
+      }
+    }
     set distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
     if { $best eq "" || $distance < $best_distance } {
       set best $inst
       set best_distance $distance
     }
   }
-  if { $best eq "" } {
+  set feed ""
+  if { $best ne "" } {
+    set feed [[$best findITerm X] getNet]
+  } elseif { $zone ne "" } {
+    set feed [$block findNet [lindex $zone 4]]
+    set best [[$feed getFirstOutput] getInst]
+    lassign [$best getLocation] inst_x inst_y
+    set best_distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
+  } else {
     error "macro_clock: no buffer of clk_${region}_tree can take [$macro_net getName]"
   }
 
   set buffer [odb::dbInst_create $block $macro_master clock_[string range [$macro_net getName] 4 end]]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm X] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm X] connect $macro_net
   puts [format "macro_clock: %s (%s) fed from %s, %.0f um away" [$macro_net getName] [[$pin getInst] getName] \
     [$best getName] [expr { double($best_distance) / $dbu }]]

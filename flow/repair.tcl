@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # tree fixes ahead of the balance
+source flow/zone_feed.tcl
 source flow/tree_placement.tcl
 source flow/macro_clock.tcl
 estimate_parasitics -placement

@@ -9,7 +9,7 @@ set die [$block getDieArea]
 set ::trunk_core [$block getCoreArea]
 set core $::trunk_core
 set ::trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
-set ::trunk_hops 2
+set ::trunk_hops 1
 set hops $::trunk_hops
 
 set mux [$block findInst u_mux_core.u_cell]
@@ -195,9 +195,29 @@ dict for {region target} $targets {
   }
   lassign $chosen points free
 
-  # one buffer beside the branch point, one at each hop
+  # With a single hop a shorter branch has no inner point to detour through, so its first
+  # buffer moves away from its tap, across the axis, by half the shortfall.
+  set first $start
+  set shortfall [expr { $longest - [trunk_length [list $start $target]] }]
+  if { $hops == 1 && $region ne "ungated" && $shortfall > 0 } {
+    lassign $start x0 y0
+    lassign $target x1 y1
+    set offset [expr { $shortfall / 2 }]
+    set candidates [list [list [expr { $x0 - ($x1 >= $x0 ? $offset : -$offset) }] $y0] \
+      [list $x0 [expr { $y0 - ($y1 >= $y0 ? $offset : -$offset) }]]]
+    foreach candidate $candidates {
+      if { [trunk_point_is_free {*}$candidate] } {
+        set first $candidate
+        break
+      }
+    }
+    set points [list $start $first $target]
+    set free [expr { $first ne $start }]
+  }
+
+  # one buffer beside the branch point or at its detour, one at each hop
   set net [trunk_net trunk_${region}_net_0]
-  lassign $start x y
+  lassign $first x y
   trunk_buffer trunk_${region}_0 $x [expr { $y + 2 * round(3.78 * $dbu) }] $branch_point $net
   for { set hop 1 } { $hop <= $hops } { incr hop } {
     if { $hop == $hops && $region eq "ungated" } {
@@ -207,7 +227,7 @@ dict for {region target} $targets {
     } else {
       set output [trunk_net trunk_${region}_net_$hop]
     }
-    set buffer [trunk_buffer trunk_${region}_$hop {*}[lindex $points $hop] $net $output]
+    set buffer [trunk_buffer trunk_${region}_$hop {*}[lindex $points [expr { $hop == $hops ? "end" : $hop }]] $net $output]
     set net $output
   }
 
