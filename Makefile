@@ -6,15 +6,17 @@ export PDK_ROOT FLOW_HOME PYTHON
 CORES     ?= 8
 SIGNOFF   := signoff run signoff/slss.toml -j $(CORES)
 
-.PHONY: ci ci-long model-test unit cases bench coverage mutants xcheck early signoff own-checks scan-shift \
+.PHONY: ci ci-checks model-test unit cases bench coverage mutants xcheck early signoff own-checks scan-shift \
 	check-floorplan-final clock-report enable-report idle-ratio gate-workload xcheck-final netlist-bench
 
-# the long parts run side by side: mutants on 6 cores, the flow on 8
-ci: model-test unit xcheck bench coverage
-	$(MAKE) -j2 --no-print-directory ci-long
+# The flow through placement (8 cores) runs beside the checks (6 cores), which run one
+# after another, and the early sign-off reads what the flow placed.
+ci:
+	$(MAKE) -j2 --no-print-directory ci-checks ci-flow
 	$(MAKE) --no-print-directory early
 
-ci-long: mutants ci-flow
+ci-checks:
+	$(MAKE) --no-print-directory model-test unit xcheck bench coverage mutants CORES=6
 
 model-test:
 	$(PYTHON) model/test_sidelink.py

@@ -99,8 +99,10 @@ route`` and ``make layout`` run the stages into ``build/slss``
 ``5_route.odb``, ``6_final.odb`` with ``6_final.gds``). ``make eco`` runs the
 timing ECO on the finished database into ``build/slss_eco`` (``ECO_BUILD``).
 It is not yet part of ``make layout``, because its detailed routing has not
-finished on run 016. ``make ci-flow`` runs synthesis through
-placement and then the two gates described under `Checks`_. Placement runs use
+finished on run 016. ``make probe`` routes the tree database globally and
+reports timing and the clock figures with its parasitics (`Global-route
+probe`_). ``make ci-flow`` runs synthesis through placement and then the two
+gates described under `Checks`_. Placement runs use
 8 threads (``FLOW_CORES``) and the checks 2 (``FLOW_THREADS``).
 ``flow/timing.tcl`` lists the worst placed paths by class, and
 ``flow/snapshot.py`` draws a placed DEF with KLayout.
@@ -391,39 +393,86 @@ Trunk
 ``flow/trunk.tcl`` builds the ``clk_core`` trunk before the tree builder runs.
 The root ``clock_mux`` is moved under the ``clk_core`` pin at the middle of the
 north edge. An sg13g2_buf_16 beside it drives the spine to a second one at the
-die centre, which is the branch point. Five branches of three sg13g2_buf_16
-leave the branch point, with one buffer beside it, one part way and one at the
-tap. Every branch has the Manhattan length of the longest (1,126.92 um in run
-014), because a shorter branch moves its middle buffer sideways until the
-detour makes up the difference. The four gated taps stand in the gate's fence
-next to its ``CLK`` pin. The gate cell is a single-strength cell, so a further
-sg13g2_buf_16 beside each gate drives the region's tree. The ungated tap
-stands at the centroid of the ungated clock pins. The trunk nets carry a
+die centre, which is the branch point. Five branches of two sg13g2_buf_16
+leave the branch point, one near it and one at the tap. Every gated branch has
+the Manhattan length of the longest (1,162.74 um in run 018, to the capture
+gate), because a shorter branch places its first buffer off the axis, away
+from its tap, by half its shortfall. The four gated taps stand in the gate's
+fence next to its ``CLK`` pin. The gate cell is a single-strength cell, so a
+further sg13g2_buf_16 beside each gate drives the region's tree. The ungated
+tap stands at the centroid of the ungated clock pins, and its branch keeps its
+own length because balance pads that tree later. The trunk nets carry a
 non-default rule of double width and double spacing, and the trunk buffers and
 nets are marked do-not-touch so that repair leaves them alone.
 ``reports/clock_trunk.rpt`` lists every trunk buffer with its place and nets.
 
-.. list-table:: Taps and gate clock arrivals, runs 014 and 015, slow corner, placement parasitics
+Runs 010 to 017 used three buffers a branch, one beside the branch point, one
+part way and one at the tap. Each stage costs about 0.17 ns at the slow corner
+while the double-width wire of a whole branch costs less than 0.1 ns, so the
+middle buffer went in run 018, and the gate arrivals fell from 1.12 to 1.14 ns
+to 1.10 to 1.17 ns with equal branches (global-route parasitics).
+
+.. list-table:: Taps and gate clock arrivals, run 018, slow corner, global-route parasitics
    :header-rows: 1
 
    * - branch
      - tap (um)
      - gate ``CLK`` arrival (ns)
    * - search
-     - 622.80, 818.37
-     - 1.141
+     - 827.76, 1,302.21
+     - 1.108
    * - capture
-     - 331.44, 1,200.15
-     - 1.142
+     - 337.20, 1,241.73
+     - 1.169
    * - demodulation
-     - 1,472.40, 595.35
-     - 1.151
+     - 1,366.32, 531.09
+     - 1.102
    * - decoder
-     - 1,614.48, 1,279.53
-     - 1.158
+     - 1,809.84, 1,158.57
+     - 1.123
    * - ungated
-     - 979.76, 1,492.40
+     - 1,413.02, 979.48
      - (no gate)
+
+Target latencies
+----------------
+
+Each clock root is built to a target at the slow corner in each mode. In
+``func`` the ``clk_core`` registers, latches and SRAM clock pins must arrive
+within 0.6 ns of each other and by 2.7 ns. ``clk_axi`` is balanced to the
+``clk_core`` mean, because paths between the two are timed. ``clk_rx`` must
+stay below 1.8 ns at its latest register, since the ``rx_`` inputs' 2.0 ns
+minimum delay counts from the pin. In ``shift`` every register runs on
+``clk_scan`` through the root multiplexers, and the port registers of all
+three trees must arrive within the 1.2 ns port skew limit. The ``clk_rx``
+tree, which has no trunk, would arrive about 1.7 ns ahead of the ``clk_core``
+mean (run 016), so ``flow/rx_balance.tcl`` pads its root at the tree stage to
+0.9 ns below the ``clk_core`` mean, but no later than 1.6 ns, which serves both
+modes.
+
+.. list-table:: Targets and the run 018 probe (slow corner, global-route parasitics)
+   :header-rows: 1
+
+   * - root
+     - mode
+     - target
+     - run 018
+   * - ``clk_core``
+     - ``func``
+     - every sink by 2.7 ns, within 0.6 ns
+     - 2.137 to 2.592 ns
+   * - ``clk_axi``
+     - ``func``
+     - the ``clk_core`` mean
+     - 2.448 to 2.508 ns
+   * - ``clk_rx``
+     - ``func``
+     - latest under 1.8 ns
+     - 1.509 to 1.584 ns
+   * - ``clk_rx``
+     - ``shift``
+     - within 1.2 ns of the other port registers
+     - 0.9 ns below the ``clk_core`` mean at the tree stage
 
 Tree
 ----
@@ -436,31 +485,50 @@ one more buffer ahead of the register tree, so ``flow/trunk.tcl`` moves each
 SRAM clock pin to a net of its own (``clk_REGION_macro_N``) before the tree is
 built.
 
-After the tree, ``flow/repair.tcl`` runs three fixes before timing repair.
+The builder does not see that no vertical layer crosses an SRAM. In run 017 it
+joined registers of two capture channels under one buffer, whose net ran round
+the column's east end and carried 0.47 ns. ``flow/zones.tcl`` therefore finds
+every gap between two SRAMs that overlap in x, has a pin edge in it and is
+closed at the core's west or east edge, together with a 60 um apron beyond its
+mouth where the legalizer pushes registers. Such a zone's registers move to a
+net of their own, whose root buffer stands at the mouth and is fed by a buffer
+beside the region's gate. Run 018 has three zones, the two capture channels
+(74 and 161 registers) and the FFT store's pocket under the LLR store (240
+registers). The feed hangs on the gate's output while the tree is built,
+because the builder would otherwise take the feed for a sink, and
+``flow/zone_feed.tcl`` then moves it to the gated buffer's output, since three
+loads on the single-strength gate cost 0.2 ns.
 
+After the tree, ``flow/repair.tcl`` runs these fixes before timing repair.
+
+#. ``flow/zone_feed.tcl`` moves each zone's feed to its region's gated
+   buffer.
 #. ``flow/tree_placement.tcl`` moves every tree buffer that stands more than
    100 um from the centroid of its loads to that centroid. Where a region's
    sinks are uneven, the builder can leave one buffer hundreds of microns from
    its loads, and that net then carries most of the branch's delay.
-#. ``flow/macro_clock.tcl`` puts a buffer below each SRAM clock pin and feeds
-   it from the nearest inner tree buffer of its region that has a load to
-   spare, so the pin lands at about the depth of the registers around it.
+#. ``flow/macro_clock.tcl`` puts a buffer in front of each SRAM clock pin and
+   feeds it from the nearest inner tree buffer of its region that has a load
+   to spare, inside the pin's zone where it has one, so the pin lands at about
+   the depth of the registers around it.
 #. ``flow/balance.tcl`` adds sg13g2_buf_4 stages at the roots. Each register
    tree of ``clk_core`` is brought up to the slowest one, each SRAM clock pin
    to the mean of its region's registers, and ``clk_axi`` to the mean of
    ``clk_core``. A buffer that passes its target is taken out again, because
    the latest sink sets the insertion delay. ``reports/clock_balance.rpt``
    gives each group before and after.
+#. ``flow/rx_balance.tcl`` pads the ``clk_rx`` root to its target (see Target
+   latencies).
 
 ``flow/repair.tcl`` then sets ``clock_tree_built``, reads ``slss_flow.sdc``
 again so that port budgets count from the mean clock arrival, and repairs setup
 and hold with a hold margin of 0.1 ns. The flow SDC leaves ``scan_en`` free,
 so the shift paths get hold repair in the same pass.
 
-The tree settings were chosen on run 010's placement (run 012) and the fixes
-on run 014's (run 015). The regions' sinks spread over up to 1.35 mm, so each
-region's tree needs five or six buffer stages, and the insertion delay limit
-is not met at the tree stage (2.804 ns in run 015).
+The tree settings were chosen on run 010's placement (run 012), the fixes on
+run 014's (run 015), and the zones and the single-buffer branches on run 017's
+(run 018). ``make probe`` judges each change at global route, where run 018's
+tree read an insertion delay of 2.592 ns and a skew of 0.455 ns.
 
 Scan chains
 -----------

@@ -16,3 +16,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 014,sign-off of a clean checkout (both modes),-5.50,-142.40,0.014,0,0,1675400
 015,clock tree trials on run 014's placement,,,,,,
 016,sign-off without drc and mutants (clean checkout with run 015's tree; ECO routing stopped),-2.59,-76.17,-0.011,0,1,
+017,global-route probe of the revised floorplan (func setup at global route; routing stopped),-0.604,-5.7,,0,,
