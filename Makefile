@@ -50,7 +50,7 @@ SPEF_SLOW = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 OWN_CHECKS = build/checks
 
 # RUN names the run in the hand-off views, which are written from this sign-off run's parasitics.
-signoff: layout
+signoff: eco
 	status=0; \
 	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -76,18 +76,18 @@ idle-ratio: gate-workload
 
 # the workload run on the final netlist, cut into the full-load and idle windows
 gate-workload:
-	GATE_WORKLOAD_OUT=$(OWN_CHECKS) bash scripts/gate_workload.sh $(FLOW_BUILD)/results/6_final.v
+	GATE_WORKLOAD_OUT=$(OWN_CHECKS) bash scripts/gate_workload.sh $(FINAL_BUILD)/results/6_final.v
 
 xcheck-final:
-	bash scripts/xcheck_reset.sh $(FLOW_BUILD)/results/6_final.v
+	bash scripts/xcheck_reset.sh $(FINAL_BUILD)/results/6_final.v
 
 # the bench runs that hold the directed checks, on the final netlist
 netlist-bench:
-	bash scripts/netlist_bench.sh $(FLOW_BUILD)/results/6_final.v stream_break registers offset_high offset_low crc_fail
+	bash scripts/netlist_bench.sh $(FINAL_BUILD)/results/6_final.v stream_break registers offset_high offset_low crc_fail
 
 scan-shift:
-	bash scripts/scan_shift.sh $(FLOW_BUILD)/results/6_final.v $(FLOW_BUILD)/reports/scan_chains.rpt
-	bash scripts/scan_shift.sh --self-test $(FLOW_BUILD)/results/6_final.v $(FLOW_BUILD)/reports/scan_chains.rpt
+	bash scripts/scan_shift.sh $(FINAL_BUILD)/results/6_final.v $(FLOW_BUILD)/reports/scan_chains.rpt
+	bash scripts/scan_shift.sh --self-test $(FINAL_BUILD)/results/6_final.v $(FLOW_BUILD)/reports/scan_chains.rpt
 
 include flow/flow.mk
 include flow/probe.mk

@@ -97,9 +97,7 @@ route`` and ``make layout`` run the stages into ``build/slss``
 (``FLOW_BUILD``), each saving its database (``1_synth.odb``,
 ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``,
 ``5_route.odb``, ``6_final.odb`` with ``6_final.gds``). ``make eco`` runs the
-timing ECO on the finished database into ``build/slss_eco`` (``ECO_BUILD``).
-It is not yet part of ``make layout``, because its detailed routing has not
-finished on run 016. ``make probe`` routes the tree database globally and
+timing ECO on the finished database into ``build/slss_eco`` (``ECO_BUILD``). ``make probe`` routes the tree database globally and
 reports timing and the clock figures with its parasitics (`Global-route
 probe`_). ``make ci-flow`` runs synthesis through placement and then the two
 gates described under `Checks`_. Placement runs use
@@ -570,24 +568,39 @@ row's west end, over a millimetre, where global routing and its repair had
 seen a few hundred microns. In run 014 such nets gave 140 slew and 76
 capacitance violations and a setup miss of 5.5 ns.
 
-``flow/eco.tcl`` therefore works on the finished database with the extracted
-parasitics of the final report (``6_final.spef``), in this order:
+``flow/eco.tcl`` therefore works on the finished database with extracted
+parasitics, the sign-off run's for each corner where ``ECO_PARASITICS`` names
+its folder and the flow's ``6_final.spef`` otherwise, in this order:
 
-#. fill cells are removed and global routing is opened incrementally
+#. the state of every instance is noted (master, place, orientation and the
+   net on each pin), fill cells are removed and global routing is opened
+   incrementally
 #. ``flow/clock_fanout.tcl`` splits any tree net over the fanout limit of 8
    into groups of at most 8 by place, each behind an sg13g2_buf_16
-#. ``flow/rx_balance.tcl`` pads the ``clk_rx`` root (see below)
+#. ``flow/rx_balance.tcl`` pads the ``clk_rx`` root where it is still short of
+   its target (see Target latencies)
 #. ``repair_design`` with a slew and capacitance margin of 20%, then setup
    repair with a 0.05 ns margin and hold repair with a 0.05 ns margin
-#. the cells are legalized, and the wires are cleared of every net on a new,
-   resized, moved or removed cell, and of every net that the flow's detailed
-   router left with a violation
-#. global routing closes, antenna diodes go in on the global routes, and the
-   detailed router routes the cleared nets, with up to five antenna rounds.
-   A pin that the router finds without an access point (DRT-1231) has its net
-   cleared, and the router runs again
+#. the new and resized cells are legalized with every unchanged cell locked,
+   and the wires are cleared of every net of an instance that is new,
+   removed or changed in any way, clock nets included, and of every net that
+   the flow's detailed router left with a violation. The trunk's nets keep
+   their wires.
+#. global routing closes and antenna diodes go in on the global routes. The
+   antenna repair draws every unrouted net's global route as wires and leaves
+   them while other nets are routed in detail, so those wires are cleared
+   again before the detailed router routes the cleared nets, with up to five
+   antenna rounds
 #. fill cells go back, and the result is written as ``6_1_fill.odb`` in
    ``build/slss_eco``, where the flow's final report and GDS steps run
+
+The leftover global-route wires were the cause of the router's stops on pins
+without an access point (DRT-1231) on run 016. Their vias sat on pin centres,
+and a pin that crosses the edge of a first-pass routing tile then had its via
+on one side and its only access point on the other. With them cleared, the
+ECO on run 016 routed 1,546 cleared nets to the one Metal5 short that the
+flow's own route had left, in 88 minutes on 4 threads, and took setup from
+-1.64 to -0.79 ns with the flow's extraction.
 
 In scan shift every register runs on ``clk_scan``, and the ``clk_rx``
 registers at the ``rx_`` ports see it through the short ``clk_rx`` tree, 2 ns

@@ -1,8 +1,3 @@
-# Timing ECO on the routed database. The detailed router takes some nets around the SRAMs,
-# whose obstructions reach Metal4, so that a net which global routing and its repair saw
-# as a few hundred microns is routed over a millimetre. Slew, capacitance and setup are
-# therefore repaired once more against the extracted parasitics of the finished database,
-# and only the nets that the repair touched are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -10,28 +5,83 @@ set block [ord::get_db_block]
 set eco_results $::env(ECO_RESULTS_DIR)
 file mkdir $eco_results
 
-# extracted parasitics of the final report, for every corner
+# extracted parasitics for every corner
+# SIGNOFF_PARASITICS names the folder of the sign-off run's extraction, one CORNER_*.spef
+# a corner. Without it the flow's own extraction stands in for both corners.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  set spef $::env(RESULTS_DIR)/6_final.spef
+  if { [env_var_exists_and_non_empty SIGNOFF_PARASITICS] } {
+    set spef [glob $::env(SIGNOFF_PARASITICS)/${corner}_*.spef]
+  }
+  read_spef -corner $corner $spef
 }
 report_worst_slack -max
+report_tns -max
 report_worst_slack -min
+report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# every instance's master and place, to find the nets that the repair touches
-set before {}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
-}
-set nets_before {}
-foreach inst [$block getInsts] {
+# master, place, orientation and pin nets of an instance
+proc instance_state { inst } {
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   foreach term [$inst getITerms] {
     set net [$term getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
-      dict lappend nets_before [$inst getName] [$net getName]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      lappend state [[$term getMTerm] getName] [$net getName]
     }
   }
+  return $state
+}
+
+# Nets of every instance that is new, removed or changed in any way since the snapshot,
+# with the nets it had before. Pin swaps and moved loads keep master and place, and clock
+# nets are included, since the tree's root nets are split too.
+proc changed_nets { block before } {
+  set nets {}
+  set present {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    set state [instance_state $inst]
+    if { [dict exists $before $name] && [dict get $before $name] eq $state } {
+      continue
+    }
+    foreach {- net} [lrange $state 4 end] {
+      dict set nets $net 1
+    }
+    if { [dict exists $before $name] } {
+      foreach {- net} [lrange [dict get $before $name] 4 end] {
+        dict set nets $net 1
+      }
+    }
+  }
+  dict for {name state} $before {
+    if { ![dict exists $present $name] } {
+      foreach {- net} [lrange $state 4 end] {
+        dict set nets $net 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# The trunk's nets are do-not-touch, so repair never changes their pins. Their wires stay,
+# because routed again they came out 60 um shorter and moved the ungated tap 0.24 ns.
+proc clear_wires { block names } {
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && ![$net isDoNotTouch] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [instance_state $inst]
 }
 
 remove_fillers
@@ -45,39 +95,37 @@ source flow/clock_fanout.tcl
 # clk_rx root for the scan shift port skew
 source flow/rx_balance.tcl
 
-# A slew and capacitance margin covers the difference between the estimate of the new
-# wires and their extraction.
+# The detailed router takes some nets around the SRAMs, whose obstructions reach Metal4,
+# far beyond the length that global routing and its repair saw. Slew, capacitance and
+# setup are repaired once more against the extracted parasitics, with a margin for the
+# difference between the estimate of the new wires and their extraction.
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-detailed_placement
-check_placement -verbose
 
-# wires of the nets on every new, resized, moved or removed cell
-set touched {}
+# Cells that the repair left as they were are locked, so that only new and resized cells
+# move and the routing of their neighbours stays valid.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  lassign [$inst getLocation] x y
-  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] $x $y] } {
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } {
     continue
   }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
-      dict set touched [$net getName] 1
-    }
+  if { [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-dict for {name nets} $nets_before {
-  if { [$block findInst $name] eq "NULL" } {
-    foreach net $nets {
-      dict set touched $net 1
-    }
-  }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+
+set touched [changed_nets $block $before]
 
 # Nets that the flow's detailed router left with a violation are routed again as well.
 set report [open $::env(ROUTE_DRC_REPORT)]
@@ -85,51 +133,39 @@ foreach line [split [read $report] "\n"] {
   if { [regexp {^\s*srcs:} $line] } {
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
       set net [$block findNet $name]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
-        dict set touched $name 1
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        lappend touched $name
       }
     }
   }
 }
 close $report
 
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+puts "eco: [llength [lsort -unique $touched]] nets touched, [clear_wires $block $touched] routed nets cleared"
+set unrouted {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" } {
+    lappend unrouted [$net getName]
   }
 }
-puts "eco: [dict size $touched] nets touched, $destroyed routed nets cleared"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Diodes go in on the global routes first, because each antenna round after detailed
-# routing costs another pin access pass over the whole block.
+# routing costs another pin access pass over the whole block. The antenna check draws
+# the global routes of unrouted nets as wires and, with other nets routed in detail,
+# leaves them in the database. The detailed router would keep them as finished routing,
+# with vias on pin centres away from the access points (DRT-1231), so they are removed
+# again, with the routing of every net on a diode or on a cell that the repair moved.
 repair_antennas -ratio_margin 30
+lappend unrouted {*}[changed_nets $block $before]
+puts "eco: [clear_wires $block $unrouted] wires drawn from global routes cleared"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $eco_results/maze.log -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-# A pin left without an access point stops the router (DRT-1231). Its net is cleared and
-# the router runs again, at most three times.
-for { set attempt 1 } { [catch { detailed_route {*}$route_args } message] } { incr attempt } {
-  set log [open $::env(LOG_DIR)/7_eco.log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-  close $log
-  if { $attempt > 3 || [llength $pins] == 0 } {
-    error $message
-  }
-  foreach {- pin} $pins {
-    set term [$block findITerm $pin]
-    if { $term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL" } {
-      odb::dbWire_destroy [[$term getNet] getWire]
-    }
-  }
-  puts "eco: detailed routing stopped on [expr { [llength $pins] / 2 }] pins without access points, routing again"
-}
+detailed_route {*}$route_args
 set rounds 0
 while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
   repair_antennas

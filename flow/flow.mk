@@ -3,7 +3,9 @@ FLOW_CORES ?= 8
 FLOW_THREADS ?= 2
 ECO_BUILD ?= $(FLOW_BUILD)_eco
 PLACED_ODB = $(FLOW_BUILD)/results/3_place.odb
-FINAL_ODB = $(FLOW_BUILD)/results/6_final.odb
+# The sign-off database is the one that the timing ECO writes.
+FINAL_BUILD = $(ECO_BUILD)
+FINAL_ODB = $(FINAL_BUILD)/results/6_final.odb
 
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk \
@@ -38,17 +40,18 @@ route: cts
 layout: route
 	$(ORFS) finish
 
-# Timing ECO on the finished database (flow/eco.tcl), then the final report and the GDS of
-# its result in a folder of its own. The finished database stays as the flow left it. The
-# stage is not part of make layout yet, because its detailed routing did not finish on
-# run 016 (DRT-1231).
-eco:
+# Timing ECO on the finished database (flow/eco.tcl), with the sign-off run's parasitics
+# where ECO_PARASITICS names that run's folder, then the final report and the GDS of its
+# result in a folder of its own. The finished database stays as the flow left it.
+ECO_PARASITICS ?=
+eco: layout
 	mkdir -p $(ECO_BUILD)/results $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/objects
 	$(ORFS) LOG_DIR=$(ECO_BUILD)/logs REPORTS_DIR=$(ECO_BUILD)/reports \
 		ECO_RESULTS_DIR=$(ECO_BUILD)/results ROUTE_DRC_REPORT=$(FLOW_BUILD)/reports/5_route_drc.rpt \
-		RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+		SIGNOFF_PARASITICS=$(ECO_PARASITICS) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+	cp $(ECO_BUILD)/results/6_1_fill.sdc $(ECO_BUILD)/results/6_final.sdc
 	$(ORFS) WORK_HOME=$(ECO_BUILD) RESULTS_DIR=$(ECO_BUILD)/results LOG_DIR=$(ECO_BUILD)/logs \
-		REPORTS_DIR=$(ECO_BUILD)/reports OBJECTS_DIR=$(ECO_BUILD)/objects do-6_final.sdc do-6_report do-gds
+		REPORTS_DIR=$(ECO_BUILD)/reports OBJECTS_DIR=$(ECO_BUILD)/objects do-6_report do-gds
 
 # Hand-off views of a routed database with the parasitics that its sign-off run extracted,
 # so the views need that run (VIEWS_SIGNOFF, the command's --out folder) on this database.

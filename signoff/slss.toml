@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/slss/results/1_synth.v"
-odb = "build/slss/results/6_final.odb"
-gds = "build/slss/results/6_final.gds"
+odb = "build/slss_eco/results/6_final.odb"
+gds = "build/slss_eco/results/6_final.gds"
 
 # functional mode comes first, so it is the main one
 [[mode]]
