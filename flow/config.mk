@@ -73,6 +73,8 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/trunk_free.tcl
+export POST_DETAIL_ROUTE_TCL = flow/trunk_keep.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

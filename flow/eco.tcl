@@ -65,13 +65,16 @@ proc changed_nets { block before } {
   return [dict keys $nets]
 }
 
-# The trunk's nets are do-not-touch, so repair never changes their pins. Their wires stay,
-# because routed again they came out 60 um shorter and moved the ungated tap 0.24 ns.
+# Repair never changes the pins of the trunk's nets, which are do-not-touch. Their wires
+# stay, because routed again they came out 60 um shorter and moved the ungated tap 0.24 ns.
 proc clear_wires { block names } {
   set cleared 0
   foreach name $names {
+    if { [string match trunk_* $name] || [string match zone_*_feed $name] } {
+      continue
+    }
     set net [$block findNet $name]
-    if { $net ne "NULL" && ![$net isDoNotTouch] && [$net getWire] ne "NULL" } {
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
@@ -156,6 +159,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # leaves them in the database. The detailed router would keep them as finished routing,
 # with vias on pin centres away from the access points (DRT-1231), so they are removed
 # again, with the routing of every net on a diode or on a cell that the repair moved.
+source flow/trunk_free.tcl
 repair_antennas -ratio_margin 30
 lappend unrouted {*}[changed_nets $block $before]
 puts "eco: [clear_wires $block $unrouted] wires drawn from global routes cleared"
@@ -173,6 +177,7 @@ while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+source flow/trunk_keep.tcl
 
 filler_placement $::env(FILL_CELLS)
 global_connect
