@@ -60,11 +60,18 @@ set_output_delay {*}$core_outside -min 0.0 $east_outputs
 
 # test access, 40% of clk_core
 set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
-set test_outputs [get_ports {scan_out[*]}]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 3.472 $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
 set_output_delay {*}$core_outside -max 3.472 $test_outputs
 set_output_delay {*}$core_outside -min 0.0 $test_outputs
+
+# test access on the clk_rx chain, 40% of clk_rx
+# Chain 7 holds the clk_rx flip-flops, so its scan output leaves from a clk_rx register and is
+# timed in that domain rather than as a crossing into clk_core.
+set rx_outside [at_mean_arrival clk_rx]
+set_output_delay {*}$rx_outside -max 26.042 [get_ports {scan_out[7]}]
+set_output_delay {*}$rx_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 set resets [get_ports {rst_core_n rst_axi_n rst_rx_n}]

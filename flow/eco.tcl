@@ -179,8 +179,20 @@ while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 source flow/trunk_keep.tcl
 
+# global_connect skips a cell marked do not touch, and run 018's zone roots were left
+# without supplies that way, so those cells are freed for it.
 filler_placement $::env(FILL_CELLS)
+set kept {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 
 write_db $eco_results/6_1_fill.odb

@@ -67,9 +67,9 @@ VIEWS_CORNER_fast = fast_1p32V_m40C
 VIEWS_LOGS = $(VIEWS_OUT)/logs
 HANDOFF = HANDOFF_DB=$(VIEWS_DB) HANDOFF_RUN=$(VIEWS_RUN) $(OPENROAD_CHECK) -no_splash
 
-# In func, chain 7 ends on a clk_rx flip-flop, so scan_out[7] is bounded by the crossing's
-# set_max_delay -ignore_clock_latency, which drops a reference pin's latency but not a number.
-VIEWS_LATENCY_IGNORED_func = scan_out[7]
+# Ports whose worst path is bounded by a set_max_delay -ignore_clock_latency, which drops a
+# reference pin's latency but not a number. None since scan_out[7] is timed against clk_rx.
+VIEWS_LATENCY_IGNORED_func =
 VIEWS_LATENCY_IGNORED_shift =
 
 views:

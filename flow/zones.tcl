@@ -99,6 +99,8 @@ foreach region {search capture demod decoder} {
   }
 }
 
+# Supplies are joined first, because global_connect skips a cell that is marked do not touch.
+global_connect
 foreach inst [$block getInsts] {
   if { [string match zone_* [$inst getName]] } {
     $inst setDoNotTouch 1
