@@ -74,3 +74,63 @@ store's pocket, and the hold repair after the tree added 865 buffers. Trial d
 is committed (40ae988) and was routed as run 018.
 
 .. image:: 018-congestion.png
+
+Route and sign-off
+==================
+
+Trial d was routed on 12 threads. Global routing ended with no overflow
+(Metal2 60.3%, Metal3 53.5%, Metal4 16.2%, Metal5 11.8% of capacity), and
+detailed routing took 2,083 s to 0 violations, with no antenna violation left
+after one repair round. The flow's clock report on the extracted layout read
+an insertion delay of 2.370 ns, ``clk_core`` skew 0.372 ns, ``clk_rx`` skew
+0.070 ns, a gate window of 69 ps and ``clk_axi`` 0.206 ns off its half
+period: every clock figure within its limit.
+
+Sign-off ran on that database without ``drc`` and ``mutants``, from a checkout
+of commit 5f1d17d outside the project's tree, so ``lock`` could not run there.
+Routing took the placed and probed figures further: ``func`` setup went from
+-0.325 ns (4 endpoints) at the probe to -0.104 ns after extraction.
+
+.. list-table:: Sign-off of run 018 without ``drc`` and ``mutants``
+   :header-rows: 1
+
+   * - check
+     - result
+     - the tool's finding
+   * - ``slack``
+     - open
+     - ``func`` setup -0.104 ns at the slow corner, 8 of 23,071 endpoints,
+       -0.443 ns in all, on the decoder's add-compare-select metric paths;
+       hold met at every corner
+   * - ``electrical``
+     - open
+     - 27 pins over the slew limit (worst 3.458 ns against 2.507), and eight
+       clock buffers ``clkbuf_2_0_0_*`` driving 16 against a fanout limit of 8
+   * - ``crossings``
+     - open
+     - chain 7 ends on a ``u_rx_fifo.storage`` flip-flop (``clk_rx``), whose
+       output ``scan_out[7]`` was timed against ``clk_core``
+   * - ``grid``, ``ir``
+     - fail, error
+     - the zone trees' root buffers ``zone_*_1`` had no supply pins joined,
+       since ``flow/zones.tcl`` marked them do not touch before the flow's
+       ``global_connect``, which skips such cells
+   * - ``clocks``
+     - open
+     - every clock figure passed; only the pending row for the clocks that
+       run 016 had missed was left to remove
+   * - ``design``, ``size``, ``structure``, ``bench``, ``equiv``,
+       ``antenna``, ``coverage``, ``placement``, ``parasitics``,
+       ``corners``, ``exceptions``, ``constrained``, ``sdc``, ``power``
+     - pass
+     -
+
+``lvs``, ``routing``, ``gatesim``, ``levels``, ``goals`` and ``faults`` of
+that run were not read before the machine that held it was replaced, and the
+timing ECO started on it did not finish for the same reason. Commit 2dd6b2b
+joins the supplies before any cell is marked do not touch and times
+``scan_out[7]`` against ``clk_rx``; the ECO stage of ``make signoff`` is meant
+to repair the setup and electrical misses. Run 019 is the clean-checkout run
+of that commit.
+
+.. image:: 018-routed.png

@@ -17,3 +17,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 015,clock tree trials on run 014's placement,,,,,,
 016,sign-off without drc and mutants (clean checkout with run 015's tree; ECO routing stopped),-2.59,-76.17,-0.011,0,1,
 017,global-route probe of the revised floorplan (func setup at global route; routing stopped),-0.604,-5.7,,0,,
+018,clock zones at global route then routed (sign-off without drc and mutants),-0.104,-0.443,,0,0,
