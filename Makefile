@@ -6,14 +6,24 @@ export PDK_ROOT FLOW_HOME PYTHON
 CORES     ?= 8
 SIGNOFF   := signoff run signoff/slss.toml -j $(CORES)
 
-.PHONY: ci ci-checks model-test unit cases bench coverage mutants xcheck early signoff own-checks scan-shift \
+.PHONY: ci ci-checks ci-place model-test unit cases bench coverage mutants xcheck early signoff own-checks scan-shift \
 	check-floorplan-final clock-report enable-report idle-ratio gate-workload xcheck-final netlist-bench
 
 # The flow through placement (8 cores) runs beside the checks (6 cores), which run one
-# after another, and the early sign-off reads what the flow placed.
+# after another, and the early sign-off reads what the flow placed. CI places into a folder
+# of its own without the timing- and routability-driven passes of global placement, which
+# take 10 of its 12 minutes: the flow check, the floorplan check and the early sign-off
+# read constraints, taps, macros, pins and chains, which those passes do not change, and
+# the full flow (make place, make signoff) runs them with the passes on.
+CI_BUILD = build/ci
+CI_PLACE = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
 ci:
-	$(MAKE) -j2 --no-print-directory ci-checks ci-flow
-	$(MAKE) --no-print-directory early
+	$(MAKE) -j2 --no-print-directory ci-checks ci-place
+	$(MAKE) --no-print-directory early FLOW_BUILD=$(CI_BUILD)
+
+ci-place:
+	$(MAKE) --no-print-directory ci-flow FLOW_BUILD=$(CI_BUILD) ORFS_SETTINGS='$(CI_PLACE)'
 
 ci-checks:
 	$(MAKE) --no-print-directory model-test unit xcheck bench coverage mutants CORES=6

@@ -14,7 +14,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LOG_DIR=$(FLOW_BUILD)/logs \
 	REPORTS_DIR=$(FLOW_BUILD)/reports \
 	OBJECTS_DIR=$(FLOW_BUILD)/objects \
-	NUM_CORES=$(FLOW_CORES)
+	NUM_CORES=$(FLOW_CORES) $(ORFS_SETTINGS)
 
 OPENROAD_CHECK = openroad -exit -no_init -threads $(FLOW_THREADS)
 
