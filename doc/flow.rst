@@ -801,11 +801,16 @@ data and whose delays are taken against the ``clk_rx`` pin.
      - ``clk_core``
      - 0 / 3.5
      - 0 / 3.5
-   * - ``scan_in``, ``scan_en``, ``test_mode`` in, ``scan_out`` out
+   * - ``scan_in``, ``scan_en``, ``test_mode`` in, ``scan_out[6:0]`` out
      - func
      - ``clk_core``
      - 0 / 3.472
      - 0 / 3.472
+   * - ``scan_out[7]`` out, the end of the chain of ``clk_rx`` flip-flops
+     - func
+     - ``clk_rx``
+     -
+     - 0 / 26.042
    * - every port but ``clk_scan``
      - shift
      - ``clk_scan``

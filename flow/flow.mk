@@ -18,7 +18,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD_CHECK = openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts route layout eco views ci-flow flow-check check-floorplan check-floorplan-cases
+.PHONY: synth floorplan place cts route layout layout-parasitics eco views ci-flow flow-check check-floorplan check-floorplan-cases
 
 synth:
 	$(ORFS) synth
@@ -40,11 +40,22 @@ route: cts
 layout: route
 	$(ORFS) finish
 
-# Timing ECO on the finished database (flow/eco.tcl), with the sign-off run's parasitics
-# where ECO_PARASITICS names that run's folder, then the final report and the GDS of its
-# result in a folder of its own. The finished database stays as the flow left it.
-ECO_PARASITICS ?=
-eco: layout
+# The sign-off command's extraction of the finished database, which the ECO repairs against.
+# The flow's own extraction read setup 0.47 ns better than sign-off on the same layout
+# (+0.37 ns on run 019's routed database, -0.104 ns at sign-off on run 018's), so an ECO
+# that read it left the misses in place.
+LAYOUT_SIGNOFF = build/signoff/layout
+layout-parasitics: layout
+	signoff run signoff/slss.toml -j $(CORES) -D final=$(FLOW_BUILD) --only parasitics --out $(LAYOUT_SIGNOFF)
+	test -f $(LAYOUT_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+	test -f $(LAYOUT_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+# Timing ECO on the finished database (flow/eco.tcl), with the sign-off command's
+# parasitics of that database (ECO_PARASITICS names the folder; empty, the flow's own
+# extraction stands in), then the final report and the GDS of its result in a folder of
+# its own. The finished database stays as the flow left it.
+ECO_PARASITICS ?= $(LAYOUT_SIGNOFF)/parasitics
+eco: layout-parasitics
 	mkdir -p $(ECO_BUILD)/results $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/objects
 	$(ORFS) LOG_DIR=$(ECO_BUILD)/logs REPORTS_DIR=$(ECO_BUILD)/reports \
 		ECO_RESULTS_DIR=$(ECO_BUILD)/results ROUTE_DRC_REPORT=$(FLOW_BUILD)/reports/5_route_drc.rpt \

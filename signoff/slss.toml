@@ -2,10 +2,15 @@ include = "signoff/slss.limits.toml"
 design = "design.json"
 patience = 4
 
+# final names the flow folder of the sign-off database: the ECO's by default, and the
+# routed database's (-D final=build/slss) for the extraction that the ECO repairs against
+[vars]
+final = "build/slss_eco"
+
 [files]
 synth = "build/slss/results/1_synth.v"
-odb = "build/slss_eco/results/6_final.odb"
-gds = "build/slss_eco/results/6_final.gds"
+odb = "$final/results/6_final.odb"
+gds = "$final/results/6_final.gds"
 
 # functional mode comes first, so it is the main one
 [[mode]]
