@@ -65,14 +65,9 @@ proc changed_nets { block before } {
   return [dict keys $nets]
 }
 
-# Repair never changes the pins of the trunk's nets, which are do-not-touch. Their wires
-# stay, because routed again they came out 60 um shorter and moved the ungated tap 0.24 ns.
 proc clear_wires { block names } {
   set cleared 0
   foreach name $names {
-    if { [string match trunk_* $name] || [string match zone_*_feed $name] } {
-      continue
-    }
     set net [$block findNet $name]
     if { $net ne "NULL" && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -144,6 +139,17 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 
+# Repair never changes the pins of the trunk's nets, which are do-not-touch, but their
+# routing is cleared and routed again with everything else. Kept, the detailed router's
+# incremental pass ripped up and rerouted parts of these non-default-rule nets without
+# joining them again: in run 019 eight of the 14 trunk and zone feed nets were open in
+# the sign-off extraction, and setup fell from -0.10 to -0.92 ns. Routed again from their
+# global routes they change length, so the clock figures are those of the ECO database.
+foreach net [$block getNets] {
+  if { [string match trunk_* [$net getName]] || [string match zone_*_feed [$net getName]] } {
+    lappend touched [$net getName]
+  }
+}
 puts "eco: [llength [lsort -unique $touched]] nets touched, [clear_wires $block $touched] routed nets cleared"
 set unrouted {}
 foreach net [$block getNets] {
