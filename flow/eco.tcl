@@ -101,6 +101,7 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+source flow/slew_buffers.tcl
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 

@@ -1,0 +1,54 @@
+# Nets still over the slew limit after repair_design, each buffered at its driver
+# repair_design sizes its buffers with wire-load estimates on the nets that it changes
+# (EST-0027), so a net that the detailed router took round an SRAM, about 1 mm where
+# placement saw 470 um, can keep its weak driver: in run 019 seven two-pin nets of the
+# capture column's read multiplexer stayed at 2.55 to 3.02 ns against 2.507. Each net that
+# the extraction still shows over the limit gets an sg13g2_buf_8 beside its driver, which
+# then drives the wire. Clock and do-not-touch nets and nets driven by a port are left.
+with_output_to_variable slew_report { report_check_types -max_slew -violators -no_line_splits }
+set slew_nets {}
+foreach line [split $slew_report "\n"] {
+  if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line - name] } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" } {
+    continue
+  }
+  dict set slew_nets [get_full_name $net] 1
+}
+set slew_count 0
+foreach name [dict keys $slew_nets] {
+  set net [[ord::get_db_block] findNet $name]
+  if { $net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK" } {
+    puts "slew_buffers: $name left (clock, special or do not touch)"
+    continue
+  }
+  set driver ""
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      set driver $term
+    }
+  }
+  if { $driver eq "" } {
+    puts "slew_buffers: $name left (driven by a port)"
+    continue
+  }
+  set inst [$driver getInst]
+  if { [[$inst getMaster] isBlock] } {
+    puts "slew_buffers: $name left (driven by an SRAM)"
+    continue
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  incr slew_count
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name eco_slew_$slew_count -net_name eco_slew_net_$slew_count
+  puts "slew_buffers: $name from [$inst getName] ([[$inst getMaster] getName]) buffered by eco_slew_$slew_count"
+}
+puts "slew_buffers: $slew_count nets buffered"
