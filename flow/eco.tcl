@@ -188,6 +188,7 @@ source flow/trunk_keep.tcl
 
 # global_connect skips a cell marked do not touch, and run 018's zone roots were left
 # without supplies that way, so those cells are freed for it.
+source flow/rail_trim.tcl
 filler_placement $::env(FILL_CELLS)
 set kept {}
 foreach inst [$block getInsts] {
