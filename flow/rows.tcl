@@ -1,5 +1,22 @@
 # Rows stop 10 um short of every SRAM, so that no cell blocks a pin edge.
+# cut_rows leaves a row whole when a cell is already placed in it (ODB-0386), and the
+# result_out registers stand at the east pins from flow/pins.tcl on: in run 019 the 57 rows
+# beside them ran across the capture bank 3 SRAM, with their Metal1 rails. The placed
+# cells are lifted for the cut and put back where they were.
+set lifted {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] && [$inst isPlaced] } {
+    lappend lifted [list $inst [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    $inst setPlacementStatus NONE
+  }
+}
 cut_rows -halo_width_x 10 -halo_width_y 10 -row_min_width 10
+foreach item $lifted {
+  lassign $item inst location orient status
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus $status
+}
 
 # Rows under the keep-out are removed, so the Metal1 rails stay out of it too. The first
 # row above it goes as well, because its lower rail would lie on the keep-out's edge, half
