@@ -569,8 +569,14 @@ seen a few hundred microns. In run 014 such nets gave 140 slew and 76
 capacitance violations and a setup miss of 5.5 ns.
 
 ``flow/eco.tcl`` therefore works on the finished database with extracted
-parasitics, the sign-off run's for each corner where ``ECO_PARASITICS`` names
-its folder and the flow's ``6_final.spef`` otherwise, in this order:
+parasitics. ``make layout-parasitics`` has the sign-off command extract the
+routed database (``signoff run signoff/slss.toml -D final=build/slss --only
+parasitics``), and the ECO reads that extraction for each corner from the
+folder that ``ECO_PARASITICS`` names; with it empty, the flow's
+``6_final.spef`` stands in for both corners. On run 019's routed database the
+flow's extraction read the worst ``func`` setup slack at +0.37 ns and the
+sign-off extraction at -0.10 ns, so an ECO on the flow's own repaired nothing.
+The steps:
 
 #. the state of every instance is noted (master, place, orientation and the
    net on each pin), fill cells are removed and global routing is opened
@@ -579,13 +585,22 @@ its folder and the flow's ``6_final.spef`` otherwise, in this order:
    into groups of at most 8 by place, each behind an sg13g2_buf_16
 #. ``flow/rx_balance.tcl`` pads the ``clk_rx`` root where it is still short of
    its target (see Target latencies)
-#. ``repair_design`` with a slew and capacitance margin of 20%, then setup
-   repair with a 0.05 ns margin and hold repair with a 0.05 ns margin
+#. ``repair_design`` with a slew and capacitance margin of 20%. It sizes its
+   buffers with wire-load estimates on the nets that it changes (EST-0027),
+   and in run 019 it left seven two-pin nets of the capture column's read
+   multiplexer, each routed about 1 mm round an SRAM, at 2.55 to 3.02 ns
+   against 2.507. ``flow/slew_buffers.tcl`` then puts an sg13g2_buf_8 beside
+   the driver of every net that the extraction still shows over the slew
+   limit, clock and do-not-touch nets aside
+#. setup repair with a 0.05 ns margin and hold repair with a 0.05 ns margin
 #. the new and resized cells are legalized with every unchanged cell locked,
    and the wires are cleared of every net of an instance that is new,
    removed or changed in any way, clock nets included, and of every net that
-   the flow's detailed router left with a violation. The trunk's nets keep
-   their wires.
+   the flow's detailed router left with a violation. The trunk and zone feed
+   nets are cleared too: with their wires kept, the incremental detailed
+   route ripped up and rerouted eight of these non-default-rule nets without
+   joining them again, and the sign-off extraction of run 019 found them
+   open
 #. global routing closes and antenna diodes go in on the global routes. The
    antenna repair draws every unrouted net's global route as wires and leaves
    them while other nets are routed in detail, so those wires are cleared
