@@ -89,12 +89,23 @@ Sign-off
      - fail
      - 15 pins over the slew limit in each mode, worst ``_331314_/B1``
        3.023 ns against 2.507
-   * - ``grid``, ``crossings``, ``clocks``, ``sdc``, ``constrained``,
-       ``exceptions``, ``power``, ``placement``, ``corners``, ``antenna``,
-       ``equiv``, ``structure``, ``size``, ``bench``, ``coverage``,
-       ``design``, ``lock``
+   * - ``lvs``
+     - fail
+     - "26835 faults at the macro's edge: a wire touches its inner Metal1 at
+       (223.68, 937.55)" and more, on the capture bank 3 SRAM; "8 opens:
+       trunk_capture_net_0 is in 2 pieces" and seven more trunk and zone
+       feed nets
+   * - ``routing``
+     - fail
+     - the same eight nets open, and 26 minimum-area faults on Metal2 to
+       Metal4, each on one of those nets
+   * - ``grid``, ``ir``, ``crossings``, ``clocks``, ``sdc``,
+       ``constrained``, ``exceptions``, ``power``, ``placement``,
+       ``corners``, ``antenna``, ``macros``, ``equiv``, ``structure``,
+       ``size``, ``rtl``, ``bench``, ``gatesim``, ``coverage``,
+       ``mutants``, ``design``, ``lock``
      - pass
-     -
+     - ``mutants`` with the five survivors that doc/verification.rst lists
 
 Diagnosis
 =========
@@ -116,6 +127,17 @@ route runs round the SRAM between them on Metal5 and up Metal4 at x = 452 um,
 about 980 um in all (``_087477_`` from ``_331312_/Y`` to ``_331314_/B1``). The
 ECO's ``repair_design`` counts them but sizes its buffers without their
 parasitics (EST-0027), so they stay.
+
+The LVS faults lie on the Metal1 followpins of the rows at y = 926 to
+1,142 um, 3.78 um apart. ``cut_rows`` in ``flow/rows.tcl`` had left those 57
+rows whole across the capture bank 3 SRAM, because each held a placed cell
+(ODB-0386): the ``result_out`` registers, which ``flow/pins.tcl`` places at
+the east pins before the rows are cut. pdngen then drew 51 followpins through
+the SRAM. Run 018 had the same rows, but its LVS result was not read. Commit
+93772e5 lifts the placed cells for the cut and puts them back, and the ECO
+cuts back any Metal1 supply shape that still crosses an SRAM
+(``flow/rail_trim.tcl``, commit 167f695), which mends a database from before
+that fix.
 
 Own checks
 ==========
