@@ -100,6 +100,11 @@ source flow/rx_balance.tcl
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+# The repair sizes the buffers that it adds with wire-load estimates (EST-0027), which see
+# no wire: in run 020 it split a decoder net over the fanout limit with an sg13g2_buf_1
+# that then drove 184 fF of routed load in 1.04 ns, on each of the 8 setup misses
+# (-0.65 ns). The two weakest buffers are left out of the ECO's choice.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 source flow/slew_buffers.tcl
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
