@@ -587,7 +587,10 @@ The steps:
    its target (see Target latencies)
 #. ``repair_design`` with a slew and capacitance margin of 20%. It sizes its
    buffers with wire-load estimates on the nets that it changes (EST-0027),
-   and in run 019 it left seven two-pin nets of the capture column's read
+   so sg13g2_buf_1 and sg13g2_buf_2 are left out of its choice: in run 020
+   an sg13g2_buf_1 that it put on a decoder net over the fanout limit drove
+   184 fF of routed load in 1.04 ns, on each of the eight setup misses. In
+   run 019 it also left seven two-pin nets of the capture column's read
    multiplexer, each routed about 1 mm round an SRAM, at 2.55 to 3.02 ns
    against 2.507. ``flow/slew_buffers.tcl`` then puts an sg13g2_buf_8 beside
    the driver of every net that the extraction still shows over the slew
