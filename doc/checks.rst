@@ -658,36 +658,41 @@ database).
 What has been run
 =================
 
-On the routed databases of runs 014 and 016, with the sign-off command's
-slow-corner SPEF:
+On the ECO databases of runs 020 and 019, with the sign-off command's
+slow-corner SPEF of each (``make own-checks``; run 016 and run 014 are in
+their run records):
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - check
-     - run 016
-     - run 014
+     - run 020
+     - run 019
    * - reset state
-     - PASS on the routed netlist
-     - PASS on the routed netlist
+     - PASS on the final netlist
+     - PASS on the final netlist
    * - clock figures
-     - FAIL: insertion 3.162 ns, ``clk_core`` skew 0.872 ns; ``clk_rx``
-       skew 0.174 ns, gate window 75 ps, ``clk_axi`` offset 0.238 ns pass
-     - FAIL: insertion 3.499 ns, ``clk_core`` skew 1.097 ns; ``clk_rx``
-       skew 0.161 ns, gate window 58 ps, ``clk_axi`` offset 0.240 ns pass
+     - PASS: insertion 2.364 ns, ``clk_core`` skew 0.363 ns, ``clk_rx``
+       skew 0.076 ns, gate window 87 ps, ``clk_axi`` offset 0.246 ns
+     - PASS: insertion 2.191 ns, ``clk_core`` skew 0.514 ns, ``clk_rx``
+       skew 0.076 ns, gate window 146 ps, ``clk_axi`` offset 0.465 ns, read
+       over eight open trunk nets
    * - gate enables
-     - PASS, all eight checked
-     - PASS: ``GATE`` setup slack 4.77 to 5.30 ns, ``SCE`` 18.24 to
-       18.67 ns, all eight checked
+     - PASS: ``GATE`` setup slack 5.675 to 6.099 ns, ``SCE`` 18.552 to
+       19.096 ns, all eight checked
+     - PASS: ``GATE`` 5.528 to 5.995 ns, ``SCE`` 18.576 to 19.207 ns
    * - floorplan
-     - PASS, 64.45% as placed
-     - PASS, 64.47% as placed
+     - PASS, 64.34% as placed, SRAMs, pins, keep-out and layers
+     - PASS, 64.34% as placed
    * - scan shift
      - PASS: 8 chains, 11,326 scan flip-flops
      - PASS: 8 chains, 11,326 scan flip-flops
    * - idle ratio
-     - PASS, 10.15%
-     - 10.10% with the flow's own extraction, an estimate
+     - PASS, 9.62% (9.300 mW idle, 96.684 mW at full load)
+     - PASS, 9.56%
+   * - directed bench runs on the final netlist
+     - running when this table was written
+     - PASS: stream_break, registers, offset_high, offset_low, crc_fail
 
 The RTL passes the reset check as well, and its self-test fails as it must.

@@ -261,8 +261,12 @@ nets that turn round a store (F4 to F8).
        points (DRT-1231) next to cells that the repair had placed, three
        times on run 016, and clearing more nets made it worse.
      - serious
-     - See doc/flow.rst, Timing ECO.
-     - The ECO stage of ``make signoff``.
+     - See doc/flow.rst, Timing ECO. The leftover global-route wires of the
+       antenna repair were the cause; they are cleared before the detailed
+       route.
+     - The ECO stage of ``make signoff``: in run 019 it routed 742 nets to 0
+       violations with no stop, but left eight trunk nets open, which it now
+       routes again (runs 019 and 020).
    * - C5
      - In ``shift`` the ``clk_rx`` registers arrive about 1.7 ns ahead of the
        ``clk_core`` mean, so the port skew of ``clk_scan`` reads 1.66 ns against
@@ -272,7 +276,10 @@ nets that turn round a store (F4 to F8).
        built at the tree stage: ``clk_rx`` padded at its root towards 1.6 ns,
        under the 1.8 ns ``rx_`` hold bound and within 0.9 ns of the
        ``clk_core`` mean.
-     - Sign-off port skew in ``shift``, hold on the ``rx_`` inputs in ``func``.
+     - Sign-off port skew in ``shift``, hold on the ``rx_`` inputs in
+       ``func``: ``clocks`` passed all 16 items in run 019, with the
+       ``clk_rx`` mean at 1.502 ns against 2.377 ns for ``clk_core`` after the
+       tree.
    * - C6
      - Bench gaps that could still force an RTL change: no abort while the
        decoder region is awake, two secondary detection lanes that never

@@ -9,12 +9,13 @@ runs from ``clk_core`` at 115.2 MHz and takes ``clk_axi``, ``clk_rx`` and
 place, power, clock and time the block. The ports and registers are specified
 in :doc:`interface` and the design in :doc:`plan`.
 
-The figures are those of run 016, the current routed database, unless a
-table names another run. Run 016 is not signed off. Its open items are listed
-under `Known limitations`_, and the floorplan is being reworked for the
-release run, so pin positions, the trunk and every latency below will change.
-The generated tables are refreshed from the release database as described
-under `Refreshing the tables`_.
+The generated tables below were written from run 016's database, the last
+one with a sign-off folder when the hand-off scripts were written, and the
+floorplan has changed since: pin positions, the trunk and every latency in
+them are those of run 016, not of the current design, until they are
+refreshed from the release database as described under `Refreshing the
+tables`_. The current state is that of run 020 (see `Known limitations`_),
+which is not signed off.
 
 Hand-off views
 ==============
@@ -602,36 +603,25 @@ then read 0.
 Known limitations
 =================
 
-* Run 016 is not signed off. Setup at the slow corner in ``func`` misses by
-  2.59 ns at 239 of 23,072 endpoints, on nets routed round the SRAM rows, and
-  hold at the fast corner by 0.011 ns at four SRAM address pins. The Liberty
-  models carry these paths as they are.
-* The ``clk_core`` insertion delay is 3.125 ns against 2.7 and its skew
-  0.858 ns against 0.6 (run 016, slow corner, from the latency tables), from
-  tree leaves routed round an SRAM row. The region means lie between 2.43
-  and 2.55 ns. The project's clock report gives 3.162 ns and 0.872 ns for the
-  same database. It reads the kit's cell Liberty from the PDK (revision
-  0.1.4), while sign-off and these tables read the flow's copy (revision
-  0.1.3).
-* 128 pins are over the slew limit and 81 over the capacitance limit, and
-  one clock buffer drives 16 loads against 8 (run 016).
-* One Metal5 short between ``net30244`` and a ``VDD`` strap, which the
-  router left, also fails LVS in run 016. The GDS holds it.
-* In scan shift the ``clk_rx`` registers sit 1.66 ns ahead of the
-  ``clk_core`` mean against a port skew limit of 1.2 ns (run 016).
-* Chain 7 ends on ``u_rx_fifo.write_gray[0]``, which feeds a synchronizer,
-  so the crossing check fails at ``scan_out[7]`` in run 016. The stitching
-  now keeps chain ends off such flip-flops, from the next run on.
-* In ``func`` chain 7 ends on a ``clk_rx`` flip-flop, so ``scan_out[7]`` is
-  bounded only by the crossing's ``set_max_delay -ignore_clock_latency``,
-  which drops a reference register's latency but not a number. At that port
-  the hand-off SDC is looser than the original constraints by the written
-  ``clk_core`` latency (2.49 ns at the slow corner in run 016). The
-  comparison script names the port and requires exactly that difference.
+* The block is not signed off. Run 020, the ECO database of run 019's routed
+  layout, misses setup at the slow corner in ``func`` by 0.653 ns at 8 of
+  23,071 decoder endpoints, through one weak buffer that the ECO added. Hold
+  is met at every corner in both modes. The fix is committed and not yet run
+  to sign-off.
+* DRC has not run on an ECO database with the current fixes.
+* The generated tables (trunk, latencies, pins, supplies, keep-out) are those
+  of run 016's floorplan and tree; the clock figures of run 020 are
+  insertion 2.364 ns, ``clk_core`` skew 0.363 ns, ``clk_rx`` skew 0.076 ns,
+  gate window 87 ps and ``clk_axi`` 0.246 ns off the ``clk_core`` mean
+  (slow corner, sign-off extraction).
+* ``scan_out[7]`` leaves from the chain of ``clk_rx`` flip-flops and is timed
+  against ``clk_rx`` in ``func``, with 40% of that clock's period; the other
+  scan outputs are timed against ``clk_core``.
 * The abstract obstructs the keep-out on every layer (see `Keep-out`_).
 * The offset that the top may leave between the ``clk_core`` and ``clk_axi``
   pins has no figure yet (see `Clocks`_).
-* The IR-drop figure is an estimate (see `Supplies and IR drop`_).
+* The IR-drop figure is an estimate with ideal supplies at the TopMetal2 pins
+  (see `Supplies and IR drop`_): 0.21% on VDD and 0.20% on VSS in run 020.
 
 Refreshing the tables
 =====================
