@@ -18,5 +18,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 016,sign-off without drc and mutants (clean checkout with run 015's tree; ECO routing stopped),-2.59,-76.17,-0.011,0,1,
 017,global-route probe of the revised floorplan (func setup at global route; routing stopped),-0.604,-5.7,,0,,
 018,clock zones at global route then routed (sign-off without drc and mutants),-0.104,-0.443,,0,0,
-019,clean checkout make signoff; the ECO left eight trunk nets open (drc not yet read),-0.916,-4.281,-0.102,0,,
+019,clean checkout make signoff; the ECO left eight trunk nets open,-0.916,-4.281,-0.102,0,0,
 020,ECO with its three causes fixed on run 019 routed database (sign-off without drc and mutants),-0.653,-2.507,,0,0,
