@@ -190,21 +190,36 @@ foreach inst [$block getInsts] {
 if { ![dict exists $trunk trunk_spine_0] || ![dict exists $trunk trunk_spine_1] } {
   handoff_fail "the database has no trunk spine (trunk_spine_0, trunk_spine_1)"
 }
+# Each branch is a chain trunk_BRANCH_0 to trunk_BRANCH_N, whose last buffer is the tap
+# (N is 1 with one buffer stage a branch, 2 with two).
 set branches {}
-foreach name [lsort [dict keys $trunk]] {
-  if { [regexp {^trunk_([a-z]+)_2$} $name - branch] } {
-    lappend branches $branch
+set last {}
+foreach name [lsort -dictionary [dict keys $trunk]] {
+  if { [regexp {^trunk_([a-z]+)_([0-9]+)$} $name - branch index] && $branch ne "spine" } {
+    if { $branch ni $branches } {
+      lappend branches $branch
+    }
+    if { ![dict exists $last $branch] || $index > [dict get $last $branch] } {
+      dict set last $branch $index
+    }
   }
 }
 if { [llength $branches] != 5 || "ungated" ni $branches } {
   handoff_fail "expected four gated branches and the ungated one, found [join $branches {, }]"
 }
+proc tap_of { branch } {
+  return trunk_${branch}_[dict get $::last $branch]
+}
 set order {trunk_spine_0 trunk_spine_1}
 foreach branch $branches {
-  foreach suffix {0 1 2 gated} {
-    if { [dict exists $trunk trunk_${branch}_$suffix] } {
-      lappend order trunk_${branch}_$suffix
+  for { set index 0 } { $index <= [dict get $last $branch] } { incr index } {
+    if { ![dict exists $trunk trunk_${branch}_$index] } {
+      handoff_fail "trunk branch $branch has no trunk_${branch}_$index"
     }
+    lappend order trunk_${branch}_$index
+  }
+  if { [dict exists $trunk trunk_${branch}_gated] } {
+    lappend order trunk_${branch}_gated
   }
 }
 foreach name [dict keys $trunk] {
@@ -230,8 +245,8 @@ lassign [center [dict get $trunk trunk_spine_1]] branch_x branch_y
 set rows {}
 foreach branch $branches {
   set points [list [list $branch_x $branch_y]]
-  foreach suffix {0 1 2} {
-    lappend points [center [dict get $trunk trunk_${branch}_$suffix]]
+  for { set index 0 } { $index <= [dict get $last $branch] } { incr index } {
+    lappend points [center [dict get $trunk trunk_${branch}_$index]]
   }
   set planned 0
   for { set i 1 } { $i < [llength $points] } { incr i } {
@@ -239,10 +254,10 @@ foreach branch $branches {
     lassign [lindex $points $i] x1 y1
     set planned [expr { $planned + abs($x1 - $x0) + abs($y1 - $y0) }]
   }
-  set tap [dict get $trunk trunk_${branch}_2]
+  set tap [dict get $trunk [tap_of $branch]]
   lassign [center $tap] x y
   lappend rows [list $branch [um $planned] "[um $x], [um $y]" \
-    [arrival func slow trunk_${branch}_2/X clk_core] [arrival func fast trunk_${branch}_2/X clk_core]]
+    [arrival func slow [tap_of $branch]/X clk_core] [arrival func fast [tap_of $branch]/X clk_core]]
 }
 lassign [center [dict get $trunk trunk_spine_0]] x0 y0
 set spine [expr { abs($branch_x - $x0) + abs($branch_y - $y0) }]
