@@ -103,11 +103,15 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 # The repair sizes the buffers that it adds with wire-load estimates (EST-0027), which see
 # no wire: in run 020 it split a decoder net over the fanout limit with an sg13g2_buf_1
 # that then drove 184 fF of routed load in 1.04 ns, on each of the 8 setup misses
-# (-0.65 ns). The two weakest buffers are left out of the ECO's choice.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# (-0.65 ns), and with buf_1 and buf_2 left out it took the delay cell
+# sg13g2_dlygate4sd3_1 for the same net (1.47 ns, run 021). For slew, fanout and setup
+# repair the two weakest buffers and the delay cells are left out of its choice; hold
+# repair gets the delay cells back.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 source flow/slew_buffers.tcl
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Cells that the repair left as they were are locked, so that only new and resized cells
