@@ -587,9 +587,11 @@ The steps:
    its target (see Target latencies)
 #. ``repair_design`` with a slew and capacitance margin of 20%. It sizes its
    buffers with wire-load estimates on the nets that it changes (EST-0027),
-   so sg13g2_buf_1 and sg13g2_buf_2 are left out of its choice: in run 020
-   an sg13g2_buf_1 that it put on a decoder net over the fanout limit drove
-   184 fF of routed load in 1.04 ns, on each of the eight setup misses. In
+   so sg13g2_buf_1, sg13g2_buf_2 and the delay cells are left out of its
+   choice until hold repair: in run 020 an sg13g2_buf_1 that it put on a
+   decoder net over the fanout limit drove 184 fF of routed load in 1.04 ns,
+   on each of the eight setup misses, and in run 021, without the two
+   buffers, it took sg13g2_dlygate4sd3_1 there (1.47 ns). In
    run 019 it also left seven two-pin nets of the capture column's read
    multiplexer, each routed about 1 mm round an SRAM, at 2.55 to 3.02 ns
    against 2.507. ``flow/slew_buffers.tcl`` then puts an sg13g2_buf_8 beside
