@@ -20,3 +20,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 018,clock zones at global route then routed (sign-off without drc and mutants),-0.104,-0.443,,0,0,
 019,clean checkout make signoff; the ECO left eight trunk nets open,-0.916,-4.281,-0.102,0,0,
 020,ECO with its three causes fixed on run 019 routed database (sign-off without drc and mutants),-0.653,-2.507,,0,0,
+021,ECO without buf_1 and buf_2 on run 019 routed database (sign-off without drc and mutants),-0.783,-4.076,,0,0,
