@@ -692,7 +692,7 @@ their run records):
      - PASS, 9.62% (9.300 mW idle, 96.684 mW at full load)
      - PASS, 9.56%
    * - directed bench runs on the final netlist
-     - running when this table was written
+     - PASS: stream_break, registers, offset_high, offset_low, crc_fail
      - PASS: stream_break, registers, offset_high, offset_low, crc_fail
 
 The RTL passes the reset check as well, and its self-test fails as it must.

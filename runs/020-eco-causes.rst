@@ -60,8 +60,11 @@ Sign-off
 
 Sign-off ran every check but ``drc``, ``mutants`` and ``record`` on the ECO
 database, from a checkout of commit 167f695, on 10 jobs beside run 019's
-``drc``. ``rtl``, ``levels``, ``goals`` and ``faults`` had not reported when
-this record was written.
+``drc``. It ended ``SIGNOFF FAIL slss (not signed off): 26 passed; failed:
+slack; not applicable: frozen, rebuilt, levels, faults; not run: mutants, drc,
+record``. Its figures include 86,417 logic cells, 110,168 placed cells, line
+and branch coverage of 98.75% and 97.94%, hold slack of at least 0.043 ns
+(``shift``, fast corner) and 71.98 mW.
 
 .. list-table:: Sign-off of run 020 against run 019, slow corner unless named
    :header-rows: 1
@@ -89,8 +92,8 @@ this record was written.
    * - ``clocks``, ``grid``, ``ir``, ``crossings``, ``sdc``,
        ``constrained``, ``exceptions``, ``power``, ``placement``,
        ``corners``, ``antenna``, ``macros``, ``equiv``, ``structure``,
-       ``size``, ``bench``, ``gatesim``, ``coverage``, ``design``,
-       ``lock``
+       ``size``, ``bench``, ``gatesim``, ``coverage``, ``rtl``, ``goals``,
+       ``design``, ``lock``
      - pass
      - pass; IR drop 0.21% on VDD and 0.20% on VSS
 

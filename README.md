@@ -20,13 +20,14 @@ no violation, but its timing ECO left eight trunk nets open and seven
 capture-column nets over the slew limit, and 57 rows had been left whole
 across one SRAM, whose Metal1 rails the LVS found on the SRAM's own Metal1.
 Run 020 repeated the ECO on run 019's routed database with those three causes
-fixed and ran every sign-off check but `drc` and `mutants`: each passed but
-`slack` (setup -0.653 ns at 8 decoder endpoints, on a fanout buffer that the
-ECO sized without its wire); `rtl`, `levels`, `goals` and `faults` had not
-reported when these figures were written, and `drc` ran only on run 019's
-database. The ECO now leaves the two weakest
-buffers out of its choice (commit 9eca51c), and the rows are cut at their
-cause (commit 93772e5), which needs a new run from the floorplan. Every open
+fixed and ran every sign-off check but `drc`, `mutants` and `record`: 26
+passed and only `slack` failed (setup -0.653 ns at 8 decoder endpoints, on a
+fanout buffer that the ECO had sized without its wire; `levels` and `faults`
+have nothing to judge here). `drc` has run only on run 019's database. Run 021
+left the two weakest buffers out of the ECO and got a delay cell on the same
+net (-0.783 ns); the ECO now leaves the delay cells out of that repair too
+(commit 37ce0b3). The rows are cut at their cause (commit 93772e5), which
+needs a new run from the floorplan. Every open
 item stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -38,11 +39,11 @@ another run; the own checks read the sign-off command's slow-corner SPEF.
 |---|---|---|---|
 | search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 020 |
 | result latency | at most 11,520 cycles | 6,272 | bench `test=workload`, run 020 |
-| bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | runs 019, 020 |
-| coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% (passes in runs 019 and 020) | CI run of commit e9eb056 |
+| bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 020 |
+| coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% | run 020 |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (passes in run 019; five survivors, doc/verification.rst) | CI run of commit e9eb056 |
-| synthesized logic cells (size check) | at most 96,000 | 86,417 (run 014); the size check passes in runs 019 and 020 on the same RTL | run 014 |
-| cells in the final netlist | about 32,000 (the plan's estimate) | 110,075 | run 019 |
+| synthesized logic cells (size check) | at most 96,000 | 86,417 | run 020 |
+| cells as placed | about 32,000 (the plan's estimate) | 110,168 | run 020 |
 | starting utilization | 52% | 51.88% (64.34% as placed) | run 019 |
 | global route overflow | none | 0 | run 019 |
 | detailed route violations | none | 0 after the flow's route and after the ECO | runs 019, 020 |
