@@ -71,7 +71,7 @@ chain 7 ends in its own domain, so `crossings` passes; every cell is powered
 routing and LVS are clean.
 
 Open, each in `signoff/pending`: setup in `func` (-0.653 ns, run 020; the
-ECO's buffer choice is fixed in commit 9eca51c and not yet run to sign-off);
+ECO's cell choice is fixed in commit 37ce0b3 and not yet run to sign-off);
 DRC of an ECO database; a full `make signoff` from a clean checkout with the
 row fix of commit 93772e5, recorded; and release 1.0, which waits for a run
 that passes.
