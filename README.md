@@ -55,9 +55,9 @@ another run; the own checks read the sign-off command's slow-corner SPEF.
 | idle power ratio | at most 15% of full load | 9.62%: standard cells 9.300 mW idle (1,455,728 to 1,559,888 ns of the workload) against 96.684 mW at full load (1,350,318 to 1,401,208 ns) | run 020 |
 | static IR drop | at most 3% per rail | VDD 0.21%, VSS 0.20%, with ideal supplies at the TopMetal2 pins (the top's drop adds to it) | run 020 |
 | setup, `func`, slow corner | no negative slack | -0.653 ns at 8 of 23,071 endpoints | run 020 |
-| hold, both modes, every corner | no negative slack | met | run 020 |
+| hold, both modes, every corner | no negative slack | met, worst 0.043 ns (`shift`, fast corner) | run 020 |
 | LVS | clean | clean, 13 of 13 items | run 020 |
-| DRC | clean | not yet read for run 019; not run on run 020 | run 019 |
+| DRC | clean | not clean in run 019: 13,113 M1.b, 5,852 M1.e, 164 NW.b1 and 3 NBL.b, all over the capture bank 3 SRAM where its rows' rails crossed it, and 26 minimum-area faults on the open trunk nets (read from the deck's reports before the check ended); not run on run 020 | run 019 |
 | die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | runs 019, 020 |
 
 ## Closed and open
