@@ -99,6 +99,12 @@ Sign-off
      - fail
      - the same eight nets open, and 26 minimum-area faults on Metal2 to
        Metal4, each on one of those nets
+   * - ``drc``
+     - fail (read from the deck's reports while its last part still ran)
+     - 13,113 M1.b and 5,852 M1.e faults, 164 NW.b1 and 3 NBL.b, every one
+       inside the capture bank 3 SRAM's outline (x 15 to 432 um, y 937 to
+       1,129 um), where no cell stands but the rows' Metal1 rails crossed;
+       14 M2.d, 10 M3.d and 2 M4.d on the open trunk nets
    * - ``grid``, ``ir``, ``crossings``, ``clocks``, ``sdc``,
        ``constrained``, ``exceptions``, ``power``, ``placement``,
        ``corners``, ``antenna``, ``macros``, ``equiv``, ``structure``,
