@@ -21,3 +21,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 019,clean checkout make signoff; the ECO left eight trunk nets open,-0.916,-4.281,-0.102,0,0,
 020,ECO with its three causes fixed on run 019 routed database (sign-off without drc and mutants),-0.653,-2.507,,0,0,
 021,ECO without buf_1 and buf_2 on run 019 routed database (sign-off without drc and mutants),-0.783,-4.076,,0,0,
+022,ECO with buf_4 as its weakest buffer on run 019 routed database (parasitics slack electrical clocks routing only),0.066,0,,0,0,

@@ -25,9 +25,11 @@ passed and only `slack` failed (setup -0.653 ns at 8 decoder endpoints, on a
 fanout buffer that the ECO had sized without its wire; `levels` and `faults`
 have nothing to judge here). `drc` has run only on run 019's database. Run 021
 left the two weakest buffers out of the ECO and got a delay cell on the same
-net (-0.783 ns); the ECO now leaves the delay cells out of that repair too
-(commit 37ce0b3). The rows are cut at their cause (commit 93772e5), which
-needs a new run from the floorplan. Every open
+net (-0.783 ns). Run 022 left the delay cells out of that repair too (commit
+37ce0b3) and met setup, +0.066 ns at the slow corner; its database has been
+through `parasitics`, `slack`, `electrical`, `clocks` and `routing` only. The
+rows are cut at their cause (commit 93772e5), which needs a new run from the
+floorplan. Every open
 item stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -54,7 +56,7 @@ another run; the own checks read the sign-off command's slow-corner SPEF.
 | gate enables checked | 4 in `func`, 4 in `shift` | 4 and 4, `GATE` setup slack 5.675 to 6.099 ns, `SCE` 18.552 to 19.096 ns | run 020 |
 | idle power ratio | at most 15% of full load | 9.62%: standard cells 9.300 mW idle (1,455,728 to 1,559,888 ns of the workload) against 96.684 mW at full load (1,350,318 to 1,401,208 ns) | run 020 |
 | static IR drop | at most 3% per rail | VDD 0.21%, VSS 0.20%, with ideal supplies at the TopMetal2 pins (the top's drop adds to it) | run 020 |
-| setup, `func`, slow corner | no negative slack | -0.653 ns at 8 of 23,071 endpoints | run 020 |
+| setup, `func`, slow corner | no negative slack | +0.066 ns (run 020: -0.653 ns at 8 of 23,071 endpoints) | run 022 |
 | hold, both modes, every corner | no negative slack | met, worst 0.043 ns (`shift`, fast corner) | run 020 |
 | LVS | clean | clean, 13 of 13 items | run 020 |
 | DRC | clean | not clean in run 019: 13,113 M1.b, 5,852 M1.e, 164 NW.b1 and 3 NBL.b, all over the capture bank 3 SRAM where its rows' rails crossed it, and 26 minimum-area faults on the open trunk nets (read from the deck's reports before the check ended); not run on run 020 | run 019 |
@@ -70,11 +72,12 @@ chain 7 ends in its own domain, so `crossings` passes; every cell is powered
 (`grid`, `ir`); no slew, capacitance or fanout miss is left (`electrical`);
 routing and LVS are clean.
 
-Open, each in `signoff/pending`: setup in `func` (-0.653 ns, run 020; the
-ECO's cell choice is fixed in commit 37ce0b3 and not yet run to sign-off);
-DRC of an ECO database; a full `make signoff` from a clean checkout with the
-row fix of commit 93772e5, recorded; and release 1.0, which waits for a run
-that passes.
+Setup in `func` is met on run 022's database (+0.066 ns), which has not yet
+been through the other checks.
+
+Open, each in `signoff/pending`: DRC of an ECO database; a full `make
+signoff` from a clean checkout with the row fix of commit 93772e5, recorded;
+and release 1.0, which waits for a run that passes.
 
 ## Using the repository
 
