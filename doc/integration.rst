@@ -601,10 +601,11 @@ Known limitations
 =================
 
 * The block is not signed off. Run 020, the ECO database of run 019's routed
-  layout, misses setup at the slow corner in ``func`` by 0.653 ns at 8 of
-  23,071 decoder endpoints, through one weak buffer that the ECO added. Hold
-  is met at every corner in both modes. The fix is committed and not yet run
-  to sign-off.
+  layout, missed setup at the slow corner in ``func`` by 0.653 ns at 8 of
+  23,071 decoder endpoints, through one weak buffer that the ECO added; hold
+  is met at every corner in both modes. Run 022, with the ECO's weakest cells
+  left out, meets setup (+0.066 ns) but has not been through the other
+  checks, and the views and tables here are run 020's.
 * DRC has not run on an ECO database with the current fixes.
 * The clock figures of run 020 are insertion 2.364 ns, ``clk_core`` skew
   0.363 ns, ``clk_rx`` skew 0.076 ns, gate window 87 ps and ``clk_axi``
