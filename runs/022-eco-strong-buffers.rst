@@ -38,7 +38,8 @@ Sign-off ran ``parasitics``, ``slack``, ``electrical``, ``clocks`` and
 failing item was the pending row for setup, under which nothing failed any
 more (``nothing fails under the pending row slss:slack: remove the row``),
 and the row is removed. ``parasitics`` (3 of 3) and ``electrical`` (19 of
-19) passed. ⟨REST⟩
+19) passed, and ``clocks`` passed 16 of 16. ``routing`` had not ended when
+this record was written.
 
 The database of run 022 has not been through ``lvs``, ``drc`` or the other
 checks; run 020's database, which differs from it only in the cells that the
