@@ -38,8 +38,9 @@ Sign-off ran ``parasitics``, ``slack``, ``electrical``, ``clocks`` and
 failing item was the pending row for setup, under which nothing failed any
 more (``nothing fails under the pending row slss:slack: remove the row``),
 and the row is removed. ``parasitics`` (3 of 3) and ``electrical`` (19 of
-19) passed, and ``clocks`` passed 16 of 16. ``routing`` had not ended when
-this record was written.
+19) passed, ``clocks`` 16 of 16 and ``routing`` 6 of 6. The run ended ``SIGNOFF
+FAIL slss (not signed off): 4 passed; failed: slack``, the failing item being
+the pending row.
 
 The database of run 022 has not been through ``lvs``, ``drc`` or the other
 checks; run 020's database, which differs from it only in the cells that the

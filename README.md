@@ -27,7 +27,8 @@ have nothing to judge here). `drc` has run only on run 019's database. Run 021
 left the two weakest buffers out of the ECO and got a delay cell on the same
 net (-0.783 ns). Run 022 left the delay cells out of that repair too (commit
 37ce0b3) and met setup, +0.066 ns at the slow corner; its database has been
-through `parasitics`, `slack`, `electrical`, `clocks` and `routing` only. The
+through `parasitics`, `slack`, `electrical`, `clocks` and `routing` only, and
+passed them. The
 rows are cut at their cause (commit 93772e5), which needs a new run from the
 floorplan. Every open
 item stands in `signoff/pending` with its figure.
