@@ -6,7 +6,7 @@ export PDK_ROOT FLOW_HOME PYTHON
 CORES     ?= 8
 SIGNOFF   := signoff run signoff/slss.toml -j $(CORES)
 
-.PHONY: ci ci-checks ci-place model-test unit cases bench coverage mutants xcheck early signoff own-checks scan-shift \
+.PHONY: ci ci-checks ci-place model-test unit cases bench coverage mutants xcheck early signoff final-parasitics own-checks scan-shift \
 	check-floorplan-final clock-report enable-report idle-ratio gate-workload xcheck-final netlist-bench
 
 # The flow through placement (8 cores) runs beside the checks (6 cores), which run one
@@ -54,17 +54,29 @@ early:
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
 
 # The full run records its figures only when asked: make signoff RECORD=--record.
-# Every own check runs even when the command fails, and the target fails if any did.
+# The own checks and the hand-off views read the sign-off command's extraction of the
+# ECO's database (build/signoff/final), made first, so that they run beside the full run,
+# whose design-rule check alone takes about four hours (run 019). The views compare that
+# folder's database with the one they write from. Every own check runs even when the
+# command fails, and the target fails if any did.
 SIGNOFF_OUT = build/signoff/slss
-SPEF_SLOW = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_LOG = build/signoff/slss.log
+FINAL_SIGNOFF = build/signoff/final
+SPEF_SLOW = $(FINAL_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 OWN_CHECKS = build/checks
 
-# RUN names the run in the hand-off views, which are written from this sign-off run's parasitics.
-signoff: eco
+final-parasitics: eco
+	signoff run signoff/slss.toml -j $(CORES) --only parasitics --out $(FINAL_SIGNOFF)
+	test -f $(SPEF_SLOW)
+
+# RUN names the run in the hand-off views.
+signoff: final-parasitics
 	status=0; \
-	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 & pid=$$!; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory views VIEWS_RUN=$(RUN) VIEWS_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_RUN=$(RUN) VIEWS_SIGNOFF=$(FINAL_SIGNOFF) || status=1; \
+	wait $$pid || status=1; \
+	cat $(SIGNOFF_LOG); \
 	exit $$status
 
 own-checks: check-floorplan-final clock-report enable-report idle-ratio xcheck-final scan-shift netlist-bench
