@@ -18,12 +18,12 @@ from the release database as described under `Refreshing the tables`_.
 Hand-off views
 ==============
 
-``make views`` writes every view from one routed database and the parasitics
-that its sign-off run extracted. The database, the sign-off output folder and
+``make views`` writes every view from one routed database and the sign-off
+command's extraction of it (``make final-parasitics``). The database, the sign-off output folder and
 the run number are make variables, for example::
 
-   make views VIEWS_DB=build/slss/results/6_final.odb VIEWS_SIGNOFF=build/signoff/slss \
-       VIEWS_OUT=build/slss/views VIEWS_RUN=016
+   make views VIEWS_DB=build/slss_eco/results/6_final.odb VIEWS_SIGNOFF=build/signoff/final \
+       VIEWS_OUT=build/slss/views VIEWS_RUN=023
 
 The target fails when the sign-off folder holds a run of another database.
 

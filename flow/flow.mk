@@ -70,7 +70,7 @@ eco: layout-parasitics
 # model gets the slow corner's delays. VIEWS_RUN is the run number that the files name.
 VIEWS_DB ?= $(FINAL_ODB)
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
-VIEWS_SIGNOFF ?= build/signoff/slss
+VIEWS_SIGNOFF ?= build/signoff/final
 VIEWS_OUT ?= $(FLOW_BUILD)/views
 VIEWS_RUN ?=
 VIEWS_CORNER_slow = slow_1p08V_125C

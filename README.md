@@ -99,7 +99,8 @@ PDK (`PDK_ROOT`). `build/` holds every result and is not committed.
 | `make layout` | the flow to the routed database and the GDS in `build/slss` |
 | `make layout-parasitics` | the sign-off command's extraction of the routed database (`-D final=build/slss --only parasitics`), which the ECO repairs against |
 | `make eco` | the timing ECO on the routed database into `build/slss_eco`: repair against that extraction, incremental routing, fill and the GDS; sign-off reads its `6_final.odb` and `6_final.gds` |
-| `make signoff RUN=NNN` | `make eco`, then the full sign-off run, every own check (`make own-checks`) and the hand-off views (`make views`); `RECORD=--record` renews `runs/signoff.csv` |
+| `make final-parasitics` | the sign-off command's extraction of the ECO's database into `build/signoff/final`, which the own checks and the views read |
+| `make signoff RUN=NNN` | `make final-parasitics`, then the full sign-off run (log in `build/signoff/slss.log`) with every own check (`make own-checks`) and the hand-off views (`make views`) beside it; `RECORD=--record` renews `runs/signoff.csv` |
 | `make own-checks` | floorplan, clock figures, gate enables, idle ratio (with the gate-level workload run), reset state, scan shift and the directed bench runs on the final netlist |
 | `make views VIEWS_RUN=NNN` | the hand-off views of the sign-off database (below) |
 
@@ -115,7 +116,7 @@ do not change. Its last full run took 20 min 16 s.
 ## Hand-off views
 
 `make views` (part of `make signoff`) writes into `build/slss/views`, from
-the database that sign-off read and the parasitics that it extracted; the
+the database that sign-off reads and the sign-off command's extraction of it; the
 tables in `doc/integration.rst` were last written from run 020's views:
 
 | file | view |
