@@ -5,7 +5,30 @@
 # capture column's read multiplexer stayed at 2.55 to 3.02 ns against 2.507. Each net that
 # the extraction still shows over the limit gets an sg13g2_buf_8 beside its driver, which
 # then drives the wire. Clock and do-not-touch nets and nets driven by a port are left.
+#
+# A net is buffered from 80% of the limit on, the margin that repair_design is given,
+# because the ECO routes the nets round its new cells again and the extraction of the new
+# layout can read a net slower than before: in run 023 two capture multiplexer nets that
+# the extraction of the routed database read at 2.05 and 2.38 ns, under the limit, read
+# 2.60 and 2.55 ns after the ECO, and sign-off failed electrical on them. The margin is set
+# as a design limit for the report and the library's limit set back after it, which is
+# the same limit on every pin, since no library read here allows more than the standard
+# cells.
+set slew_limit ""
+foreach lib $::env(LIB_FILES) {
+  if { [string match *sg13g2_stdcell_* [file tail $lib]] } {
+    set stream [open $lib]
+    regexp {default_max_transition\s*:\s*([0-9.]+)} [read $stream] - slew_limit
+    close $stream
+  }
+}
+if { $slew_limit eq "" } {
+  error "slew_buffers: no default_max_transition in the standard cell library of LIB_FILES"
+}
+set_max_transition [expr { 0.8 * $slew_limit }] [current_design]
 with_output_to_variable slew_report { report_check_types -max_slew -violators -no_line_splits }
+set_max_transition $slew_limit [current_design]
+puts "slew_buffers: nets from [expr { 0.8 * $slew_limit }] ns, 80% of the library's $slew_limit ns"
 set slew_nets {}
 foreach line [split $slew_report "\n"] {
   if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line - name] } {
