@@ -658,8 +658,8 @@ database).
 What has been run
 =================
 
-On the ECO databases of runs 020 and 019, with the sign-off command's
-slow-corner SPEF of each (``make own-checks``; run 016 and run 014 are in
+On the ECO databases of runs 023 and 020, with the sign-off command's
+slow-corner SPEF of each (``make own-checks``; runs 019, 016 and 014 are in
 their run records):
 
 .. list-table::
@@ -667,30 +667,30 @@ their run records):
    :widths: 20 40 40
 
    * - check
+     - run 023
      - run 020
-     - run 019
    * - reset state
      - PASS on the final netlist
      - PASS on the final netlist
    * - clock figures
+     - PASS: insertion 2.341 ns, ``clk_core`` skew 0.411 ns, ``clk_rx``
+       skew 0.071 ns, gate window 23 ps, ``clk_axi`` offset 0.150 ns
      - PASS: insertion 2.364 ns, ``clk_core`` skew 0.363 ns, ``clk_rx``
        skew 0.076 ns, gate window 87 ps, ``clk_axi`` offset 0.246 ns
-     - PASS: insertion 2.191 ns, ``clk_core`` skew 0.514 ns, ``clk_rx``
-       skew 0.076 ns, gate window 146 ps, ``clk_axi`` offset 0.465 ns, read
-       over eight open trunk nets
    * - gate enables
+     - PASS: ``GATE`` setup slack 5.502 to 6.044 ns, ``SCE`` 18.590 to
+       19.553 ns, all eight checked
      - PASS: ``GATE`` setup slack 5.675 to 6.099 ns, ``SCE`` 18.552 to
        19.096 ns, all eight checked
-     - PASS: ``GATE`` 5.528 to 5.995 ns, ``SCE`` 18.576 to 19.207 ns
    * - floorplan
+     - PASS, 64.28% as placed, SRAMs, pins, keep-out and layers
      - PASS, 64.34% as placed, SRAMs, pins, keep-out and layers
-     - PASS, 64.34% as placed
    * - scan shift
-     - PASS: 8 chains, 11,326 scan flip-flops
+     - PASS: 8 chains, 11,326 scan flip-flops, with the self-test
      - PASS: 8 chains, 11,326 scan flip-flops
    * - idle ratio
+     - PASS, 9.69% (9.399 mW idle, 96.970 mW at full load)
      - PASS, 9.62% (9.300 mW idle, 96.684 mW at full load)
-     - PASS, 9.56%
    * - directed bench runs on the final netlist
      - PASS: stream_break, registers, offset_high, offset_low, crc_fail
      - PASS: stream_break, registers, offset_high, offset_low, crc_fail

@@ -595,8 +595,12 @@ The steps:
    run 019 it also left seven two-pin nets of the capture column's read
    multiplexer, each routed about 1 mm round an SRAM, at 2.55 to 3.02 ns
    against 2.507. ``flow/slew_buffers.tcl`` then puts an sg13g2_buf_8 beside
-   the driver of every net that the extraction still shows over the slew
-   limit, clock and do-not-touch nets aside
+   the driver of every net that the extraction shows over 80% of the slew
+   limit (2.006 ns), clock and do-not-touch nets aside. The margin is that of
+   ``repair_design``: the ECO's rerouting loads the nets beside the ones it
+   routes again, and in run 023 two capture multiplexer nets that the
+   extraction of the routed database read at 2.046 and 2.380 ns read 2.595
+   and 2.549 ns in that of the ECO database
 #. setup repair with a 0.05 ns margin and hold repair with a 0.05 ns margin
 #. the new and resized cells are legalized with every unchanged cell locked,
    and the wires are cleared of every net of an instance that is new,
