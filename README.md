@@ -11,74 +11,63 @@ decoder and CRC-16. Results leave on a 64-bit stream, and software controls
 the block over AXI4-Lite. Four regional clock gates (search, capture,
 demodulation, decoder) close the regions between the 160 ms sync windows.
 
-![routed slss, run 020](runs/020-routed-small.png)
+![routed slss, run 023](runs/023-routed-small.png)
 
-The block is **not signed off**. The last full sign-off run from a clean
-checkout is run 019 (`make signoff RUN=019 RECORD=--record`, commits 2dd6b2b
-to 2a53047). Its flow met every clock figure and routed with no overflow and
-no violation, but its timing ECO left eight trunk nets open and seven
-capture-column nets over the slew limit, and 57 rows had been left whole
-across one SRAM, whose Metal1 rails the LVS found on the SRAM's own Metal1.
-Run 020 repeated the ECO on run 019's routed database with those three causes
-fixed and ran every sign-off check but `drc`, `mutants` and `record`: 26
-passed and only `slack` failed (setup -0.653 ns at 8 decoder endpoints, on a
-fanout buffer that the ECO had sized without its wire; `levels` and `faults`
-have nothing to judge here). `drc` has run only on run 019's database. Run 021
-left the two weakest buffers out of the ECO and got a delay cell on the same
-net (-0.783 ns). Run 022 left the delay cells out of that repair too (commit
-37ce0b3) and met setup, +0.066 ns at the slow corner; its database has been
-through `parasitics`, `slack`, `electrical`, `clocks` and `routing` only, and
-passed them. The
-rows are cut at their cause (commit 93772e5), which needs a new run from the
-floorplan. Every open
-item stands in `signoff/pending` with its figure.
+The block is **not signed off**. The last full run from a clean checkout is
+run 023 (`make signoff RUN=023 RECORD=--record`, commit a8dba38): the whole
+flow, the timing ECO and the sign-off run with every own check and the
+hand-off views beside it. It met setup (+0.029 ns) and hold at every corner,
+routed and passed LVS clean, and passed every own check, but `electrical`
+failed on four pins of two capture multiplexer nets over the slew limit at
+the slow corner (2.597 ns against 2.507), which the ECO's rerouting had made
+slower. Run 024 is the ECO with that fix (commit 5fac16c) on run 023's
+routed database: `electrical` passes 19 of 19 there. `signoff/pending` is
+empty, so each failing check fails the run.
 
 ## Targets and results
 
-Figures from run 020 (the ECO database of run 019) unless the row names
-another run; the own checks read the sign-off command's slow-corner SPEF.
+Figures from run 023 unless the row names another run; the own checks read
+the sign-off command's slow-corner SPEF of the ECO database.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 020 |
-| result latency | at most 11,520 cycles | 6,272 | bench `test=workload`, run 020 |
-| bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 020 |
-| coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% | run 020 |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (passes in run 019; five survivors, doc/verification.rst) | CI run of commit e9eb056 |
-| synthesized logic cells (size check) | at most 96,000 | 86,417 | run 020 |
-| cells as placed | about 32,000 (the plan's estimate) | 110,168 | run 020 |
-| starting utilization | 52% | 51.88% (64.34% as placed) | run 019 |
-| global route overflow | none | 0 | run 019 |
-| detailed route violations | none | 0 after the flow's route and after the ECO | runs 019, 020 |
-| insertion delay, `clk_core` | at most 2.7 ns | 2.364 ns | run 020 |
-| skew, `clk_core` | at most 0.6 ns | 0.363 ns | run 020 |
-| skew, `clk_rx` | at most 0.5 ns | 0.076 ns | run 020 |
-| regional gate arrival window | at most 150 ps | 87 ps | run 020 |
-| gate enables checked | 4 in `func`, 4 in `shift` | 4 and 4, `GATE` setup slack 5.675 to 6.099 ns, `SCE` 18.552 to 19.096 ns | run 020 |
-| idle power ratio | at most 15% of full load | 9.62%: standard cells 9.300 mW idle (1,455,728 to 1,559,888 ns of the workload) against 96.684 mW at full load (1,350,318 to 1,401,208 ns) | run 020 |
-| static IR drop | at most 3% per rail | VDD 0.21%, VSS 0.20%, with ideal supplies at the TopMetal2 pins (the top's drop adds to it) | run 020 |
-| setup, `func`, slow corner | no negative slack | +0.066 ns (run 020: -0.653 ns at 8 of 23,071 endpoints) | run 022 |
-| hold, both modes, every corner | no negative slack | met, worst 0.043 ns (`shift`, fast corner) | run 020 |
-| LVS | clean | clean, 13 of 13 items | run 020 |
-| DRC | clean | not clean in run 019: 13,113 M1.b, 5,852 M1.e, 164 NW.b1 and 3 NBL.b, all over the capture bank 3 SRAM where its rows' rails crossed it, and 26 minimum-area faults on the open trunk nets (read from the deck's reports before the check ended); not run on run 020 | run 019 |
-| die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | runs 019, 020 |
+| search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 023 |
+| result latency | at most 11,520 cycles | 6,272 | bench `test=workload`, run 023 |
+| bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 023 |
+| coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% (`coverage` passes in run 023 on the same RTL and bench) | run 020 |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (passes in run 023; five survivors, doc/verification.rst) | CI run of commit e9eb056 |
+| synthesized logic cells (size check) | at most 96,000 | 86,417 (`size` passes in run 023) | run 020 |
+| starting utilization | 52% | 51.88% (64.28% as placed) | run 023 |
+| global route overflow | none | 0 | run 023 |
+| detailed route violations | none | 0 after the flow's route and after the ECO | runs 023, 024 |
+| insertion delay, `clk_core` | at most 2.7 ns | 2.341 ns | run 023 |
+| skew, `clk_core` | at most 0.6 ns | 0.411 ns | run 023 |
+| skew, `clk_rx` | at most 0.5 ns | 0.071 ns | run 023 |
+| regional gate arrival window | at most 150 ps | 23 ps | run 023 |
+| gate enables checked | 4 in `func`, 4 in `shift` | 4 and 4, `GATE` setup slack 5.502 to 6.044 ns, `SCE` 18.590 to 19.553 ns (runs/023-enable-report.txt) | run 023 |
+| idle power ratio | at most 15% of full load | 9.69%: standard cells 9.399 mW idle (1,455,728 to 1,559,888 ns of the workload) against 96.970 mW at full load (1,350,318 to 1,401,208 ns) | run 023 |
+| static IR drop | at most 3% per rail | VDD 0.13%, VSS 0.12%, with ideal supplies at the TopMetal2 pins (the top's drop adds to it) | run 023 |
+| setup, `func`, slow corner | no negative slack | +0.029 ns (run 024: +0.029 ns) | run 023 |
+| hold, both modes, every corner | no negative slack | met, worst 0.030 ns (fast corner; run 024: 0.013 ns) | run 023 |
+| slew, capacitance, fanout | within the library's and the SDC's limits | 4 pins over the slew limit, worst 2.597 ns against 2.507; none in run 024 | runs 023, 024 |
+| LVS | clean | clean, 13 of 13 items | run 023 |
+| DRC | clean | still running when this was written (run 019: faults over the capture bank 3 SRAM, whose rows are now cut) | run 023 |
+| die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | run 023 |
 
 ## Closed and open
 
-Closed on run 020's database: the floorplan keeps every store off the paths
+Closed on run 023's database: the floorplan keeps every store off the paths
 between a unit and its pins (doc/flow.rst, SRAMs), with `result_out` at the
-east pins; floorplans and trees are judged at global route (`make probe`);
-every clock figure, the `shift` port skew and hold at every corner are met;
-chain 7 ends in its own domain, so `crossings` passes; every cell is powered
-(`grid`, `ir`); no slew, capacitance or fanout miss is left (`electrical`);
-routing and LVS are clean.
+east pins, and no row crosses an SRAM; floorplans and trees are judged at
+global route (`make probe`); every clock figure, the `shift` port skew, setup
+and hold at every corner are met; chain 7 ends in its own domain, so
+`crossings` passes; every cell is powered (`grid`, `ir`); routing and LVS are
+clean; every own check passes.
 
-Setup in `func` is met on run 022's database (+0.066 ns), which has not yet
-been through the other checks.
-
-Open, each in `signoff/pending`: DRC of an ECO database; a full `make
-signoff` from a clean checkout with the row fix of commit 93772e5, recorded;
-and release 1.0, which waits for a run that passes.
+Open: the slew limit on run 023's database, met by the ECO of run 024, which
+has not yet been through the full sign-off; DRC of run 023; a full `make
+signoff` from a clean checkout at the current commit that passes; and
+release 1.0, which waits for that run.
 
 ## Using the repository
 
