@@ -6,27 +6,33 @@ export PDK_ROOT FLOW_HOME PYTHON
 CORES     ?= 8
 SIGNOFF   := signoff run signoff/slss.toml -j $(CORES)
 
-.PHONY: ci ci-checks ci-place model-test unit cases bench coverage mutants xcheck early signoff final-parasitics own-checks scan-shift \
+.PHONY: ci ci-checks ci-mutants ci-place model-test unit cases bench coverage mutants xcheck early signoff final-parasitics own-checks scan-shift \
 	check-floorplan-final clock-report enable-report idle-ratio gate-workload xcheck-final netlist-bench
 
-# The flow through placement (8 cores) runs beside the checks (6 cores), which run one
-# after another, and the early sign-off reads what the flow placed. CI places into a folder
-# of its own without the timing- and routability-driven passes of global placement, which
+# Three parts run side by side on 15 cores: the flow through placement (6 threads), the
+# mutants (5 jobs) and the other checks (4 jobs), which run one after another; the early
+# sign-off then reads what the flow placed. Run one after the other, the checks and the
+# mutants took 19 of CI's 20 minutes (trial of commit e9eb056). CI places into a folder of
+# its own without the timing- and routability-driven passes of global placement, which
 # take 10 of its 12 minutes: the flow check, the floorplan check and the early sign-off
 # read constraints, taps, macros, pins and chains, which those passes do not change, and
 # the full flow (make place, make signoff) runs them with the passes on.
 CI_BUILD = build/ci
 CI_PLACE = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+MUTANT_JOBS ?= 6
 
 ci:
-	$(MAKE) -j2 --no-print-directory ci-checks ci-place
+	$(MAKE) -j3 --no-print-directory ci-checks ci-mutants ci-place
 	$(MAKE) --no-print-directory early FLOW_BUILD=$(CI_BUILD)
 
 ci-place:
-	$(MAKE) --no-print-directory ci-flow FLOW_BUILD=$(CI_BUILD) ORFS_SETTINGS='$(CI_PLACE)'
+	$(MAKE) --no-print-directory ci-flow FLOW_BUILD=$(CI_BUILD) FLOW_CORES=6 ORFS_SETTINGS='$(CI_PLACE)'
 
 ci-checks:
-	$(MAKE) --no-print-directory model-test unit xcheck bench coverage mutants CORES=6
+	$(MAKE) --no-print-directory model-test unit xcheck bench coverage CORES=4
+
+ci-mutants:
+	$(MAKE) --no-print-directory mutants MUTANT_JOBS=5
 
 model-test:
 	$(PYTHON) model/test_sidelink.py
@@ -44,7 +50,7 @@ coverage:
 	$(SIGNOFF) --only lock,coverage --out build/signoff/coverage
 
 mutants:
-	signoff run signoff/slss.toml -j 6 --only mutants --out build/signoff/mutants
+	signoff run signoff/slss.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants
 
 xcheck:
 	bash scripts/xcheck_reset.sh

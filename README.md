@@ -79,7 +79,7 @@ PDK (`PDK_ROOT`). `build/` holds every result and is not committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, unit tests, reset check, bench, coverage and mutants (6 cores) beside the flow through placement in `build/ci` (8 cores), then the flow and floorplan checks and the early sign-off on that placement |
+| `make ci` | the test command: model self-test, unit tests, reset check, bench and coverage (4 jobs), the mutants (5 jobs) and the flow through placement in `build/ci` (6 threads) side by side, then the flow and floorplan checks and the early sign-off on that placement |
 | `make bench` | `signoff run signoff/slss.toml --only lock,design,bench` |
 | `make coverage` | `signoff run signoff/slss.toml --only lock,coverage` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -100,13 +100,18 @@ CI (`.ci/run`) installs what it uses and runs `make ci`. CI places without
 the timing- and routability-driven passes of global placement, which take 10
 of the flow's 12 placement minutes; the checks that it runs on the placed
 database read constraints, taps, macros, pins and chains, which those passes
-do not change. Its last full run took 20 min 16 s.
+do not change. Run one after the other, the checks and the mutants took 19
+of CI's 20 min 16 s in the last timed trial (commit e9eb056), and CI on
+commit 8663fe7 took 23 min 49 s; the mutants now run beside the other
+checks. That arrangement passed with an empty HOME in a trial run at the
+lowest priority beside two sign-off runs (32 min 32 s), so its time on an
+idle machine is not yet measured.
 
 ## Hand-off views
 
 `make views` (part of `make signoff`) writes into `build/slss/views`, from
 the database that sign-off reads and the sign-off command's extraction of it; the
-tables in `doc/integration.rst` were last written from run 020's views:
+tables in `doc/integration.rst` were last written from run 023's views:
 
 | file | view |
 |---|---|
