@@ -36,7 +36,8 @@ the sign-off command's slow-corner SPEF of the ECO database.
 | bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 023 |
 | coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% (`coverage` passes in run 023 on the same RTL and bench) | run 020 |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (passes in run 023; five survivors, doc/verification.rst) | CI run of commit e9eb056 |
-| synthesized logic cells (size check) | at most 96,000 | 86,417 (`size` passes in run 023) | run 020 |
+| synthesized logic cells (size check) | at most 96,000 | 86,417 | run 024 (the netlist of run 023) |
+| cells as placed | about 32,000 (the plan's estimate) | 109,991 | run 024 |
 | starting utilization | 52% | 51.88% (64.28% as placed) | run 023 |
 | global route overflow | none | 0 | run 023 |
 | detailed route violations | none | 0 after the flow's route and after the ECO | runs 023, 024 |
