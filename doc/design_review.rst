@@ -266,7 +266,10 @@ nets that turn round a store (F4 to F8).
        route.
      - The ECO stage of ``make signoff``: in run 019 it routed 742 nets to 0
        violations with no stop, but left eight trunk nets open, which it now
-       routes again (runs 019 and 020).
+       routes again (runs 019 and 020); in run 023, a clean checkout's
+       ``make signoff``, it routed 1,212 nets to 0 violations and the
+       sign-off found no open net (``lvs``, ``routing`` and ``parasitics``
+       pass).
    * - C5
      - In ``shift`` the ``clk_rx`` registers arrive about 1.7 ns ahead of the
        ``clk_core`` mean, so the port skew of ``clk_scan`` reads 1.66 ns against
