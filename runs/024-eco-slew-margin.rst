@@ -54,10 +54,14 @@ build/slss/results/1_synth.v``): ``size`` and ``equiv`` at once, and
 ``gatesim`` on its one item that simulates that netlist, while its 12 items
 on the layout's netlist passed. With run 023's netlist linked in, ``size``
 (86,417 logic cells, 11,362 registers) and ``equiv`` (6 of 6) passed in a run
-of their own. ``goals`` failed on the two bench figures, since ``bench`` was
+of their own, and ``gatesim`` passed 24 of 24 items in another. ``goals`` failed on the two bench figures, since ``bench`` was
 not run; its die-area goal passed (3,846,247 um2).
 
-``make clock-report`` and ``make check-floorplan-final`` on this database:
-insertion 2.341 ns, ``clk_core`` skew 0.411 ns, ``clk_rx`` skew 0.070 ns,
-gate window 23 ps, ``clk_axi`` offset 0.150 ns, 64.29% as placed; both pass.
-The other own checks and ``drc`` were not run on this database.
+Own checks on this database with the extraction of run 024: clock figures
+(insertion 2.341 ns, ``clk_core`` skew 0.411 ns, ``clk_rx`` skew 0.070 ns,
+gate window 23 ps, ``clk_axi`` offset 0.150 ns), floorplan (64.29% as
+placed), gate enables (4 in ``func``, 4 in ``shift``), idle ratio 9.69%
+(9.400 mW idle against 96.972 mW at full load), reset state on the final
+netlist and scan shift through all eight chains pass. The directed bench runs
+on the final netlist were still running when this was written, and ``drc``
+was not run on this database.
