@@ -62,6 +62,6 @@ Own checks on this database with the extraction of run 024: clock figures
 gate window 23 ps, ``clk_axi`` offset 0.150 ns), floorplan (64.29% as
 placed), gate enables (4 in ``func``, 4 in ``shift``), idle ratio 9.69%
 (9.400 mW idle against 96.972 mW at full load), reset state on the final
-netlist and scan shift through all eight chains pass. The directed bench runs
-on the final netlist were still running when this was written, and ``drc``
-was not run on this database.
+netlist, scan shift through all eight chains with its self-test, and the five
+directed bench runs on the final netlist pass. ``drc`` was not run on this
+database.
