@@ -606,8 +606,8 @@ Known limitations
   multiplexer nets exceed the slew limit at the slow corner (2.597 ns against
   2.507). The ECO's fix for them is in run 024 (see the README for its
   figures); the views and tables here are run 023's.
-* The design-rule check of run 023's database had not ended when these notes
-  were written; the README gives its result.
+* The design-rule check of run 023's database passed (the kit's deck, with
+  the SRAMs as black boxes); the sign-off command does not check density.
 * The clock figures of run 023 are insertion 2.341 ns, ``clk_core`` skew
   0.411 ns, ``clk_rx`` skew 0.071 ns, gate window 23 ps and ``clk_axi``
   0.150 ns off the ``clk_core`` mean (slow corner, sign-off extraction).

@@ -50,7 +50,10 @@ Flow and ECO
        no Metal1 supply shape, since no row crosses an SRAM any more
 
 The flow took 1 h 47 min from synthesis to the GDS on 14 threads, and the
-sign-off run started 2 h 25 min after the clone.
+sign-off run started 2 h 25 min after the clone. It ended ``SIGNOFF FAIL
+slss (not signed off): 28 passed; failed: electrical; not applicable:
+frozen, rebuilt, levels, faults, record`` 4 h 21 min later, ``drc`` being
+the last check to end.
 
 Sign-off
 ========
@@ -80,10 +83,21 @@ Sign-off
        ``size``, ``gatesim``, ``bench``, ``coverage``, ``rtl``,
        ``mutants``, ``design``, ``lock``
      - pass
-     - ``mutants`` with the five survivors that doc/verification.rst lists
-   * - ``drc``, ``goals``, ``record``
-     - still running when this was written
-     -
+     - ``mutants`` 93.3% and 85% with the five survivors that doc/verification.rst
+       lists; coverage 98.75% of lines and 97.94% of branches; 109,971
+       cells placed, 72.32 mW
+   * - ``drc``
+     - pass, 3 of 3, 14,362 s
+     - "black boxes, not checked inside" for the four SRAM masters, and
+       "density was not checked"; the faults of run 019 over the capture
+       bank 3 SRAM are gone with its rows
+   * - ``goals``
+     - pass, 3 of 3
+     - die area 3,846,247 um2, search 59.984 cycles a sample, result
+       latency 6,272 cycles
+   * - ``record``
+     - not applicable
+     - "19 figures were written to runs/signoff.csv, not compared"
 
 Own checks on the ECO database (``make own-checks`` with the extraction of
 ``make final-parasitics``): floorplan 7 items pass; insertion 2.341 ns,

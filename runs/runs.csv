@@ -22,5 +22,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 020,ECO with its three causes fixed on run 019 routed database (sign-off without drc and mutants),-0.653,-2.507,,0,0,
 021,ECO without buf_1 and buf_2 on run 019 routed database (sign-off without drc and mutants),-0.783,-4.076,,0,0,
 022,ECO with buf_4 as its weakest buffer on run 019 routed database (parasitics slack electrical clocks routing only),0.066,0,,0,0,
-023,clean checkout make signoff (full flow and ECO); electrical failed on 4 slew pins,0.029,0,0.030,0,0,
+023,clean checkout make signoff (full flow and ECO) with --record; 28 checks pass incl. drc and lvs; electrical failed on 4 slew pins,0.029,0,0.030,0,0,
 024,ECO with slew buffers from 80% of the limit on run 023 routed database (sign-off without drc and RTL checks),0.029,0,0.013,0,0,

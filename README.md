@@ -17,8 +17,9 @@ The block is **not signed off**. The last full run from a clean checkout is
 run 023 (`make signoff RUN=023 RECORD=--record`, commit a8dba38): the whole
 flow, the timing ECO and the sign-off run with every own check and the
 hand-off views beside it. It met setup (+0.029 ns) and hold at every corner,
-routed and passed LVS clean, and passed every own check, but `electrical`
-failed on four pins of two capture multiplexer nets over the slew limit at
+routed and passed LVS and DRC clean, and passed every own check; 28 checks
+passed and `electrical` alone
+failed, on four pins of two capture multiplexer nets over the slew limit at
 the slow corner (2.597 ns against 2.507), which the ECO's rerouting had made
 slower. Run 024 is the ECO with that fix (commit 5fac16c) on run 023's
 routed database: `electrical` passes 19 of 19 there. `signoff/pending` is
@@ -34,10 +35,10 @@ the sign-off command's slow-corner SPEF of the ECO database.
 | search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 023 |
 | result latency | at most 11,520 cycles | 6,272 | bench `test=workload`, run 023 |
 | bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 023 |
-| coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% (`coverage` passes in run 023 on the same RTL and bench) | run 020 |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (passes in run 023; five survivors, doc/verification.rst) | CI run of commit e9eb056 |
-| synthesized logic cells (size check) | at most 96,000 | 86,417 | run 024 (the netlist of run 023) |
-| cells as placed | about 32,000 (the plan's estimate) | 109,991 | run 024 |
+| coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% | run 023 |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (five survivors, doc/verification.rst) | run 023 |
+| synthesized logic cells (size check) | at most 96,000 | 86,417 | run 023 |
+| cells as placed | about 32,000 (the plan's estimate) | 109,971 (run 024: 109,991) | run 023 |
 | starting utilization | 52% | 51.88% (64.28% as placed) | run 023 |
 | global route overflow | none | 0 | run 023 |
 | detailed route violations | none | 0 after the flow's route and after the ECO | runs 023, 024 |
@@ -52,7 +53,7 @@ the sign-off command's slow-corner SPEF of the ECO database.
 | hold, both modes, every corner | no negative slack | met, worst 0.030 ns (fast corner; run 024: 0.013 ns) | run 023 |
 | slew, capacitance, fanout | within the library's and the SDC's limits | 4 pins over the slew limit, worst 2.597 ns against 2.507; none in run 024 | runs 023, 024 |
 | LVS | clean | clean, 13 of 13 items | run 023 |
-| DRC | clean | still running when this was written (run 019: faults over the capture bank 3 SRAM, whose rows are now cut) | run 023 |
+| DRC | clean | clean, 3 of 3 items (the kit's deck; density not checked by the command; SRAMs as black boxes) | run 023 |
 | die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | run 023 |
 
 ## Closed and open
@@ -62,13 +63,14 @@ between a unit and its pins (doc/flow.rst, SRAMs), with `result_out` at the
 east pins, and no row crosses an SRAM; floorplans and trees are judged at
 global route (`make probe`); every clock figure, the `shift` port skew, setup
 and hold at every corner are met; chain 7 ends in its own domain, so
-`crossings` passes; every cell is powered (`grid`, `ir`); routing and LVS are
-clean; every own check passes.
+`crossings` passes; every cell is powered (`grid`, `ir`); routing, LVS and
+DRC are clean; every own check passes. `runs/signoff.csv` holds run 023's
+figures (`--record`).
 
 Open: the slew limit on run 023's database, met by the ECO of run 024, which
-has not yet been through the full sign-off; DRC of run 023; a full `make
-signoff` from a clean checkout at the current commit that passes; and
-release 1.0, which waits for that run.
+has been through every sign-off check but `drc` and those of the RTL alone;
+a full `make signoff` from a clean checkout at the current commit that
+passes; and release 1.0, which waits for that run.
 
 ## Using the repository
 
