@@ -52,7 +52,7 @@ Flow and ECO
 The flow took 1 h 47 min from synthesis to the GDS on 14 threads, and the
 sign-off run started 2 h 25 min after the clone. It ended ``SIGNOFF FAIL
 slss (not signed off): 28 passed; failed: electrical; not applicable:
-frozen, rebuilt, levels, faults, record`` 4 h 21 min later, ``drc`` being
+frozen, rebuilt, levels, faults, record`` 3 h 59 min later, ``drc`` being
 the last check to end.
 
 Sign-off
