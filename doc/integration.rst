@@ -39,8 +39,9 @@ The target fails when the sign-off folder holds a run of another database.
      - the flow's final stage, copied
    * - ``slss.lef``
      - abstract, pins and an obstruction over the whole outline on every
-       layer
-     - ``write_abstract_lef`` in ``scripts/handoff_liberty.tcl``
+       layer; each signal pin's antenna gate and diffusion areas
+     - ``write_abstract_lef`` in ``scripts/handoff_liberty.tcl``, antenna
+       values by ``scripts/handoff_antenna.tcl``
    * - ``slss_slow.lib``, ``slss_fast.lib``
      - timing models at 1.08 V, 125 C and 1.32 V, -40 C (SRAMs at -55 C), one
        corner per session, functional and shift arcs
@@ -66,10 +67,29 @@ The target fails when the sign-off folder holds a run of another database.
 
 The timing models are written from the flow's constraints, which hold both
 modes with ``test_mode`` and ``scan_en`` free and ``clk_scan`` exclusive with
-the functional clocks. The clock ports carry no driving cell there, because
-the model would count its delay into every arc. Each model is written in an
+the functional clocks. No port carries a driving cell there, because the
+model would count the driver's delay into its arcs (on a clock port, into
+every arc) and the top times its own drivers; with it, an input's hold
+requirement would read shorter than flat timing gives. Each model is written in an
 OpenROAD session with its corner alone, because with both corners loaded the
 fast model takes the slow corner's delays and hides hold misses at the top.
+
+``write_abstract_lef`` gives the pins no antenna values, so a top's antenna
+check would see no gate behind an input pin. ``scripts/handoff_antenna.tcl``
+adds to each signal pin the gate area of the cell inputs on its net
+(``ANTENNAGATEAREA`` under oxide model ``OXIDE1``) and the diffusion area of
+its drivers and diodes (``ANTENNADIFFAREA``), summed from the kit's
+standard-cell and SRAM LEFs. The 22 AXI inputs that no cell reads
+(``s_axi_araddr`` [1:0], ``s_axi_awaddr`` [1:0], ``s_axi_wdata`` [31:16] and
+``s_axi_wstrb`` [3:2], as synthesis leaves them in run 023) get none. ``scripts/handoff_lef_check.tcl`` reads the
+abstract back beside the database and fails unless every port is a pin and
+every input that reaches a cell has a gate area. On run 023's abstract as
+``write_abstract_lef`` leaves it, the check fails on 86 inputs without a gate
+area; with the values added it passes with 86 inputs checked and 22 that
+reach no cell. The metal inside the block
+on each pin's net (``ANTENNAPARTIALMETALAREA``) is not written, so the top's
+antenna ratio at a pin leaves out the block's own wire from the pin to its
+first cell.
 
 The constraints in ``constraints/`` take each port budget from the clock
 arrival at the register nearest the mean, which a helper of the sign-off
@@ -615,6 +635,8 @@ Known limitations
   against ``clk_rx`` in ``func``, with 40% of that clock's period; the other
   scan outputs are timed against ``clk_core``.
 * The abstract obstructs the keep-out on every layer (see `Keep-out`_).
+* The abstract's antenna values leave out the block's own metal on each
+  pin's net (``ANTENNAPARTIALMETALAREA``), see `Hand-off views`_.
 * The offset that the top may leave between the ``clk_core`` and ``clk_axi``
   pins has no figure yet (see `Clocks`_).
 * The IR-drop figure is an estimate with ideal supplies at the TopMetal2 pins

@@ -100,6 +100,9 @@ views:
 	HANDOFF_CORNER=fast HANDOFF_SPEF=$(VIEWS_OUT)/slss_fast.spef HANDOFF_SDC=constraints/slss_flow.sdc \
 		HANDOFF_LIBERTY=$(VIEWS_OUT)/slss_fast.lib \
 		$(HANDOFF) scripts/handoff_liberty.tcl > $(VIEWS_LOGS)/liberty_fast.log 2>&1 || { tail -20 $(VIEWS_LOGS)/liberty_fast.log; exit 1; }
+	HANDOFF_LEF=$(VIEWS_OUT)/slss.lef $(HANDOFF) scripts/handoff_lef_check.tcl > $(VIEWS_LOGS)/lef_check.log 2>&1 \
+		|| { tail -20 $(VIEWS_LOGS)/lef_check.log; exit 1; }
+	grep "^handoff_lef_check:" $(VIEWS_LOGS)/lef_check.log
 	for mode in func shift; do \
 		for corner in slow fast; do \
 			case $$mode in func) ignored='$(VIEWS_LATENCY_IGNORED_func)' ;; shift) ignored='$(VIEWS_LATENCY_IGNORED_shift)' ;; esac; \

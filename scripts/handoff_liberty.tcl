@@ -10,22 +10,15 @@ set liberty [handoff_env HANDOFF_LIBERTY]
 open_handoff_session $db $corner $spef
 
 # The flow's constraints hold both modes, with test_mode and scan_en free, so
-# the model carries the functional and the shift arcs. The clock ports get no
-# driving cell, because the model would count its delay into every arc and the
-# top times its own driver.
-set clock_ports {}
-rename set_driving_cell handoff_set_driving_cell
+# the model carries the functional and the shift arcs. No port gets a driving
+# cell: the model would count the driver's delay into its arcs (on a clock
+# port, into every arc), and the top times its own drivers. With the driver in
+# the model, an input's hold requirement reads shorter than flat timing gives.
 proc set_driving_cell { args } {
-  set ports {}
-  foreach item [lindex $args end] {
-    foreach port [expr { [sta::is_object $item] ? [list $item] : [get_ports $item] }] {
-      if { [get_full_name $port] ni $::clock_ports } {
-        lappend ports $port
-      }
-    }
-  }
-  handoff_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  incr ::dropped_driving_cells
 }
+set dropped_driving_cells 0
+set clock_ports {}
 foreach port [get_ports -quiet clk_*] {
   lappend clock_ports [get_full_name $port]
 }
@@ -39,6 +32,9 @@ foreach clock [all_clocks] {
   }
 }
 set_propagated_clock [all_clocks]
+if { $dropped_driving_cells == 0 } {
+  handoff_fail "$sdc sets no driving cell, so the script that drops them no longer matches it"
+}
 
 # the model counts latency from the port, with no source latency
 set_clock_latency -source 0 [all_clocks]
@@ -49,6 +45,8 @@ puts "handoff_liberty: wrote $liberty from $sdc at [handoff_corner_name $corner]
 if { [info exists ::env(HANDOFF_LEF)] && $::env(HANDOFF_LEF) ne "" } {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
   puts "handoff_liberty: wrote $::env(HANDOFF_LEF)"
+  source [file join [file dirname [info script]] handoff_antenna.tcl]
+  write_pin_antennas $::env(HANDOFF_LEF)
 }
 # cells without a signal pin (fill) stay out of the netlists
 if { [info exists ::env(HANDOFF_NETLIST)] && $::env(HANDOFF_NETLIST) ne "" } {

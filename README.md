@@ -105,10 +105,8 @@ of the flow's 12 placement minutes; the checks that it runs on the placed
 database read constraints, taps, macros, pins and chains, which those passes
 do not change. Run one after the other, the checks and the mutants took 19
 of CI's 20 min 16 s in the last timed trial (commit e9eb056), and CI on
-commit 8663fe7 took 23 min 49 s; the mutants now run beside the other
-checks. That arrangement passed with an empty HOME in a trial run at the
-lowest priority beside two sign-off runs (32 min 32 s), so its time on an
-idle machine is not yet measured.
+commit 8663fe7 took 23 min 49 s. With the mutants beside the other checks,
+CI on commit bc8f5c1 passed in 18 min 8 s.
 
 ## Hand-off views
 
@@ -119,8 +117,8 @@ tables in `doc/integration.rst` were last written from run 023's views:
 | file | view |
 |---|---|
 | `slss.gds` | layout |
-| `slss.lef` | abstract |
-| `slss_slow.lib`, `slss_fast.lib` | timing models at 1.08 V, 125 C and 1.32 V, -40 C, one corner a session |
+| `slss.lef` | abstract, with each signal pin's antenna gate and diffusion areas |
+| `slss_slow.lib`, `slss_fast.lib` | timing models at 1.08 V, 125 C and 1.32 V, -40 C, one corner a session, with no driving cell on any port |
 | `slss.v`, `slss.pg.v` | final netlist, without and with supply pins |
 | `slss_slow.spef`, `slss_fast.spef` | parasitics at the sign-off corners |
 | `slss_func_slow.sdc`, `slss_func_fast.sdc`, `slss_shift_slow.sdc`, `slss_shift_fast.sdc` | the constraints of each mode, self-contained, with the outside latencies written as numbers from the run |
