@@ -6,7 +6,7 @@ export PDK_ROOT FLOW_HOME PYTHON
 CORES     ?= 8
 SIGNOFF   := signoff run signoff/slss.toml -j $(CORES)
 
-.PHONY: ci ci-checks ci-mutants ci-place model-test unit cases bench coverage mutants xcheck early signoff final-parasitics own-checks scan-shift \
+.PHONY: ci ci-checks ci-mutants ci-place model-test unit cases bench coverage mutants xcheck early signoff release final-parasitics own-checks scan-shift \
 	check-floorplan-final clock-report enable-report idle-ratio gate-workload xcheck-final netlist-bench
 
 # Three parts run side by side on 15 cores: the flow through placement (6 threads), the
@@ -84,6 +84,15 @@ signoff: final-parasitics
 	wait $$pid || status=1; \
 	cat $(SIGNOFF_LOG); \
 	exit $$status
+
+# The release bars (--release) on the sign-off database, into a folder of their own so
+# that the full run's reports stay. It builds nothing: it judges the database that the
+# last make signoff made.
+RELEASE_OUT = build/signoff/release
+release:
+	mkdir -p build/signoff
+	status=0; $(SIGNOFF) --release --out $(RELEASE_OUT) > $(RELEASE_OUT).log 2>&1 || status=$$?; \
+	tail -3 $(RELEASE_OUT).log; exit $$status
 
 own-checks: check-floorplan-final clock-report enable-report idle-ratio xcheck-final scan-shift netlist-bench
 

@@ -93,6 +93,7 @@ PDK (`PDK_ROOT`). `build/` holds every result and is not committed.
 | `make eco` | the timing ECO on the routed database into `build/slss_eco`: repair against that extraction, incremental routing, fill and the GDS; sign-off reads its `6_final.odb` and `6_final.gds` |
 | `make final-parasitics` | the sign-off command's extraction of the ECO's database into `build/signoff/final`, which the own checks and the views read |
 | `make signoff RUN=NNN` | `make final-parasitics`, then the full sign-off run (log in `build/signoff/slss.log`) with every own check (`make own-checks`) and the hand-off views (`make views`) beside it; `RECORD=--record` renews `runs/signoff.csv` |
+| `make release` | `signoff run signoff/slss.toml --release` on the database of the last `make signoff`, into `build/signoff/release` |
 | `make own-checks` | floorplan, clock figures, gate enables, idle ratio (with the gate-level workload run), reset state, scan shift and the directed bench runs on the final netlist |
 | `make views VIEWS_RUN=NNN` | the hand-off views of the sign-off database (below) |
 
