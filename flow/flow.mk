@@ -115,6 +115,10 @@ views:
 			grep "^handoff_sdc_check:" $(VIEWS_LOGS)/sdc_check_$${mode}_$$corner.log; \
 		done; \
 	done
+	HANDOFF_SDC=constraints/slss_func.sdc HANDOFF_OUT=$(VIEWS_OUT)/slss_axi_offset.rst HANDOFF_THREADS=$(FLOW_THREADS) \
+		HANDOFF_SPEF_SLOW=$(VIEWS_OUT)/slss_slow.spef HANDOFF_SPEF_FAST=$(VIEWS_OUT)/slss_fast.spef \
+		$(HANDOFF) scripts/handoff_axi_offset.tcl > $(VIEWS_LOGS)/axi_offset.log 2>&1 || { tail -20 $(VIEWS_LOGS)/axi_offset.log; exit 1; }
+	grep "^handoff_axi_offset:" $(VIEWS_LOGS)/axi_offset.log
 	HANDOFF_OUT=$(VIEWS_OUT)/slss_pins.rst $(HANDOFF) scripts/handoff_pins.tcl > $(VIEWS_LOGS)/pins.log 2>&1 \
 		|| { tail -20 $(VIEWS_LOGS)/pins.log; exit 1; }
 	TRUNK_DB=$(VIEWS_DB) TRUNK_RUN=$(VIEWS_RUN) TRUNK_THREADS=$(FLOW_THREADS) \

@@ -123,7 +123,7 @@ tables in `doc/integration.rst` were last written from run 023's views:
 | `slss.v`, `slss.pg.v` | final netlist, without and with supply pins |
 | `slss_slow.spef`, `slss_fast.spef` | parasitics at the sign-off corners |
 | `slss_func_slow.sdc`, `slss_func_fast.sdc`, `slss_shift_slow.sdc`, `slss_shift_fast.sdc` | the constraints of each mode, self-contained, with the outside latencies written as numbers from the run |
-| `slss_trunk_plan.rst`, `slss_pins.rst` | trunk plan, gate sites and latencies; pin map, supply pins and keep-out |
+| `slss_trunk_plan.rst`, `slss_pins.rst`, `slss_axi_offset.rst` | trunk plan, gate sites and latencies; pin map, supply pins and keep-out; the offset that the top may leave between the `clk_core` and `clk_axi` pins |
 
 `doc/integration.rst` is what an integrator reads: clocks and the latencies
 that the top balances to, resets, port budgets, the pin map, supplies and the
