@@ -11,66 +11,63 @@ decoder and CRC-16. Results leave on a 64-bit stream, and software controls
 the block over AXI4-Lite. Four regional clock gates (search, capture,
 demodulation, decoder) close the regions between the 160 ms sync windows.
 
-![routed slss, run 023](runs/023-routed-small.png)
+![routed slss, run 025](runs/025-routed-small.png)
 
-The block is **not signed off**. The last full run from a clean checkout is
-run 023 (`make signoff RUN=023 RECORD=--record`, commit a8dba38): the whole
-flow, the timing ECO and the sign-off run with every own check and the
-hand-off views beside it. It met setup (+0.029 ns) and hold at every corner,
-routed and passed LVS and DRC clean, and passed every own check; 28 checks
-passed and `electrical` alone
-failed, on four pins of two capture multiplexer nets over the slew limit at
-the slow corner (2.597 ns against 2.507), which the ECO's rerouting had made
-slower. Run 024 is the ECO with that fix (commit 5fac16c) on run 023's
-routed database: `electrical` passes 19 of 19 there. `signoff/pending` is
-empty, so each failing check fails the run.
+**Not signed off yet.** Run 025, a clean checkout's `make signoff` at commit
+bc8f5c1, passed every sign-off check that ended (all but `drc`, `goals` and
+`record`) and every own check, and then the machine was shut down while its
+`drc` ran, so it gave no verdict. Run 026 repeats it at commit 2e13b3c;
+release 1.0 waits for its SIGNOFF PASS and the `--release` run.
 
 ## Targets and results
 
-Figures from run 023 unless the row names another run; the own checks read
-the sign-off command's slow-corner SPEF of the ECO database.
+Figures from run 025 (commit bc8f5c1, a clean checkout's `make signoff`) and, where named, run 023;
+the own checks read the sign-off command's slow-corner SPEF of the ECO
+database.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 023 |
-| result latency | at most 11,520 cycles | 6,272 | bench `test=workload`, run 023 |
-| bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 023 |
+| search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 025 |
+| result latency | at most 11,520 cycles | 6,272 | bench `test=workload`, run 025 |
+| bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 025 |
 | coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% | run 023 |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (five survivors, doc/verification.rst) | run 023 |
 | synthesized logic cells (size check) | at most 96,000 | 86,417 | run 023 |
-| cells as placed | about 32,000 (the plan's estimate) | 109,971 (run 024: 109,991) | run 023 |
-| starting utilization | 52% | 51.88% (64.28% as placed) | run 023 |
-| global route overflow | none | 0 | run 023 |
-| detailed route violations | none | 0 after the flow's route and after the ECO | runs 023, 024 |
-| insertion delay, `clk_core` | at most 2.7 ns | 2.341 ns | run 023 |
-| skew, `clk_core` | at most 0.6 ns | 0.411 ns | run 023 |
-| skew, `clk_rx` | at most 0.5 ns | 0.071 ns | run 023 |
-| regional gate arrival window | at most 150 ps | 23 ps | run 023 |
+| cells as placed | about 32,000 (the plan's estimate) | 109,991 | run 025 |
+| starting utilization | 52% | 51.88% (64.29% as placed) | run 025 |
+| global route overflow | none | 0 | run 025 |
+| detailed route violations | none | 0 after the flow's route and after the ECO | run 025 |
+| insertion delay, `clk_core` | at most 2.7 ns | 2.341 ns | run 025 |
+| skew, `clk_core` | at most 0.6 ns | 0.411 ns | run 025 |
+| skew, `clk_rx` | at most 0.5 ns | 0.070 ns | run 025 |
+| regional gate arrival window | at most 150 ps | 23 ps | run 025 |
 | gate enables checked | 4 in `func`, 4 in `shift` | 4 and 4, `GATE` setup slack 5.502 to 6.044 ns, `SCE` 18.590 to 19.553 ns (runs/023-enable-report.txt) | run 023 |
 | idle power ratio | at most 15% of full load | 9.69%: standard cells 9.399 mW idle (1,455,728 to 1,559,888 ns of the workload) against 96.970 mW at full load (1,350,318 to 1,401,208 ns) | run 023 |
-| static IR drop | at most 3% per rail | VDD 0.13%, VSS 0.12%, with ideal supplies at the TopMetal2 pins (the top's drop adds to it) | run 023 |
-| setup, `func`, slow corner | no negative slack | +0.029 ns (run 024: +0.029 ns) | run 023 |
-| hold, both modes, every corner | no negative slack | met, worst 0.030 ns (fast corner; run 024: 0.013 ns) | run 023 |
-| slew, capacitance, fanout | within the library's and the SDC's limits | 4 pins over the slew limit, worst 2.597 ns against 2.507; none in run 024 | runs 023, 024 |
-| LVS | clean | clean, 13 of 13 items | run 023 |
+| static IR drop | at most 3% per rail | VDD 0.13%, VSS 0.12%, with ideal supplies at the TopMetal2 pins (the top's drop adds to it) | run 025 |
+| setup, `func`, slow corner | no negative slack | +0.029 ns | run 025 |
+| hold, both modes, every corner | no negative slack | met, worst 0.013 ns (fast corner) | run 025 |
+| slew, capacitance, fanout | within the library's and the SDC's limits | none over (19 of 19 items) | run 025 |
+| LVS | clean | clean, 13 of 13 items | run 025 |
 | DRC | clean | clean, 3 of 3 items (the kit's deck; density not checked by the command; SRAMs as black boxes) | run 023 |
 | die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | run 023 |
 
 ## Closed and open
 
-Closed on run 023's database: the floorplan keeps every store off the paths
-between a unit and its pins (doc/flow.rst, SRAMs), with `result_out` at the
-east pins, and no row crosses an SRAM; floorplans and trees are judged at
-global route (`make probe`); every clock figure, the `shift` port skew, setup
-and hold at every corner are met; chain 7 ends in its own domain, so
-`crossings` passes; every cell is powered (`grid`, `ir`); routing, LVS and
-DRC are clean; every own check passes. `runs/signoff.csv` holds run 023's
-figures (`--record`).
+Closed on run 025's database (the figures above; `drc` did not end): the
+floorplan keeps every store off the paths between a unit and its pins
+(doc/flow.rst, SRAMs), with `result_out` at the east pins, and no row
+crosses an SRAM; floorplans and trees are judged at global route (`make
+probe`); every clock figure, the `shift` port skew, setup and hold at every
+corner and every slew, capacitance and fanout limit are met after the ECO
+stage of `make signoff`; chain 7 ends in its own domain, so `crossings`
+passes; every cell is powered (`grid`, `ir`); routing and LVS are clean;
+every own check passes. Run 023, whose flow inputs are the same and whose
+ECO had no slew buffers, was DRC-clean (3 of 3 items) and met the die-area
+goal, and its `--record` wrote `runs/signoff.csv`.
 
-Open: the slew limit on run 023's database, met by the ECO of run 024, which
-has been through every sign-off check but `drc` and those of the RTL alone;
-a full `make signoff` from a clean checkout at the current commit that
-passes; and release 1.0, which waits for that run.
+Open: `drc`, `goals` and the verdict on the ECO database with the slew
+buffers, which no run has reached; a full `make signoff` from a clean
+checkout that passes; and release 1.0, which waits for that run.
 
 ## Using the repository
 
@@ -113,7 +110,7 @@ CI on commit bc8f5c1 passed in 18 min 8 s.
 
 `make views` (part of `make signoff`) writes into `build/slss/views`, from
 the database that sign-off reads and the sign-off command's extraction of it; the
-tables in `doc/integration.rst` were last written from run 023's views:
+tables in `doc/integration.rst` were last written from run 025's views:
 
 | file | view |
 |---|---|
