@@ -11,49 +11,50 @@ decoder and CRC-16. Results leave on a 64-bit stream, and software controls
 the block over AXI4-Lite. Four regional clock gates (search, capture,
 demodulation, decoder) close the regions between the 160 ms sync windows.
 
-![routed slss, run 025](runs/025-routed-small.png)
+![routed slss, run 026](runs/026-routed-small.png)
 
-**Not signed off yet.** Run 025, a clean checkout's `make signoff` at commit
-bc8f5c1, passed every sign-off check that ended (all but `drc`, `goals` and
-`record`) and every own check, and then the machine was shut down while its
-`drc` ran, so it gave no verdict. Run 026 repeats it at commit 2e13b3c;
-release 1.0 waits for its SIGNOFF PASS and the `--release` run.
+**Not signed off yet.** Run 026, a clean checkout's `make signoff` at commit
+2e13b3c, passed every sign-off check that had ended when this was written
+(all but `drc`, `goals` and `record`) and every own check; its `drc` had not
+ended. Run 025, at commit bc8f5c1 with the same flow inputs, gave the same
+figures and was cut off by a machine shutdown in `drc`. Release 1.0 waits
+for run 026's SIGNOFF PASS and the `--release` run on its database.
 
 ## Targets and results
 
-Figures from run 025 (commit bc8f5c1, a clean checkout's `make signoff`) and, where named, run 023;
+Figures from run 026 (commit 2e13b3c, a clean checkout's `make signoff`);
 the own checks read the sign-off command's slow-corner SPEF of the ECO
 database.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 025 |
-| result latency | at most 11,520 cycles | 6,272 | bench `test=workload`, run 025 |
-| bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 025 |
+| search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 026 |
+| result latency | at most 11,520 cycles | 6,272 | bench `test=workload`, run 026 |
+| bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 026 |
 | coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% | run 023 |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (five survivors, doc/verification.rst) | run 023 |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (28 of 30 and 17 of 20; five survivors, doc/verification.rst) | run 026 |
 | synthesized logic cells (size check) | at most 96,000 | 86,417 | run 023 |
-| cells as placed | about 32,000 (the plan's estimate) | 109,991 | run 025 |
-| starting utilization | 52% | 51.88% (64.29% as placed) | run 025 |
-| global route overflow | none | 0 | run 025 |
-| detailed route violations | none | 0 after the flow's route and after the ECO | run 025 |
-| insertion delay, `clk_core` | at most 2.7 ns | 2.341 ns | run 025 |
-| skew, `clk_core` | at most 0.6 ns | 0.411 ns | run 025 |
-| skew, `clk_rx` | at most 0.5 ns | 0.070 ns | run 025 |
-| regional gate arrival window | at most 150 ps | 23 ps | run 025 |
-| gate enables checked | 4 in `func`, 4 in `shift` | 4 and 4, `GATE` setup slack 5.502 to 6.044 ns, `SCE` 18.590 to 19.553 ns (runs/023-enable-report.txt) | run 023 |
-| idle power ratio | at most 15% of full load | 9.69%: standard cells 9.399 mW idle (1,455,728 to 1,559,888 ns of the workload) against 96.970 mW at full load (1,350,318 to 1,401,208 ns) | run 023 |
-| static IR drop | at most 3% per rail | VDD 0.13%, VSS 0.12%, with ideal supplies at the TopMetal2 pins (the top's drop adds to it) | run 025 |
-| setup, `func`, slow corner | no negative slack | +0.029 ns | run 025 |
-| hold, both modes, every corner | no negative slack | met, worst 0.013 ns (fast corner) | run 025 |
-| slew, capacitance, fanout | within the library's and the SDC's limits | none over (19 of 19 items) | run 025 |
-| LVS | clean | clean, 13 of 13 items | run 025 |
+| cells as placed | about 32,000 (the plan's estimate) | 109,991 | run 026 |
+| starting utilization | 52% | 51.88% (64.29% as placed) | run 026 |
+| global route overflow | none | 0 | run 026 |
+| detailed route violations | none | 0 after the flow's route and after the ECO | run 026 |
+| insertion delay, `clk_core` | at most 2.7 ns | 2.341 ns | run 026 |
+| skew, `clk_core` | at most 0.6 ns | 0.411 ns | run 026 |
+| skew, `clk_rx` | at most 0.5 ns | 0.070 ns | run 026 |
+| regional gate arrival window | at most 150 ps | 23 ps | run 026 |
+| gate enables checked | 4 in `func`, 4 in `shift` | 4 and 4, `GATE` setup slack 5.502 to 6.044 ns, `SCE` 18.590 to 19.553 ns (runs/026-enable-report.txt) | run 026 |
+| idle power ratio | at most 15% of full load | 9.69%: standard cells 9.400 mW idle (1,455,728 to 1,559,888 ns of the workload) against 96.972 mW at full load (1,350,318 to 1,401,208 ns) | run 026 |
+| static IR drop | at most 3% per rail | VDD 0.13%, VSS 0.12%, with ideal supplies at the TopMetal2 pins (the top's drop adds to it) | run 026 |
+| setup, `func`, slow corner | no negative slack | +0.029 ns | run 026 |
+| hold, both modes, every corner | no negative slack | met, worst 0.013 ns (fast corner) | run 026 |
+| slew, capacitance, fanout | within the library's and the SDC's limits | none over (19 of 19 items) | run 026 |
+| LVS | clean | clean, 13 of 13 items | run 026 |
 | DRC | clean | clean, 3 of 3 items (the kit's deck; density not checked by the command; SRAMs as black boxes) | run 023 |
 | die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | run 023 |
 
 ## Closed and open
 
-Closed on run 025's database (the figures above; `drc` did not end): the
+Closed on run 026's database (the figures above; `drc` had not ended): the
 floorplan keeps every store off the paths between a unit and its pins
 (doc/flow.rst, SRAMs), with `result_out` at the east pins, and no row
 crosses an SRAM; floorplans and trees are judged at global route (`make
@@ -110,7 +111,7 @@ CI on commit bc8f5c1 passed in 18 min 8 s.
 
 `make views` (part of `make signoff`) writes into `build/slss/views`, from
 the database that sign-off reads and the sign-off command's extraction of it; the
-tables in `doc/integration.rst` were last written from run 025's views:
+tables in `doc/integration.rst` were last written from run 026's views:
 
 | file | view |
 |---|---|
