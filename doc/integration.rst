@@ -11,8 +11,8 @@ in :doc:`interface` and the design in :doc:`plan`.
 
 The generated tables below were written by ``make views`` from run 026's
 database, the ECO database of a clean checkout's full flow, and its sign-off
-extraction. Run 026 is not signed off (see `Known limitations`_), so the
-tables are refreshed from the release database as described under
+extraction. Run 026 is the sign-off run of release 1.0 (see `Known
+limitations`_); after another run the tables are refreshed as described under
 `Refreshing the tables`_.
 
 Hand-off views
@@ -667,15 +667,12 @@ then read 0.
 Known limitations
 =================
 
-* The block is not signed off. Run 026, a clean checkout's full flow, ECO
-  and sign-off, passed every sign-off check that had ended when this was
-  written, setup (+0.029 ns at the slow corner in ``func``), hold at every
-  corner in both modes and the slew, capacitance and fanout limits among
-  them; its design-rule check had not ended. The views and tables here are
-  run 026's.
-* The design-rule check of run 023's database, which differs from run 026's
-  by the ECO's slew buffers, passed (the kit's deck, with the SRAMs as black
-  boxes); the sign-off command does not check density.
+* Run 026, a clean checkout's full flow, ECO and sign-off at commit 2e13b3c
+  (release 1.0), gave SIGNOFF PASS: setup +0.029 ns at the slow corner in
+  ``func``, hold at every corner in both modes, and the slew, capacitance
+  and fanout limits met. The views and tables here are run 026's.
+* The design-rule check of run 026's database passed (the kit's deck, with
+  the SRAMs as black boxes); the sign-off command does not check density.
 * The clock figures of run 026 are insertion 2.341 ns, ``clk_core`` skew
   0.411 ns, ``clk_rx`` skew 0.070 ns, gate window 23 ps and ``clk_axi``
   0.150 ns off the ``clk_core`` mean (slow corner, sign-off extraction).

@@ -93,13 +93,17 @@ Sign-off
        (``ir/VDD.log``, ``ir/VSS.log``); ``mutants`` caught 28 of 30
        (93.3%) and 17 of 20 (85%), with run 023's five survivors
    * - ``drc``
-     - not ended when this record was written
-     - the kit's main deck (front and back ends), the wells and extra rule
-       sets 1, 2 and 5 had ended with no markers by 14:15 UTC; extra rule
-       sets 0, 3 and 4 were running on one core each, 0 since 12:37 UTC
+     - pass, 3 of 3
+     - 862 KLayout rules of the kit's deck, 0 markers; no shape of the
+       database missing from the GDS; 12,144 s (3 h 22 min); density not
+       checked, SRAMs as black boxes
    * - ``goals``, ``record``, verdict
-     - not reached when this record was written
-     -
+     - pass, N/A, SIGNOFF PASS
+     - goals 3 of 3 (search 59.984 cycles a sample, result latency 6,272
+       cycles, die area 3,846,247 um2); ``record`` wrote 19 figures to
+       ``runs/signoff.csv``; ``SIGNOFF PASS slss: 29 passed; not applicable:
+       frozen, rebuilt, levels, faults, record`` at 15:39 UTC, 3 h 23 min
+       after the run started, 5 h 51 min after the clone
 
 Own checks on the ECO database (``make own-checks`` with the extraction of
 ``make final-parasitics``), all pass: floorplan 7 items (51.88% at the
@@ -111,6 +115,17 @@ netlist; scan shift through all eight chains (11,326 flip-flops, 3,678 bits
 a chain) with its self-test, which fails the swapped netlist on chain 0;
 the five directed bench runs on the final netlist (``stream_break``,
 ``registers``, ``offset_high``, ``offset_low``, ``crc_fail``).
+
+Release run
+===========
+
+``signoff run signoff/slss.toml -j 6 --release --out build/signoff/release``,
+started at 13:38 UTC on the same database, ended at 14:45 UTC with
+``SIGNOFF PASS slss: 30 passed; not applicable: frozen, rebuilt, levels,
+faults`` (its ``drc`` 3 of 3 in 2,838 s). Its ``record`` passed 21 of 21
+items against the ``runs/signoff.csv`` of the checkout, which then still held
+run 023's figures, since the full run wrote run 026's only at its end.
+Commit 2e13b3c is release 1.0.
 
 Hand-off views
 ==============

@@ -13,12 +13,15 @@ demodulation, decoder) close the regions between the 160 ms sync windows.
 
 ![routed slss, run 026](runs/026-routed-small.png)
 
-**Not signed off yet.** Run 026, a clean checkout's `make signoff` at commit
-2e13b3c, passed every sign-off check that had ended when this was written
-(all but `drc`, `goals` and `record`) and every own check; its `drc` had not
-ended. Run 025, at commit bc8f5c1 with the same flow inputs, gave the same
-figures and was cut off by a machine shutdown in `drc`. Release 1.0 waits
-for run 026's SIGNOFF PASS and the `--release` run on its database.
+**Signed off: release 1.0 is commit 2e13b3c.** Run 026, a clean checkout's
+`make signoff RUN=026 RECORD=--record` at that commit, gave SIGNOFF PASS (30
+checks pass, `drc` 3 of 3 among them; `frozen`, `rebuilt`, `levels` and
+`faults` have nothing to judge), every own check and every hand-off view step
+passed on its database, and `signoff run signoff/slss.toml --release` on the
+same database gave SIGNOFF PASS, its `record` 21 of 21 items against run
+023's recorded figures. The run is
+recorded in runs/026-clean-checkout.rst and `runs/signoff.csv`; the commits
+after 2e13b3c change only this record and the documents.
 
 ## Targets and results
 
@@ -31,9 +34,9 @@ database.
 | search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 026 |
 | result latency | at most 11,520 cycles | 6,272 | bench `test=workload`, run 026 |
 | bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 026 |
-| coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% | run 023 |
+| coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% | run 026 |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (28 of 30 and 17 of 20; five survivors, doc/verification.rst) | run 026 |
-| synthesized logic cells (size check) | at most 96,000 | 86,417 | run 023 |
+| synthesized logic cells (size check) | at most 96,000 | 86,417 | run 026 |
 | cells as placed | about 32,000 (the plan's estimate) | 109,991 | run 026 |
 | starting utilization | 52% | 51.88% (64.29% as placed) | run 026 |
 | global route overflow | none | 0 | run 026 |
@@ -49,26 +52,26 @@ database.
 | hold, both modes, every corner | no negative slack | met, worst 0.013 ns (fast corner) | run 026 |
 | slew, capacitance, fanout | within the library's and the SDC's limits | none over (19 of 19 items) | run 026 |
 | LVS | clean | clean, 13 of 13 items | run 026 |
-| DRC | clean | clean, 3 of 3 items (the kit's deck; density not checked by the command; SRAMs as black boxes) | run 023 |
-| die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | run 023 |
+| DRC | clean | clean, 3 of 3 items, 862 KLayout rules (the kit's deck; density not checked by the command; SRAMs as black boxes) | run 026 |
+| die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | run 026 |
 
 ## Closed and open
 
-Closed on run 026's database (the figures above; `drc` had not ended): the
-floorplan keeps every store off the paths between a unit and its pins
-(doc/flow.rst, SRAMs), with `result_out` at the east pins, and no row
-crosses an SRAM; floorplans and trees are judged at global route (`make
-probe`); every clock figure, the `shift` port skew, setup and hold at every
-corner and every slew, capacitance and fanout limit are met after the ECO
-stage of `make signoff`; chain 7 ends in its own domain, so `crossings`
-passes; every cell is powered (`grid`, `ir`); routing and LVS are clean;
-every own check passes. Run 023, whose flow inputs are the same and whose
-ECO had no slew buffers, was DRC-clean (3 of 3 items) and met the die-area
-goal, and its `--record` wrote `runs/signoff.csv`.
+Closed on run 026's database: the floorplan keeps every store off the paths
+between a unit and its pins (doc/flow.rst, SRAMs), with `result_out` at the
+east pins, and no row crosses an SRAM; floorplans and trees are judged at
+global route (`make probe`); every clock figure, the `shift` port skew, setup
+and hold at every corner and every slew, capacitance and fanout limit are met
+after the ECO stage of `make signoff`; chain 7 ends in its own domain, so
+`crossings` passes; every cell is powered (`grid`, `ir`); routing, LVS and
+DRC are clean; the goals are met; every own check passes. `signoff/pending`
+is empty.
 
-Open: `drc`, `goals` and the verdict on the ECO database with the slew
-buffers, which no run has reached; a full `make signoff` from a clean
-checkout that passes; and release 1.0, which waits for that run.
+Open, and not judged by the sign-off run: metal density (the command does
+not check it), the SRAMs' insides (black boxes in DRC and LVS), glitch power
+(the power figure comes from a run without cell delays), capture patterns for
+scan (none are provided), and the five surviving mutants listed in
+doc/verification.rst.
 
 ## Using the repository
 
