@@ -78,7 +78,8 @@ and hold at every corner and every slew, capacitance and fanout limit are met
 after the ECO stage of `make signoff`; chain 7 ends in its own domain, so
 `crossings` passes; every cell is powered (`grid`, `ir`); routing, LVS and
 DRC are clean; the goals are met; every own check passes. `signoff/pending`
-holds run 028's hold miss, which the next full run of the hold round judges.
+is empty: the ECO's hold round answers run 028's hold miss, and the next
+clean checkout's full run judges it.
 
 Open, and not judged by the sign-off run: metal density (the command does
 not check it), the SRAMs' insides (black boxes in DRC and LVS), glitch power
