@@ -11,83 +11,91 @@ decoder and CRC-16. Results leave on a 64-bit stream, and software controls
 the block over AXI4-Lite. Four regional clock gates (search, capture,
 demodulation, decoder) close the regions between the 160 ms sync windows.
 
-![routed slss, run 026](runs/026-routed-small.png)
+![routed slss, run 029](runs/029-routed-small.png)
 
-**Signed off: release 1.0 is commit 2e13b3c.** Run 026, a clean checkout's
-`make signoff RUN=026 RECORD=--record` at that commit, gave SIGNOFF PASS (30
-checks pass, `drc` 3 of 3 among them; `frozen`, `rebuilt`, `levels` and
-`faults` have nothing to judge), every own check and every hand-off view step
-passed on its database, and `signoff run signoff/slss.toml --release` on the
-same database gave SIGNOFF PASS, its `record` 21 of 21 items against run
-023's recorded figures. The run is
-recorded in runs/026-clean-checkout.rst and `runs/signoff.csv`. Release 1.0
-stays the signed-off release and builds from its commit.
+**Signed off: release 1.1 is commit dc02677.** Run 029, a clean checkout's
+`make signoff RUN=029 RECORD=--record` at that commit, gave SIGNOFF PASS (29
+checks pass, `drc` 3 of 3 with the decap in the rows and `lock` against the
+locked limits among them; `frozen`, `rebuilt`, `levels` and `faults` have
+nothing to judge, and `record` wrote the run's figures), and every own check and every hand-off view
+step passed on its database. Release 1.1 adds 104 spare-cell groups (1,456
+spare cells and 520 ties) in every region, 18,865 decap cells placed before
+detailed routing, an abstract whose footprint on OVERLAP excludes the
+keep-out and which leaves the keep-out free on Metal1 to Metal4, and a second ECO round that
+repairs hold after the first round routes the clock trunk again. `make
+release` then ran on the same database once run 029's figures stood in
+`runs/signoff.csv`, and gave SIGNOFF PASS (30 checks, its `record` 21 of
+21 items against run 029's own figures). The run is recorded in
+runs/029-release-1-1.rst and `runs/signoff.csv`.
 
-**Release 1.1 is not signed off yet.** It adds spare-cell groups in every
-region, decap in the rows and an abstract that leaves the keep-out free on
-Metal1 to Metal4. Run 028, a clean checkout's `make signoff` at commit
-e7ddd4c, passed 27 sign-off checks (`drc` 3 of 3 with the decap, `lvs`,
-`equiv` and `clocks` among them) and every own check, and failed `slack` on
-hold: three write address pins of capture SRAM bank 0
-missed by up to 0.071 ns at the fast corner, after the ECO routed the clock
-trunk again behind its own hold repair. The ECO's hold round (`make
-eco-hold`, commit 5acafd4) took run 027's database of the same flow to hold
-+0.052 ns and setup +0.058 ns with every timing check passing, and no full
-sign-off of it has run yet. runs/027-spares-decap.rst and
-runs/028-clean-checkout.rst record both runs.
+**Previous release: release 1.0 is commit 2e13b3c**, signed off by run 026
+(runs/026-clean-checkout.rst), and it still builds from its commit. Its
+`--release` run compared its `record` against run 023's figures, because it
+ran before run 026 had written its own; since release 1.1, `make release`
+refuses to run until the full run's figures are in `runs/signoff.csv`.
 
 ## Targets and results
 
-Figures from run 026 (commit 2e13b3c, a clean checkout's `make signoff`);
-the own checks read the sign-off command's slow-corner SPEF of the ECO
-database.
+Figures from run 029 (commit dc02677, release 1.1, a clean checkout's `make
+signoff`); the own checks read the sign-off command's slow-corner SPEF of the
+hold round's database. Release 1.0's figures are in runs/026-clean-checkout.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 026 |
-| result latency | at most 11,520 cycles | 6,272 | bench `test=workload`, run 026 |
-| bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 026 |
-| coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% | run 026 |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (28 of 30 and 17 of 20; five survivors, doc/verification.rst) | run 026 |
-| synthesized logic cells (size check) | at most 96,000 | 86,417 | run 026 |
-| cells as placed | the specification's sizing (doc/plan.rst, Sizing): 68,544 synthesized cells at `BIN_LANES` 5, the lowest accepted value, about 2.2 times the 32,000 estimate at every value | 109,991, no spare cells or decap; run 028: 110,364 logic cells, with 1,456 spare cells, 520 spare ties and 18,865 decap counted apart | run 026 |
-| starting utilization | 52% | 51.88% (64.29% as placed) | run 026 |
-| global route overflow | none | 0 | run 026 |
-| detailed route violations | none | 0 after the flow's route and after the ECO | run 026 |
-| insertion delay, `clk_core` | at most 2.7 ns | 2.341 ns | run 026 |
-| skew, `clk_core` | at most 0.6 ns | 0.411 ns | run 026 |
-| skew, `clk_rx` | at most 0.5 ns | 0.070 ns | run 026 |
-| regional gate arrival window | at most 150 ps | 23 ps | run 026 |
-| gate enables checked | 4 in `func`, 4 in `shift` | 4 and 4, `GATE` setup slack 5.502 to 6.044 ns, `SCE` 18.590 to 19.553 ns (runs/026-enable-report.txt) | run 026 |
-| idle power ratio | at most 15% of full load | 9.69%: standard cells 9.400 mW idle (1,455,728 to 1,559,888 ns of the workload) against 96.972 mW at full load (1,350,318 to 1,401,208 ns) | run 026 |
-| static IR drop | at most 3% per rail | VDD 0.13%, VSS 0.12%, with ideal supplies at the TopMetal2 pins (the top's drop adds to it) | run 026 |
-| setup, `func`, slow corner | no negative slack | +0.029 ns | run 026 |
-| hold, both modes, every corner | no negative slack | met, worst 0.013 ns (fast corner) | run 026 |
-| slew, capacitance, fanout | within the library's and the SDC's limits | none over (19 of 19 items) | run 026 |
-| LVS | clean | clean, 13 of 13 items | run 026 |
-| DRC | clean | clean, 3 of 3 items, 862 KLayout rules (the kit's deck; density not checked by the command; SRAMs as black boxes) | run 026 |
-| die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | run 026 |
+| search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 029 |
+| result latency | at most 11,520 cycles | 6,272 | bench `test=workload`, run 029 |
+| bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 029 |
+| coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% | run 029 |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (28 of 30 and 17 of 20; five survivors, doc/verification.rst) | run 029 |
+| synthesized logic cells (size check) | at most 96,000 | 86,417 | run 029 |
+| cells as placed | the specification's sizing (doc/plan.rst, Sizing): 68,544 synthesized cells at `BIN_LANES` 5, the lowest accepted value, about 2.2 times the 32,000 estimate at every value | 110,370 logic cells, with 1,456 spare cells, 520 spare ties and 18,865 decap cells counted apart (112,346 placed before decap and fill) | run 029 |
+| spare cells | about 1% of the placed cells, every row point within about 150 um of a group | 104 groups, 1.30% of 112,346, farthest row point 144.0 um | run 029 |
+| starting utilization | 52% | 51.88% (65.19% as placed) | run 029 |
+| global route overflow | none | 0 | run 029 |
+| detailed route violations | none | 0 after the flow's route and after each ECO round | run 029 |
+| insertion delay, `clk_core` | at most 2.7 ns | 2.473 ns | run 029 |
+| skew, `clk_core` | at most 0.6 ns | 0.554 ns (release 1.0: 0.411 ns; see Closed and open) | run 029 |
+| skew, `clk_rx` | at most 0.5 ns | 0.164 ns | run 029 |
+| regional gate arrival window | at most 150 ps | 28 ps | run 029 |
+| gate enables checked | 4 in `func`, 4 in `shift` | 4 and 4, `GATE` setup slack 5.582 to 6.033 ns, `SCE` 18.116 to 18.757 ns (runs/029-enable-report.txt) | run 029 |
+| idle power ratio | at most 15% of full load | 9.72%: standard cells 9.576 mW idle (1,455,728 to 1,559,888 ns of the workload) against 98.556 mW at full load (1,350,318 to 1,401,208 ns) | run 029 |
+| static IR drop | at most 3% per rail | VDD 0.13%, VSS 0.13%, with ideal supplies at the TopMetal2 pins (the top's drop adds to it) | run 029 |
+| setup, `func`, slow corner | no negative slack | +0.058 ns | run 029 |
+| hold, both modes, every corner | no negative slack | met, worst +0.052 ns (fast corner) | run 029 |
+| slew, capacitance, fanout | within the library's and the SDC's limits | none over (19 of 19 items) | run 029 |
+| LVS | clean | clean, 13 of 13 items | run 029 |
+| DRC | clean | clean, 3 of 3 items, 862 KLayout rules, M1.b clean with the decap (the kit's deck; density not checked by the command; SRAMs as black boxes) | run 029 |
+| die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | run 029 |
 
 ## Closed and open
 
-Closed on run 026's database: the floorplan keeps every store off the paths
+Closed on run 029's database: the floorplan keeps every store off the paths
 between a unit and its pins (doc/flow.rst, SRAMs), with `result_out` at the
 east pins, and no row crosses an SRAM; floorplans and trees are judged at
 global route (`make probe`); every clock figure, the `shift` port skew, setup
 and hold at every corner and every slew, capacitance and fanout limit are met
-after the ECO stage of `make signoff`; chain 7 ends in its own domain, so
-`crossings` passes; every cell is powered (`grid`, `ir`); routing, LVS and
-DRC are clean; the goals are met; every own check passes. `signoff/pending`
-is empty: the ECO's hold round answers run 028's hold miss, and the next
-clean checkout's full run judges it.
+after the ECO's two rounds in `make signoff`; chain 7 ends in its own domain,
+so `crossings` passes; every cell is powered (`grid`, `ir`); routing, LVS and
+DRC are clean, M1.b with the decap in the rows; the goals are met; every own
+check passes, the floorplan check's spare-cell item and the abstract's LEF
+check among them. `signoff/pending` is empty.
 
 Open, and not judged by the sign-off run: metal density (the command does
 not check it), the SRAMs' insides (black boxes in DRC and LVS), glitch power
-(the power figure comes from a run without cell delays), capture patterns for
-scan (none are provided), and the five surviving mutants listed in
-doc/verification.rst. With the spare cells and the decap, `clk_core` skew
-rose from 0.411 to 0.554 ns against the 0.6 ns limit and insertion delay
-from 2.341 to 2.471 ns (run 028), and the cause has not been traced.
+(the power figure comes from a run without cell delays), dynamic IR drop
+(not analysed), capture patterns for scan (none are provided), and the five
+surviving mutants listed in doc/verification.rst. No metal-only change has
+been made with the spare cells yet.
+
+The `clk_core` skew rose from 0.411 ns (release 1.0) to 0.554 ns against the
+0.6 ns limit, and insertion delay from 2.341 to 2.473 ns. Run record 029
+traces both ends to the spare cells. Two spare groups at the die's west and
+east ends are clocked from the ungated branch, so that branch's tree spans
+about 1.95 mm and reaches the sequencer's registers (2.473 ns) through a
+detour. Eleven search registers now sit in the pocket between the western
+SRAMs, whose own small zone tree (1.919 ns) arrives 0.357 ns before the
+search tree's mean, and the balancing stage pads a region only at its root.
+The flow is unchanged for this release, so both remain.
 
 ## Using the repository
 
@@ -131,7 +139,7 @@ CI on commit bc8f5c1 passed in 18 min 8 s.
 
 `make views` (part of `make signoff`) writes into `build/slss/views`, from
 the database that sign-off reads and the sign-off command's extraction of it; the
-tables in `doc/integration.rst` were last written from run 026's views:
+tables in `doc/integration.rst` were last written from run 029's views:
 
 | file | view |
 |---|---|
