@@ -378,7 +378,8 @@ H6). The plan for release 1.1 (spare cells, decap, the abstract) was then read
 by a reviewer who had no part in it and had the requirements, the plan and
 release 1.0's figures (P1 to P5). None of these findings eases a target.
 Run 027 is the development run of release 1.1 and run 028 its first clean
-``make signoff``, which failed hold alone before the ECO's hold round.
+``make signoff``, which failed hold alone before the ECO's hold round. Run
+029, a clean ``make signoff`` with the hold round, passed and is release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +400,7 @@ Run 027 is the development run of release 1.1 and run 028 its first clean
        Via1 to Via3, and keeps it obstructed from Via4 up, where the block's
        Metal5 signals and supply straps cross it
        (``scripts/handoff_abstract.tcl``).
-     - The LEF check in ``make views`` of run 028. ``make lef-check-cases``
+     - The LEF check in ``make views`` of runs 028 and 029. ``make lef-check-cases``
        fails an abstract in release 1.0's form.
    * - H2
      - The block has no spare cells, so a functional fix after tape-out
@@ -407,7 +408,7 @@ Run 027 is the development run of release 1.1 and run 028 its first clean
      - serious
      - Spare-cell groups in every region of rows, within 150 um of every
        row point, about 1% of the cells (doc/flow.rst, Spare cells).
-     - The floorplan check's spare item in CI and in run 028. It fails on
+     - The floorplan check's spare item in CI and in runs 028 and 029. It fails on
        the placed database less its groups (``make check-floorplan-cases``).
    * - H3
      - The rows hold plain fill only, for a block that switches about 97 mW
@@ -416,14 +417,14 @@ Run 027 is the development run of release 1.1 and run 028 its first clean
      - serious
      - Decap before detailed routing where the grid analysis puts it, plain
        fill last (``flow/decap.tcl``). The timing ECO keeps the decap.
-     - The design-rule check of run 028.
+     - The design-rule checks of runs 028 and 029 (0 markers).
    * - H4
      - The integration notes' keep-out table listed four placement
        blockages beside the keep-out under the same title.
      - minor
      - A table of its own for the placement blockages, with the purpose of
        each.
-     - The generated tables of run 028's views.
+     - The generated tables of run 029's views.
    * - H5
      - The README's placed-cell row stood against the 32,000 estimate with
        no reason.
@@ -438,7 +439,9 @@ Run 027 is the development run of release 1.1 and run 028 its first clean
      - ``make release`` runs only after the recorded full run has written
        ``runs/signoff.csv``, and the run record names the figures compared.
      - ``scripts/release_ready.py`` in ``make release``, which failed on an
-       early report. Run 028 failed ``slack``, so no release bars ran on it.
+       early report. Run 028 failed ``slack``, so no release bars ran on it;
+       on run 029 the bars' ``record`` compared 21 of 21 items against run
+       029's own figures.
    * - P1
      - Clearing Metal1 to Metal4 over the box still leaves a rectangular
        footprint, which a placer or a top's overlap check rejects, and a
@@ -455,7 +458,7 @@ Run 027 is the development run of release 1.1 and run 028 its first clean
      - serious
      - Decap goes in before detailed routing, the ECO removes plain fill
        only, and plain fill goes in last.
-     - The design-rule check of run 028.
+     - The design-rule checks of runs 028 and 029 (0 markers).
    * - P3
      - Spares inserted after global placement are missing from CI's placed
        database, and fixed cells dropped into a placement already 64% full
@@ -470,12 +473,13 @@ Run 027 is the development run of release 1.1 and run 028 its first clean
      - serious
      - Each spare flip-flop is clocked from the tree of the registers around
        it, with data and reset tied, and is free for the tree builder.
-     - ``constrained`` in CI's early sign-off and in run 028, and the clock
-       figures of run 028.
+     - ``constrained`` in CI's early sign-off and in runs 028 and 029, and
+       the clock figures of run 029.
    * - P5
      - A README that names a release cannot land in the commit that was
        run, since the record is written by the run.
      - minor
      - The release is the commit that was run. The next commit holds only
        the record, the README, the generated documents and views.
-     - The release commits.
+     - Release 1.1: run commit dc02677, then a commit of the run's records
+       alone.
