@@ -362,6 +362,11 @@ the 4-bit search samples.
      - ``CONFIRM_DROPPED``
      - sticky
      - a confirmation is dropped
+   * - [6]
+     - ``SEARCH_OVERRUN``
+     - sticky
+     - a decimated sample overruns the search (see Search overrun), a bit
+       that release 1.1 kept reserved
    * - [9:8]
      - ``MODE``
      - live
@@ -384,6 +389,9 @@ the 4-bit search samples.
      - ``CORE_RESET``
      - live
      - the core is in reset, as seen on the AXI side through a synchronizer
+
+A sticky bit stays set from its event until ``CLEAR_STATUS`` or
+``rst_core_n`` clears it.
 
 Results
 =======
@@ -533,7 +541,8 @@ A stream break is any of:
 * the receive path in reset (``rst_rx_n`` asserted, as seen in ``clk_core``
   through a synchronizer), counted once at its start,
 * a sample dropped by the receive FIFO,
-* 120 consecutive ``clk_core`` cycles without a raw sample after a sample.
+* 120 consecutive ``clk_core`` cycles without a raw sample after a sample,
+* a search overrun, described below.
 
 A break before the last sample of the subframe in progress is stored
 aborts that subframe. The demodulation is dropped, the store is released, the
@@ -550,11 +559,52 @@ search if their regions are open.
 After a flush the search needs its window of 128 new decimated samples, and
 the front end 32 new raw samples, before a new confirmation can be made.
 
-The receive FIFO can only fill when raw samples arrive faster than the core
-reads them, which is faster than 15.36 Msps. The search needs at least 56
-``clk_core`` cycles between decimated samples, so from the first sample that
-comes sooner until the next stream break its candidates and confirmations are
-undefined. Below the rate at which the FIFO fills, no status shows this.
+Search overrun
+--------------
+
+The search evaluates the window of every decimated sample from the 128th
+after a flush, and an evaluation takes 36 + (``BIN_LANES`` + 1) / 2
+``clk_core`` cycles, which is 39 as built. A decimated sample that reaches
+the search less than that after a sample whose window it evaluates is a
+search overrun. None of the first 128 samples after a flush can therefore be
+one, whichever break made the flush. The front end's latency is fixed, so the
+spacing of decimated samples d - 1 and d is that of the deliveries of raw
+samples 8d - 1 and 8d + 7 by the receive FIFO. Raw samples that come at least
+4 cycles apart are delivered with the spacing of their ``clk_rx`` edges to
+within one cycle, and exactly when every edge has the same phase to
+``clk_core``.
+
+The overrun is a stream break in the cycle in which the early sample reaches
+the search, and ``SEARCH_OVERRUN`` is set in the next cycle. Like the
+search's other events it is seen only in a cycle that follows a gated edge of
+the search region. In acquisition and with a window open, the front end and
+the search are flushed two cycles after the early sample. Outside those
+modes the regions are closing, and they are flushed when they next open. An
+overrun by the last sample of the subframe in progress aborts the subframe,
+because the store registers that sample only at the end of the cycle in
+which it reaches the search, and an overrun by any later sample keeps it.
+After the flush the front end restarts with the first raw sample delivered
+after the cycle of the flush, and the raw index runs on.
+
+From the overrun until the flush the search's candidates and confirmations
+are not defined. None of them is accepted, but each is counted as usual, so a
+confirmation in that time is dropped, counted and flagged in
+``CONFIRM_DROPPED``.
+
+Samples at the specified rate reach the search 60 cycles apart and never
+overrun it. The search is overrun when raw samples come less than 4.875
+cycles apart, which is about 1.54 times the specified rate. At 1.5 times the
+decimated samples come 40 or 41 cycles apart and every one is evaluated. The
+receive FIFO delivers at most one raw sample every 4 cycles, so it fills only
+above 28.8 Msps (1.875 times), where the search is overrun as well. A burst
+that fills the FIFO before the next decimated sample can come early breaks
+the stream by the dropped sample alone, and the flush that follows empties
+the search.
+
+Release 1.1 had no overrun break. Its specification asked for 56 cycles
+between decimated samples. A sample that came sooner while an evaluation ran
+left the search's candidates and confirmations undefined until the next
+stream break, and below the rate at which the FIFO fills no status showed it.
 
 Enable and register changes
 ---------------------------
@@ -650,7 +700,10 @@ reset.
    * - ``rst_core_n``
      - Clears the search, capture, demodulation, decoder, sequencer, result
        buffer, the core side of the receive FIFO (and through it the
-       ``clk_rx`` side), ``STATUS``, the counters and the last result. The
+       ``clk_rx`` side), ``STATUS``, the counters and the last result. A
+       search overrun under way at the assertion leaves no trace, and
+       ``SEARCH_OVERRUN`` reads 0 after the release until a new overrun,
+       which needs at least 129 decimated samples after the release. The
        AXI-side registers keep their contents. ``awready``, ``wready`` and
        ``arready`` are held low until the core has left reset as seen through
        a synchronizer, so an accepted address waits. After the release the
@@ -708,6 +761,12 @@ Requests that meet
      - the counter reads 1 afterwards, so the event is counted after the clear
    * - ``CLEAR_STATUS`` in the same cycle as a sticky event
      - the bit stays set
+   * - ``CLEAR_STATUS`` in the same cycle as a search overrun
+     - ``SEARCH_OVERRUN`` stays set, and so does ``ABORTED`` when the
+       overrun aborts a subframe
+   * - ``CLEAR_STATUS`` in the cycle after a search overrun, the first
+       in which ``SEARCH_OVERRUN`` reads 1
+     - the bit is cleared
    * - ``CLEAR_STATUS`` and ``CLEAR_COUNTERS`` in one write
      - both act in the same cycle
    * - a result formed while the buffer holds one
@@ -721,6 +780,12 @@ Requests that meet
      - the confirmation is dropped and counted
    * - a stream break in the cycle the last sample is stored
      - the subframe is kept
+   * - a search overrun by the last sample of the subframe in progress
+     - the subframe is aborted
+   * - a search overrun and a sample dropped by the receive FIFO in one
+       cycle
+     - one stream break, which aborts at most one subframe, and both
+       ``SEARCH_OVERRUN`` and ``SAMPLE_DROPPED`` are set
    * - the demodulator's last read of the store before the store freezes
      - the store is released when it freezes
    * - a confirmation in the cycle in which acquisition sees ``ENABLE`` at 0

@@ -29,7 +29,8 @@ expected beats are exact.
    * - ``gen_cases.py``
      - the test cases, written to ``tests/cases/``
    * - ``test_sidelink.py``
-     - self-test of ``sidelink.py``
+     - self-test of ``sidelink.py``, and of the search overrun in
+       ``search.py`` and ``receiver.py``
 
 Sync subframe
 =============
@@ -148,11 +149,12 @@ Composition
 
 ``receiver.py`` runs the unit models over the raw samples of a case in the
 order of the data path. The front end decimates every sample. The search runs
-over every decimated sample without a flush. The first confirmation is
-accepted, the capture store keeps the samples up to index c + 1,772 (c being
-the confirmed start of the first primary symbol's useful part), and
-``demod_sync``, ``demod_psbch`` and ``decoder`` turn the stored samples into
-the two beats of the result, formatted as :doc:`interface` specifies.
+over every decimated sample, without a flush unless it is overrun (see Search
+overrun). The first confirmation is accepted, the capture store keeps the
+samples up to index c + 1,772 (c being the confirmed start of the first
+primary symbol's useful part), and ``demod_sync``, ``demod_psbch`` and
+``decoder`` turn the stored samples into the two beats of the result,
+formatted as :doc:`interface` specifies.
 
 The composition assumes the following of the run.
 
@@ -182,6 +184,38 @@ not decide the outcome, or when a case does not decode as it is meant to
 (wrong ``N_ID_SL`` or payload, unexpected CRC status, a lane more than one
 away from the true offset, or a subframe start more than 3 decimated samples
 from the true one).
+
+Search overrun
+==============
+
+``expected_results`` has no timing and takes the samples to come at the
+specified rate, which never overruns the search. ``gen_cases.py`` uses it.
+``stream_outcome`` also takes the ``clk_core`` cycle in which the receive
+FIFO delivers each raw sample, which must be at least 4 cycles after the one
+before, and applies the search overrun of :doc:`interface` (Search overrun).
+
+* Decimated sample d reaches the search 10 cycles, the front end's latency,
+  after raw sample 8d + 7 is delivered.
+* From the 129th sample after a flush, a sample that comes less than
+  36 + (``BIN_LANES`` + 1) / 2 cycles after the one before is an overrun.
+  ``search.run`` lists it in place of the pulses of the sample before it and
+  of every later sample up to the next flush.
+* The flush comes two cycles after the early sample, and the front end
+  restarts with the first raw sample delivered after that cycle.
+* An overrun by the last sample of the subframe in progress, or by an
+  earlier one, aborts it. The store of a later subframe starts at the first
+  decimated sample of the new run.
+
+The outcome lists the results, the number of aborted subframes, and each
+overrun with the decimated index of its early sample and the raw index on
+which the front end restarts. With ``WINDOW_PERIOD`` above 1, an overrun
+after a subframe's last sample but within the 192 decimated samples in which
+its result forms can come before or after the search closes. It therefore
+stops the composition with an error, because ``SEARCH_OVERRUN`` is not
+decided. Release 1.1's model has no timing. Release 1.2 keeps its change to
+``search.py``, ``receiver.py`` and ``test_sidelink.py`` as a patch in
+``eco/``, which ``make eco-src`` applies to a copy of ``model/``, and none of
+the cases changes with it.
 
 Test cases
 ==========
@@ -314,4 +348,6 @@ Regenerating the cases
 ``make cases`` runs ``python3 model/gen_cases.py`` and rewrites every case.
 Names given on the command line select cases, and ``--stimulus-only`` writes
 ``rx.hex`` and ``case.txt`` without running the unit models. The self-test of
-the standard's rules runs with ``python3 model/test_sidelink.py``.
+the standard's rules, and in release 1.2 of the search overrun on the
+``stream_break`` and ``adjacent`` cases, runs with
+``python3 model/test_sidelink.py``.

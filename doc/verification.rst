@@ -386,7 +386,7 @@ while every region is still in reset.
 
    * - assertion
      - change that it needs
-   * - ``search.sv`` line 390, ``sample_spacing``
+   * - ``search.sv`` line 390, ``sample_spacing`` (release 1.1 only)
      - ``disable iff (!rst_n)`` in the property
    * - ``search_select.sv`` line 275, ``pending_overflow``
      - ``disable iff (!rst_n)`` in the property
@@ -397,12 +397,14 @@ while every region is still in reset.
      - the wrappers have no reset, so each needs its unit's ``rst_n`` as a
        new port and in the condition of the ``if``, more than one line
 
-In a copy of the RTL with those changes, every run of the bench was run from
-random start values (seeds 1 and 2, ``--x-initial-edge``) with every other
-assertion on. Each passed except the stream-break run, whose only failure was
-the ``sample_spacing`` assertion during the overflow step (see Overrun of the
-search). With that run continued past the assertion, the rest of its checks
-passed.
+In a copy of release 1.1's RTL with those changes, every run of the bench
+was run from random start values (seeds 1 and 2, ``--x-initial-edge``) with
+every other assertion on. Each passed except the stream-break run, whose only
+failure was the ``sample_spacing`` assertion during the overflow step (see
+Overrun of the search). With that run continued past the assertion, the rest
+of its checks passed. Release 1.2 removes ``sample_spacing``, and its three
+overrun assertions in ``sequencer.sv`` hold while ``rst_n`` is low by their
+own condition, so they need no change.
 
 At high SNR a secondary detection lane that loses half its terms still
 decides the true ID, so a lane is only tested by a case near the limit. The
@@ -416,23 +418,77 @@ A copy of the RTL in which lane 0 or lane 6 drops its odd terms failed
 Overrun of the search
 =====================
 
-At twice the rate the receive FIFO delivers a raw sample every 4 cycles, so
-the search gets a decimated sample every 32 cycles while its schedule needs
-56, and its ``sample_spacing`` assertion (``search.sv`` line 390) fails before
-the first sample is dropped. The first version of the overflow step stopped
-there. The ports were right once the run was continued past the assertion:
-34 of 400 samples dropped, the subframe aborted and counted, no result.
-
-Any overflow needs samples faster than the core drains them, which is outside
-the specification's rate, and the search is then overrun whatever the FIFO
-does. doc/interface.rst (Sample input) now says that the search's output is
-undefined from the first sample that comes too early until the stream break.
-The step therefore holds every design assertion off (``$assertoff``) from the
+In release 1.1 an overrun of the search had no status. At twice the rate the
+receive FIFO delivers a raw sample every 4 cycles, so the search got a
+decimated sample every 32 cycles, and its ``sample_spacing`` assertion
+(``search.sv`` line 390) failed before the first sample was dropped. The
+ports were right once the run was continued past the assertion: 34 of 400
+samples dropped, the subframe aborted and counted, no result. The overflow
+step therefore holds every design assertion off (``$assertoff``) from the
 burst to 200 cycles after the abort, because the bench may not name a signal
-inside the design, and judges the outcome at the ports. This is a weakness of
-the design, not of the bench: a rate between 1.07 times the specification's
-and the rate at which the FIFO overflows overruns the search on every sample
-and never drops one, so no status shows it.
+inside the design, and judges the outcome at the ports. The assertion fired
+on the condition that release 1.2 takes as an overrun, a sample less than
+36 + (``BIN_LANES`` + 1) / 2 cycles after one whose window is evaluated. So
+release 1.1 evaluated every sample below about 1.54 times the specified rate,
+although its specification asked for 56 cycles and left faster samples
+undefined, and from there to the rate at which the FIFO fills no status
+showed the overrun.
+
+Release 1.2 makes the overrun a stream break that sets ``SEARCH_OVERRUN``
+(doc/interface.rst, Search overrun). ``sample_spacing`` gives way to the
+search's ``overrun`` output and three assertions in ``sequencer.sv``:
+``overrun_break`` (an overrun that the sequencer takes breaks the stream in
+its cycle), ``overrun_status`` (``SEARCH_OVERRUN`` is set in the next cycle)
+and ``overrun_flush`` (in acquisition or with a window open, and with the
+capture region clocked, the flush comes two cycles after the overrun). An
+overrun therefore no longer calls for ``$assertoff``.
+
+The release 1.2 bench adds the steps below. They are described here as
+intended and have not been run. At 1.5 times the specified rate decimated
+samples come 40 or 41 cycles apart and every one is evaluated, so the
+overrun steps use 1.6 times, where they come 37 or 38 cycles apart. The step
+at the limit places every ``clk_rx`` edge at the same phase to ``clk_core``
+and a whole number of cycles after the one before, so that the FIFO delivers
+the raw samples with exactly the spacing of their edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - step
+     - checks
+   * - samples at 1.6 times the rate
+     - Applied while a subframe is in progress, before its last sample.
+       ``SEARCH_OVERRUN`` and ``ABORTED`` are set, the abort count rises,
+       ``SAMPLE_DROPPED`` stays clear, no confirmation is accepted and no
+       result or strobe follows. Back at the specified rate, a replay from
+       a fresh raw count decodes exactly.
+   * - spacing at the limit
+     - One pair of decimated samples 39 cycles apart, after the search's
+       window has filled, leaves ``SEARCH_OVERRUN`` clear, and the case
+       still decodes exactly. One pair 38 cycles apart sets
+       ``SEARCH_OVERRUN``.
+   * - ``CLEAR_STATUS`` across an overrun
+     - The write is moved over successive ``clk_axi`` edges around an
+       overrun. Which write meets the overrun's own cycle is not visible at
+       the ports (see Not covered), so ``SEARCH_OVERRUN`` must read 1 after
+       the earlier writes and 0 after the later ones, with one change
+       between them.
+   * - ``rst_core_n`` during overruns
+     - ``rst_core_n`` alone while samples at 1.6 times keep overrunning the
+       search. Every sticky bit reads 0 after the release, acquisition
+       resumes, and ``SEARCH_OVERRUN`` is set again, but not before the 129th
+       decimated sample after the release.
+   * - overflow alone
+     - A burst that fills the receive FIFO before the next decimated sample
+       can come early, started just after raw sample 8d + 7, while a
+       subframe is in progress. ``ABORTED`` and ``SAMPLE_DROPPED`` are set
+       and both counts rise, ``SEARCH_OVERRUN`` stays clear, and no result
+       follows.
+   * - overflow during demodulation
+     - The stream-break replay at twice the rate listed above, with no
+       assertion held off. Here the overrun and the overflow both come, so
+       ``SEARCH_OVERRUN``, ``ABORTED`` and ``SAMPLE_DROPPED`` are all set.
 
 Known mutation survivors
 ========================

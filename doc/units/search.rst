@@ -46,7 +46,8 @@ Ports
    * - ``dec_valid``
      - in
      - 1
-     - pulse with each decimated sample, at least 56 cycles apart
+     - pulse with each decimated sample, at least 56 cycles apart at the
+       specified rate
    * - ``dec_index``
      - in
      - 24
@@ -79,6 +80,11 @@ Ports
      - out
      - 1
      - pulse for each candidate, for the status count
+   * - ``overrun``
+     - out
+     - 1
+     - ``dec_valid`` while an evaluation runs and ``flush`` is low (release
+       1.2)
 
 ``BIN_LANES`` is odd, from 5 to 13, and the block is built with 5 (plus or
 minus 15 kHz). Lane ``l`` tests the offset ``h`` x 7.5 kHz with
@@ -346,8 +352,14 @@ An evaluation starts with the ``dec_valid`` that completes a window (cycle
      - 19
      - 17
 
-Samples closer than the evaluation time are not supported, and an assertion
-reports a ``dec_valid`` while an evaluation runs.
+A sample that comes while an evaluation runs (``busy``, set by ``evaluate``
+and cleared by ``decide`` or ``flush``) is an overrun. The search raises
+``overrun`` in that cycle, and the sequencer breaks the stream on it, so
+the flush that follows clears ``busy`` and the window. ``busy`` is high from
+the cycle after ``dec_valid`` to the cycle of ``decide``, so the smallest
+spacing that the search takes is 36 + (``BIN_LANES`` + 1) / 2 cycles (39 at
+5 lanes). In release 1.1, ``busy`` fed only an
+assertion, synthesis removed it, and such a sample went unreported.
 
 Implementation
 ==============

@@ -44,7 +44,8 @@ Ports
    * - ``flush``, ``search_threshold``, ``search_shift``
      - out
      - to ``front_end`` and ``search``, the two settings from the copies
-   * - ``confirm_*``, ``candidate_valid``, ``search_sample``
+   * - ``confirm_*``, ``candidate_valid``, ``search_sample``,
+       ``search_overrun``
      - in
      - from ``search``, and the samples delivered to it
    * - ``freeze_arm``, ``freeze_last``, ``freeze_release``, ``frozen``
@@ -192,8 +193,10 @@ has reported ``capture_done``, in either order, or at an abort.
 new confirmations and window closes.
 
 Stream breaks are the rising edge of ``rx_in_reset``, a ``sample_dropped``
-pulse and a gap of 120 cycles after a sample. The gap detector fires once
-per gap. A break while the store has not frozen aborts the subframe. A break
+pulse, a gap of 120 cycles after a sample and, from release 1.2, a search
+overrun (``search_overrun`` in a cycle that follows a gated edge of the
+search region). The gap detector fires once per gap. An overrun also sets
+the sticky bit ``SEARCH_OVERRUN`` (``status[6]``) in the next cycle. A break while the store has not frozen aborts the subframe. A break
 with the search and capture regions awake sets ``flush_pending``, and the
 flush is issued once both regions are awake and open. The top masks
 ``sample_valid`` to the front end and ``dec_valid`` to the search in the
