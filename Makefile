@@ -130,4 +130,6 @@ scan-shift:
 	bash scripts/scan_shift.sh --self-test $(FINAL_BUILD)/results/6_final.v $(FLOW_BUILD)/reports/scan_chains.rpt
 
 include flow/flow.mk
+include eco/eco.mk
+include eco/checks.mk
 include flow/probe.mk

@@ -422,28 +422,87 @@ if { $scan_flops == 0 } {
 # row point outside the blockages, in each of the four gated regions and on the ungated
 # branch, about 1% of the placed cells. Logic inputs and flip-flop data are tied low and
 # resets high, the logic is do-not-touch, and every flip-flop is clocked from one tree.
+# A metal-only change uses spares where they stand. A spare that it renames keeps its
+# spare name in the string property spare_origin, which gives its group.
 source [file join [file dirname [info script]] spare_tree.tcl]
 
 set groups [dict create]
+set origins [dict create]
 set placed_cells 0
 set spare_cells 0
 set tie_cells 0
+set problems {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] || [$master isFiller] || ![$inst isPlaced] } {
     continue
   }
   incr placed_cells
-  if { [regexp {^spare_([0-9]+)_} [$inst getName] - group] } {
-    dict lappend groups $group $inst
-    if { [string match sg13g2_tie* [$master getName]] } {
-      incr tie_cells
-    } else {
-      incr spare_cells
+  set name [$inst getName]
+  set origin $name
+  set property [odb::dbStringProperty_find $inst spare_origin]
+  if { $property ne "NULL" } {
+    set origin [$property getValue]
+    if { [string match spare_* $name] && $name ne $origin } {
+      lappend problems "$name carries spare_origin $origin"
     }
   }
+  if { ![regexp {^spare_([0-9]+)_} $origin - group] } {
+    if { $property ne "NULL" } {
+      lappend problems "$name carries spare_origin '$origin', which names no spare"
+    }
+    continue
+  }
+  if { [dict exists $origins $origin] } {
+    lappend problems "[dict get $origins $origin] and $name are both $origin"
+  }
+  dict set origins $origin $name
+  dict lappend groups $group $inst
+  if { [string match sg13g2_tie* [$master getName]] } {
+    incr tie_cells
+  } else {
+    incr spare_cells
+  }
 }
-set problems {}
+
+# The cells of a group stand at the same offsets from its sg13g2_tiehi in every group,
+# so the offset that most groups share is the site of each spare.
+proc spare_origin { inst } {
+  set property [odb::dbStringProperty_find $inst spare_origin]
+  return [expr { $property eq "NULL" ? [$inst getName] : [$property getValue] }]
+}
+
+proc spare_offset { inst anchor } {
+  lassign [$inst getLocation] x y
+  lassign [$anchor getLocation] anchor_x anchor_y
+  return [list [expr { $x - $anchor_x }] [expr { $y - $anchor_y }] [expr { [$inst getOrient] eq [$anchor getOrient] }]]
+}
+
+set anchors [dict create]
+set offset_counts [dict create]
+dict for {group members} $groups {
+  foreach inst $members {
+    if { [spare_origin $inst] eq "spare_${group}_tiehi_0" } {
+      dict set anchors $group $inst
+    }
+  }
+  if { ![dict exists $anchors $group] } {
+    continue
+  }
+  foreach inst $members {
+    regsub {^spare_[0-9]+_} [spare_origin $inst] {} member
+    dict incr offset_counts [list $member [spare_offset $inst [dict get $anchors $group]]]
+  }
+}
+set sites [dict create]
+dict for {key count} $offset_counts {
+  lassign $key member offset
+  if { ![dict exists $sites $member] || $count > [lindex [dict get $sites $member] 1] } {
+    dict set sites $member [list $offset $count]
+  }
+}
+
+set used {}
 set centres {}
 set regions [dict create search 0 capture 0 demod 0 decoder 0 ungated 0]
 set wanted {inv nand2 nor2 a21o o21ai xor2 mux2 buf dfrbpq}
@@ -469,27 +528,78 @@ dict for {group members} $groups {
     if { [string match tie* $kind] } {
       continue
     }
-    if { $kind ne "dfrbpq" && ![$inst isDoNotTouch] } {
-      lappend problems "[$inst getName] is not do-not-touch"
-    }
+
+    # use: an input off the ties or a loaded output
+    set loads {}
+    set untied {}
+    set unconnected {}
+    set mistied {}
+    set clocks {}
     foreach term [$inst getITerms] {
       set pin [[$term getMTerm] getName]
+      set net [$term getNet]
       if { ![$term isInputSignal] } {
-        if { [$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1 } {
-          lappend problems "[$inst getName]/$pin drives a load"
+        if { [$term isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+          lappend loads $pin
         }
         continue
       }
       if { $pin eq "CLK" } {
-        lappend trees [spare_tree $term]
+        lappend clocks $term
         continue
       }
       set tie [expr { $pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo" }]
-      set net [$term getNet]
       set driver [expr { $net eq "NULL" ? "NULL" : [$net getFirstOutput] }]
-      if { $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tie } {
+      if { $driver eq "NULL" } {
+        lappend unconnected $pin
+      } elseif { ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+        lappend untied $pin
+      } elseif { [[[$driver getInst] getMaster] getName] ne $tie } {
+        lappend mistied $pin
+      }
+    }
+    set in_use [expr { [llength $loads] || [llength $untied] }]
+    set origin [spare_origin $inst]
+    set label [expr { $origin eq [$inst getName] ? $origin : "[$inst getName] ($origin)" }]
+
+    if { !$in_use } {
+      if { $kind ne "dfrbpq" && ![$inst isDoNotTouch] } {
+        lappend problems "[$inst getName] is not do-not-touch"
+      }
+      foreach pin [concat $unconnected $mistied] {
+        set tie [expr { $pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo" }]
         lappend problems "[$inst getName]/$pin is not tied by $tie"
       }
+    } else {
+      foreach pin $unconnected {
+        lappend problems "[$inst getName]/$pin is unconnected"
+      }
+      regsub {^spare_[0-9]+_} $origin {} member
+      if { ![dict exists $anchors $group] } {
+        lappend problems "group $group has no spare_${group}_tiehi_0 to find the site of $label"
+      } elseif { ![dict exists $sites $member] || [spare_offset $inst [dict get $anchors $group]] ne [lindex [dict get $sites $member] 0] } {
+        lappend problems "$label is not at its site in group $group"
+      }
+    }
+
+    set tree ""
+    foreach term $clocks {
+      set tree [spare_tree $term]
+      lappend trees $tree
+    }
+    if { $in_use && [llength $clocks] && $tree eq "" } {
+      lappend problems "$label is clocked from no clk_core tree"
+    }
+    if { $in_use } {
+      lassign [$inst getLocation] x y
+      set detail [format "%s %s in group %s, %s at %.2f, %.2f um" [$inst getName] \
+        [expr { $origin eq [$inst getName] ? "($name)" : "($origin, $name)" }] $group [$inst getPlacementStatus] \
+        [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+      if { [llength $clocks] } {
+        append detail [expr { $tree eq "" ? ", no clock tree" : ", $tree tree" }]
+      }
+      append detail ", pins [join [concat $untied $loads]] connected"
+      lappend used [list $group $detail]
     }
   }
   foreach kind $wanted {
@@ -555,11 +665,16 @@ if { [dict size $groups] == 0 } {
     lappend problems [format "spare cells are %.2f%% of the placed cells, not about 1%%" $share]
   }
 }
+set used_groups [lsort -integer -unique [lmap spare $used { scan [lindex $spare 0] %d }]]
+set use [expr { [llength $used] ? "[llength $used] used in group[expr { [llength $used_groups] > 1 ? "s" : "" }] [join $used_groups {, }]" : "0 used" }]
 if { [llength $problems] } {
   result FAIL "spare cells" [join [lrange $problems 0 5] ", "]
 } else {
-  result PASS "spare cells" [format "%d groups (search %d, capture %d, demod %d, decoder %d, ungated %d), %d spare cells (%.2f%% of %d placed) and %d ties, farthest row point %.1f um" \
-    [dict size $groups] {*}[dict values $regions] $spare_cells $share $placed_cells $tie_cells $farthest_um]
+  result PASS "spare cells" [format "%d groups (search %d, capture %d, demod %d, decoder %d, ungated %d), %d spare cells (%.2f%% of %d placed), %s and %d left, %d ties, farthest row point %.1f um" \
+    [dict size $groups] {*}[dict values $regions] $spare_cells $share $placed_cells $use [expr { $spare_cells - [llength $used] }] $tie_cells $farthest_um]
+}
+foreach spare [lsort -dictionary -index 0 $used] {
+  puts "     used [lindex $spare 1]"
 }
 
 set failed [llength [lsearch -all -exact $results FAIL]]
