@@ -13,6 +13,10 @@ shift
 tests=("$@")
 [ -f "$netlist" ] || fail "missing netlist $netlist"
 
+# another bench, for example a patched copy, is named from the caller's folder
+bench=tb/slss_tb.sv
+[ -z "${NETLIST_BENCH_TB:-}" ] || bench=$(realpath -m "$NETLIST_BENCH_TB")
+
 # the bench reads its cases relative to the checkout
 cd "$(dirname "$0")/.."
 
@@ -24,7 +28,7 @@ seed=${NETLIST_BENCH_SEED:-11}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 [ -f "$liberty" ] || fail "missing kit Liberty $liberty"
-for source in tb/slss_tb.sv tests/scan/sg13g2_slgcp_1.v constraints/slss_func.sdc scripts/gate_workload.py; do
+for source in "$bench" tests/scan/sg13g2_slgcp_1.v constraints/slss_func.sdc scripts/gate_workload.py; do
   [ -f "$source" ] || fail "missing $source"
 done
 mkdir -p "$work/models" || fail "cannot make $work"
@@ -45,7 +49,7 @@ for model in "${models[@]:1}" "${cores[@]}"; do
 done
 
 # one build serves every call with the same netlist, bench and script
-stamp=$(cat "$netlist" tb/slss_tb.sv "$0" | sha256sum | cut -d' ' -f1)
+stamp=$(cat "$netlist" "$bench" "$0" | sha256sum | cut -d' ' -f1)
 if [ -x "$work/obj/slss_tb" ] && [ "$(cat "$work/stamp" 2>/dev/null)" = "$stamp" ]; then
   echo "netlist_bench: reusing the build in $work/obj"
 else
@@ -63,7 +67,7 @@ else
     -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL --x-initial unique --x-initial-edge \
     --output-split 20000 --output-split-cfuncs 2000 \
     --top-module slss_tb --Mdir "$work/obj" -o slss_tb \
-    tb/slss_tb.sv "${models[@]}" "${cores[@]}" "$work/netlist.v" > "$work/build.log" 2>&1
+    "$bench" "${models[@]}" "${cores[@]}" "$work/netlist.v" > "$work/build.log" 2>&1
   status=$?
   [ $status -ne 124 ] || fail "Verilator ran past $limit s"
   [ $status -eq 0 ] || { grep -m 20 "%Error" "$work/build.log"; fail "Verilator cannot read the design, see $work/build.log"; }
