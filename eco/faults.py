@@ -20,8 +20,12 @@ antenna_report = os.path.join(work, "check_antennas.rpt")
 if not os.path.exists(antenna_report):
     sys.exit("eco_faults: FAIL: no antenna report")
 
-# a fault's box widened by 0.6 um, the longest end-of-line reach on Metal2 to Metal5
+# Only a fault that names a touched net is the change's. The check also reports a few
+# faults of untouched nets (a clock trunk's own wide wires), which the sign-off deck
+# passes in release 1.1, and those are printed and left.
+touched = {line.strip() for line in open(os.path.join(work, "touched.txt")) if line.strip()}
 faults = {}
+others = {}
 for report in reports:
     lines = open(report).read().splitlines()
     for number, line in enumerate(lines):
@@ -32,11 +36,16 @@ for report in reports:
         if match is None:
             sys.exit(f"eco_faults: FAIL: cannot read the fault after line {number + 1} of {report}")
         x1, y1, x2, y2 = (round(float(value) * 1000) for value in match.groups()[:4])
-        faults[(match.group(5), x1, y1, x2, y2)] = f"{line.split(':')[1].strip()}, {sources}"
+        names = set(re.findall(r"net:(\S+)", sources))
+        names |= {name.replace("\\[", "[").replace("\\]", "]") for name in names}
+        target = faults if names & touched else others
+        target[(match.group(5), x1, y1, x2, y2)] = f"{line.split(':')[1].strip()}, {sources}"
 antennas = [line.split()[1] for line in open(antenna_report) if line.startswith("Net:")]
 
 for (layer, x1, y1, x2, y2), what in sorted(faults.items()):
     print(f"eco_faults: {what} at ({x1 / 1000:.3f}, {y1 / 1000:.3f}) - ({x2 / 1000:.3f}, {y2 / 1000:.3f}) on {layer}")
+for (layer, x1, y1, x2, y2), what in sorted(others.items()):
+    print(f"eco_faults: not the change's: {what} at ({x1 / 1000:.3f}, {y1 / 1000:.3f}) on {layer}")
 for name in antennas:
     print(f"eco_faults: antenna ratio exceeded on {name}")
 print(f"eco_faults: {len(faults)} design-rule faults around the spliced nets, {len(antennas)} nets over an antenna ratio")

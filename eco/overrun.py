@@ -102,8 +102,8 @@ expect(pin_net("u_search.u_divider.done$_DFF_PN0_", "Q") == "u_search.decide", "
 expect(pin_net("_227771_", "Y") == "_150457_" and pin_net("place29519", "A") == "_150457_"
        and pin_net("_228107_", "B1") == "core_status[5]" and pin_net("_228107_", "B2") == "net29519",
        "net29519 selects STATUS (read_word 8) for core_status[5]")
-expect(pin_net("_228083_", "A1") == "_150745_" and len(net("_150745_").getITerms()) == 2,
-       "_150745_ is the OR of part of read_data[6]'s terms, read only by _228083_/A1")
+expect(pin_net("_228083_", "A2") == "_150758_" and len(net("_150758_").getITerms()) == 2,
+       "_150758_ is the OR of part of read_data[6]'s terms, read only by _228083_/A2")
 expect(pin_net("_228085_", "Y") == pin_net("u_axi_slave.s_axi_rdata[6]$_DFFE_PN0P_", "D"),
        "_228083_ and _228085_ load s_axi_rdata[6]")
 
@@ -125,7 +125,8 @@ def spare(group, kind):
 # nearest copy of a signal on its buffer tree
 # A buffered signal has several nets of one value. The load goes on the copy whose pins,
 # with the new one, span the smallest bounding box, because the whole net is routed
-# again: the copy with the nearest pin can be a trunk of the tree over 1 mm long.
+# again: the copy with the nearest pin can be a trunk of the tree over 1 mm long. A copy
+# that already drives 8 loads, the kit's fanout limit, is passed over.
 def tree_nets(root):
     found = []
     pending = [net(root)]
@@ -145,6 +146,8 @@ def nearest_copy(root, cell):
     x, y = centre(cell)
     best = None
     for candidate in tree_nets(root):
+        if sum(1 for term in candidate.getITerms() if term.isInputSignal()) >= 8:
+            continue
         points = [centre(term.getInst()) for term in candidate.getITerms()]
         xs = [px for px, _ in points]
         ys = [py for _, py in points]
@@ -155,7 +158,8 @@ def nearest_copy(root, cell):
     return best[1]
 
 
-# reset of the nearest register of a unit with an asynchronous reset
+# reset of the nearest register of a unit with an asynchronous reset, on a net below the
+# fanout limit
 def nearest_reset(prefix, cell):
     x, y = centre(cell)
     best = None
@@ -169,6 +173,8 @@ def nearest_reset(prefix, cell):
         tie = driver(term.getNet())
         if tie is not None and tie.getInst().getMaster().getName().startswith("sg13g2_tie"):
             continue
+        if sum(1 for load in term.getNet().getITerms() if load.isInputSignal()) >= 8:
+            continue
         px, py = centre(other)
         distance = abs(px - x) + abs(py - y)
         if best is None or distance < best[0]:
@@ -177,28 +183,32 @@ def nearest_reset(prefix, cell):
 
 
 # groups
-# 48 is on the search's gated tree, between evaluate, decide and search_valid. 35 is on
-# the ungated branch beside the sequencer's break logic, and 36 beside clear_status and
-# the STATUS read mux. The overrun crosses about 560 um from 48 to 35, so the buffer of
-# group 34, at the corner of that path, halves each run to keep it under the antenna
-# ratio. Both flip-flops of group 35 have their clock net's Metal2 over Q, so the
-# SEARCH_OVERRUN flip-flop comes from group 36.
+# 48 is on the search's gated tree, between evaluate, decide and flush, and holds busy.
+# search_valid arrives late, at its nor2 beside group 34, so busy, an early register
+# output, crosses to 34 and meets it there before any of search_valid's buffers: from
+# the deepest copy near group 48 the break path missed setup by 1.75 ns (run 030). The
+# buffer of group 34 drives the run of about 280 um to group 35, on the ungated branch
+# beside the sequencer's break logic, where the inverter of size 4 drives the break.
+# Group 36 lies beside clear_status and the STATUS read mux. The new term joins the read
+# mux's second OR (_150758_): the first one's driver has held Metal2 over its output pin,
+# and three routing rounds on it ended in shorts. Both flip-flops of group 35
+# have their clock net's Metal2 over Q, so the SEARCH_OVERRUN flip-flop comes from 36.
 SEARCH_GROUP = "48"
+TURN_GROUP = "34"
 SEQUENCER_GROUP = "35"
 READ_GROUP = "36"
-TURN_GROUP = "34"
 
 busy = spare(SEARCH_GROUP, "dfrbpq_0")
 busy_hold = spare(SEARCH_GROUP, "nor2_0")
 busy_next = spare(SEARCH_GROUP, "a21o_0")
-overrun_n = spare(SEARCH_GROUP, "nand2_0")
+overrun_n = spare(TURN_GROUP, "nand2_0")
 overrun_drive = spare(TURN_GROUP, "buf_0")
 overrun = spare(SEQUENCER_GROUP, "nor2_0")
 break_n = spare(SEQUENCER_GROUP, "nor2_1")
-break_gate = spare(SEQUENCER_GROUP, "inv_0")
+break_gate = spare(SEQUENCER_GROUP, "inv_2")
+overrun_seen_n = spare(SEQUENCER_GROUP, "inv_1")
 status = spare(READ_GROUP, "dfrbpq_1")
 status_n = spare(READ_GROUP, "inv_0")
-overrun_seen_n = spare(READ_GROUP, "inv_1")
 status_next = spare(READ_GROUP, "o21ai_0")
 status_read = spare(READ_GROUP, "a21o_0")
 
@@ -221,7 +231,7 @@ plan = [
     (busy, "RESET_B", nearest_reset("u_search.", busy), "rst_core_n clears busy"),
     (busy, "Q", "eco_busy", "busy flag"),
     (overrun_n, "A", "eco_busy", "overrun while busy"),
-    (overrun_n, "B", nearest_copy("_125385_", overrun_n), "search_valid while busy"),
+    (overrun_n, "B", "_125385_", "search_valid while busy, at its source"),
     (overrun_n, "Y", "eco_overrun_n", "search overrun, inverted"),
     (overrun_drive, "A", "eco_overrun_n", "search overrun, first half"),
     (overrun_drive, "X", "eco_overrun_n_far", "search overrun, second half"),
@@ -249,9 +259,9 @@ plan = [
     (status, "Q", "eco_search_overrun", "STATUS[6] SEARCH_OVERRUN"),
     (status_read, "A1", nearest_copy("_150457_", status_read), "STATUS selected"),
     (status_read, "A2", "eco_search_overrun", "STATUS[6] read"),
-    (status_read, "B1", "_150745_", "release 1.1 terms of read_data[6]"),
+    (status_read, "B1", "_150758_", "release 1.1 terms of read_data[6]"),
     (status_read, "X", "eco_read_data_6", "read_data[6] with STATUS[6]"),
-    (inst("_228083_"), "A1", "eco_read_data_6", "s_axi_rdata[6] reads STATUS[6]"),
+    (inst("_228083_"), "A2", "eco_read_data_6", "s_axi_rdata[6] reads STATUS[6]"),
 ]
 
 # edit

@@ -1,4 +1,4 @@
-"""Fails unless the last full sign-off run passed and runs/signoff.csv holds its figures.
+"""Fails unless the last full sign-off run passed and runs/signoff.csv holds its level's figures.
 
 The release bars compare their record against runs/signoff.csv, so they must follow the
 recorded full run and not the run before it.
@@ -12,8 +12,9 @@ report_path, record_path = sys.argv[1], sys.argv[2]
 try:
     with open(report_path) as stream:
         report = json.load(stream)
+    level = report["name"]
     with open(record_path) as stream:
-        recorded = {row["figure"]: float(row["value"]) for row in csv.DictReader(stream)}
+        recorded = {row["figure"]: float(row["value"]) for row in csv.DictReader(stream) if row["name"] == level}
 except (OSError, ValueError, KeyError) as error:
     sys.exit(f"release_ready: cannot read the full run or its record: {error}")
 
@@ -29,4 +30,4 @@ for name, value in sorted(recorded.items()):
         differing.append(f"{name} ({value:g} recorded, {figures[name]:g} in the run)")
 if not recorded or differing:
     sys.exit(f"release_ready: {record_path} does not hold the figures of {report_path}: " + ", ".join(differing[:6]))
-print(f"release_ready: {record_path} holds the {len(recorded)} figures of the passing run in {report_path}")
+print(f"release_ready: {record_path} holds the {len(recorded)} figures of {level}'s passing run in {report_path}")

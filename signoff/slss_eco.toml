@@ -14,7 +14,11 @@ gds = "build/eco/layout/results/6_final.gds"
 start = "build/slss_hold/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
-reason = "a metal-only change: cells, places, pins, the clock tree and the TopMetal1 and TopMetal2 grid stay as release 1.1 left them"
+# The two spare flip-flops that the change uses take the resynthesised netlist's register
+# names, so that equivalence pairs them; a rename is no mask change, but it reads as a
+# spare removed and a register added, in place and on the tree where the spare stood.
+except = ["spare_48_dfrbpq_0", "spare_36_dfrbpq_1", "u_search.busy$_DFFE_PN0P_", "u_sequencer.sticky[6]$_DFF_PN0_"]
+reason = "a metal-only change: cells, places, pins, the clock tree and the TopMetal1 and TopMetal2 grid stay as release 1.1 left them, apart from the names of the two spare flip-flops that the change uses"
 
 # no cell is added, removed, moved or resized by the change
 [[goal]]
@@ -33,12 +37,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 36 nets of eco/overrun.py are routed again and no other: 13 new nets, 12 existing
-# nets that gain or lose a pin and 11 spare tie nets that lose one. The change record
+# The 37 nets of eco/overrun.py are routed again and no other: 13 new nets, 12 existing
+# nets that gain or lose a pin and 12 spare tie nets that lose one. The change record
 # (build/eco/layout/reports/eco_changes.json) gives each with its reasons.
 [[goal]]
 figure = "nets_rerouted"
-max = 36
+max = 37
 
 # functional mode comes first, so it is the main one
 [[mode]]
