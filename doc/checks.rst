@@ -714,3 +714,14 @@ their run records):
      - PASS: stream_break, registers, offset_high, offset_low, crc_fail
 
 The RTL passes the reset check as well, and its self-test fails as it must.
+
+The checks of a metal-only change have bad inputs of their own, made from
+release 1.1's sign-off database by ``tests/cases/checks/eco_mock.tcl``
+(``MOCK_KIND`` ``good``, ``moved``, ``clock`` or ``cells``). The change view
+(``scripts/handoff_eco.tcl``, ``make eco-view``) passes the unchanged
+database and the good mock, and fails a moved cell, a touched clock net, and
+added, removed and resized cells. The floorplan check's spare item passes
+the good mock, and fails a used spare flip-flop moved off its site, one cut
+from its clock, a used spare left placed and not fixed, and two instances
+that claim one spare. ``eco/faults.py`` failed the ECO's routing rounds of
+run 030 that left a short or a spacing fault on a touched net.
