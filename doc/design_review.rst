@@ -483,3 +483,110 @@ Run 027 is the development run of release 1.1 and run 028 its first clean
        the record, the README, the generated documents and views.
      - Release 1.1: run commit dc02677, then a commit of the run's records
        alone.
+
+Release 1.1 after sign-off
+==========================
+
+Release 1.1 was read again after its sign-off (K1 to K4), and the plan for
+release 1.2, a metal-only change on release 1.1's database, was read before
+any work on it (Q1 to Q5). Run 030 is the development run of release 1.2: the
+ECO on the hold round's database of run 029, which a clean ``make signoff``
+of release 1.1 rebuilds unchanged, and the sign-off of ``slss_eco`` on its
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - ``clk_core`` skew is 0.554 ns against the 0.6 ns limit. Two spare
+       groups at the die's west and east ends stretch the ungated branch's
+       tree, and the balancing stage pads the search's zone tree only at its
+       region's root.
+     - serious
+     - Open for a later release that rebuilds the layout: clock the far
+       ungated groups from the nearest gated tree or a tap of their own, and
+       pad a zone's root to its region's mean. A metal-only change cannot
+       move the tree's cells.
+     - Not covered. The README lists it among the open items.
+   * - K2
+     - The post-route ECO splits clock nets over the fanout limit and routes
+       the trunk again, which moves the arrivals that its own hold repair saw,
+       hence the second, hold-only round.
+     - minor
+     - Open for a later release that rebuilds the layout.
+     - Not covered. The README lists it among the open items.
+   * - K3
+     - A decimated sample that comes while the search still evaluates the
+       one before leaves its candidates and confirmations undefined, and
+       below the rate at which the receive FIFO fills no status shows it.
+     - serious
+     - Release 1.2: the overrun is a fourth stream break and sets
+       ``STATUS[6]`` ``SEARCH_OVERRUN`` (doc/interface.rst, Search overrun),
+       built from spare cells in metal alone (``eco/overrun.py``).
+     - The new bench steps (doc/verification.rst, Overrun of the search) on
+       the patched RTL (``bench`` and ``gatesim`` of run 030) and on the
+       ECO's netlist (``make netlist-bench``), and ``equiv`` of run 030.
+       They fail on release 1.1's RTL and final netlist.
+   * - K4
+     - The flip-flops that release 1.2 takes from the spares (``busy`` and
+       ``SEARCH_OVERRUN``) have no scan input and are in no chain.
+     - minor
+     - Accepted: a spare flip-flop is a plain ``sg13g2_dfrbpq_1``, and a
+       chain cannot be restitched in metal alone. doc/integration.rst, Scan,
+       says so.
+     - The scan shift check of run 030 (eight chains, the same flip-flops
+       as release 1.1).
+   * - Q1
+     - The ``sample_spacing`` assertion of the search fires on the input
+       that release 1.2 makes legal, so an over-rate bench step would need
+       assertions off.
+     - serious
+     - The patch replaces it with three assertions of the new response in
+       the sequencer (the break in the overrun's cycle, ``SEARCH_OVERRUN``
+       in the next, the flush two cycles after it), and no step turns
+       assertions off.
+     - Every bench run of run 030 on the patched RTL.
+   * - Q2
+     - At twice the rate the overrun aborts the subframe before the FIFO
+       overflows, so the twice-rate step no longer shows a dropped sample
+       alone, and a mutant of the overflow's break survives.
+     - serious
+     - A step whose burst fills the FIFO before the next decimated sample
+       can come early: ``ABORTED`` and ``SAMPLE_DROPPED`` set,
+       ``SEARCH_OVERRUN`` clear. The twice-rate step stays as the case where
+       both are set.
+     - The bench steps of run 030, and ``mutants`` on the patched copy (28
+       of 30 and 17 of 20, the same five survivors as release 1.1).
+   * - Q3
+     - Equivalence pairs registers by name, and a spare flip-flop keeps its
+       spare's name.
+     - serious
+     - The two spare flip-flops take the resynthesised netlist's register
+       names in the netlist and the database (no mask change). Each keeps
+       its spare's name in the property ``spare_origin``, and
+       ``[frozen]`` lists both names under ``except``.
+     - ``equiv`` (6 of 6) and ``frozen`` of run 030. Its goals
+       ``cells_added`` and ``cells_removed`` counted the two renames, and
+       their bounds are now 2 with that reason.
+   * - Q4
+     - Which layers does ``frozen`` hold? The grid lies on TopMetal1 and
+       TopMetal2, and on Metal1 to Metal5 only the patch's nets may move.
+     - serious
+     - ``[frozen]`` holds TopMetal1 and TopMetal2 with the cells, pins,
+       outline and clock tree, and the goal ``nets_rerouted`` bounds the
+       nets routed again to the 36 that the patch names.
+     - ``frozen`` of run 030 (10 of 10), its goal ``nets_rerouted`` (37),
+       and the change view (Metal1 to Metal5 and Via1 to Via4 changed).
+   * - Q5
+     - One ``make signoff`` now builds release 1.1, the ECO and two
+       sign-off runs, and release 1.1 alone took 4 h 14 min.
+     - minor
+     - The two sign-off runs go side by side, beside the own checks and
+       views of both databases.
+     - The next clean ``make signoff`` (not yet run).

@@ -716,12 +716,28 @@ domain's reset where the fix needs one. ``slss_spares.rst`` from ``make
 views`` lists every group with its number, clock tree, box and cells, and the
 counts by kind and by tree.
 
+Release 1.2 is the first metal-only change on these groups (``eco/overrun.py``).
+It uses 13 spare cells of groups 34, 35, 36 and 48: the search's ``busy``
+flag on a flip-flop of group 48 (search tree), the overrun term and a buffer
+in group 34 beside ``search_valid``'s source, the new stream break in group
+35 (ungated branch), and ``SEARCH_OVERRUN`` with its read in group 36. The two
+flip-flops carry the reference netlist's register names
+(``u_search.busy$_DFFE_PN0P_`` and ``u_sequencer.sticky[6]$_DFF_PN0_``) and
+keep their spare names in the property ``spare_origin``. The floorplan check
+counts the used spares apart from those left, and ``make eco-views`` writes
+the change view ``slss_eco_change.rst``: every spare used with its group and
+site, every net connected, disconnected or routed again, and the layers whose
+masks changed (Metal1 to Metal5 and Via1 to Via4).
+
 Scan
 ====
 
 Scan flip-flops replace every plain flip-flop except the two stages of each
 synchronizer. Eight chains are stitched after placement, ordered by
-location, each on one functional clock tree.
+location, each on one functional clock tree. The two spare flip-flops that
+release 1.2 uses (``busy`` and ``SEARCH_OVERRUN``) are plain
+``sg13g2_dfrbpq_1`` cells with no scan input and are in no chain, since a
+chain cannot be stitched again in metal alone.
 
 .. list-table:: Scan chains, runs 019 to 026
    :header-rows: 1

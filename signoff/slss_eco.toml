@@ -20,14 +20,18 @@ layers = ["TopMetal1", "TopMetal2"]
 except = ["spare_48_dfrbpq_0", "spare_36_dfrbpq_1", "u_search.busy$_DFFE_PN0P_", "u_sequencer.sticky[6]$_DFF_PN0_"]
 reason = "a metal-only change: cells, places, pins, the clock tree and the TopMetal1 and TopMetal2 grid stay as release 1.1 left them, apart from the names of the two spare flip-flops that the change uses"
 
-# no cell is added, removed, moved or resized by the change
+# No cell is added, removed, moved or resized by the change. cells_added and
+# cells_removed count the two renamed spare flip-flops (frozen.except) once each, as a
+# register added and a spare removed at the same site, so each bound is those two; the
+# change view (make eco-view) tells a rename from its spare_origin and fails on any other
+# added or removed cell (run 030: 384,563 instances in both databases, 2 renamed).
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 2
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 2
 
 [[goal]]
 figure = "cells_resized"

@@ -28,6 +28,31 @@ release` then ran on the same database once run 029's figures stood in
 21 items against run 029's own figures). The run is recorded in
 runs/029-release-1-1.rst and `runs/signoff.csv`.
 
+**Release 1.2, in work and not signed off: a metal-only change to release
+1.1.** A decimated sample that reaches the search while it still evaluates
+the one before is a fourth kind of stream break and sets the new sticky bit
+`STATUS[6]` `SEARCH_OVERRUN` (doc/interface.rst, Search overrun). Release
+1.1's RTL, bench, model, cases and flow stay as they are, and `make signoff`
+still rebuilds and signs off `slss` from them. The change is a set of
+patches in `eco/` to a copy of the sources (`make eco-src`, `make
+eco-synth`), and a scripted stage on release 1.1's sign-off database (`make
+eco-layout`) that connects 13 spare cells of groups 34, 35, 36 and 48 and
+routes only the 37 nets that the change names, every other wire held. No
+cell is added, removed, moved or resized, so only the masks of Metal1 to
+Metal5 and Via1 to Via4 change; the base layers and the TopMetal1 and
+TopMetal2 grid stay. `signoff/slss_eco.toml` signs off the level `slss_eco`
+with the same limits and a `[frozen]` table. Run 030, the development run on
+run 029's database (runs/030-eco-development.rst), passed `frozen`, `equiv`,
+`lvs`, `gatesim`, `bench` (with the new steps), `slack` (setup +0.058 ns,
+hold +0.052 ns, as release 1.1) and 12 more checks taken one by one, and every own
+check that it ran (floorplan with 13 spares used, clock figures, enables,
+idle ratio 9.72%, reset state, scan shift, the netlist bench); the
+design-rule deck, `rtl` and `ir` did not run on the ECO's database, and its
+goals `cells_added` and `cells_removed` counted the two renamed flip-flops.
+`signoff/pending` lists what stays open. No clean `make signoff` of both
+levels has run yet, so release 1.2 is not signed off, and release 1.1
+remains the signed-off release.
+
 **Previous release: release 1.0 is commit 2e13b3c**, signed off by run 026
 (runs/026-clean-checkout.rst), and it still builds from its commit. Its
 `--release` run compared its `record` against run 023's figures, because it
@@ -97,6 +122,14 @@ SRAMs, whose own small zone tree (1.919 ns) arrives 0.357 ns before the
 search tree's mean, and the balancing stage pads a region only at its root.
 The flow is unchanged for this release, so both remain.
 
+Open for a later release that rebuilds the layout, since a metal-only change
+cannot move the clock tree (doc/design_review.rst): K1, the `clk_core` skew
+of 0.554 ns from the far spare groups on the ungated branch and the unpadded
+search zone tree, and K2, the post-route ECO splitting clock nets and routing
+the trunk again, which needs the hold round. K4: the two spare flip-flops that
+release 1.2 uses (`busy` and `SEARCH_OVERRUN`) have no scan input and are in
+no chain.
+
 ## Using the repository
 
 Tools the project needs: the installed `signoff` command (version 1.6d, the
@@ -118,22 +151,30 @@ PDK (`PDK_ROOT`). `build/` holds every result and is not committed.
 | `make eco` | the timing ECO on the routed database into `build/slss_eco`: repair against that extraction, incremental routing, fill and the GDS |
 | `make eco-hold` | the ECO's hold round on the first round's database, against the sign-off command's extraction of it (`build/signoff/eco`), into `build/slss_hold`; sign-off reads its `6_final.odb` and `6_final.gds` |
 | `make final-parasitics` | the sign-off command's extraction of the hold round's database into `build/signoff/final`, which the own checks and the views read |
-| `make signoff RUN=NNN` | `make final-parasitics`, then the full sign-off run (log in `build/signoff/slss.log`) with every own check (`make own-checks`) and the hand-off views (`make views`) beside it; `RECORD=--record` renews `runs/signoff.csv` |
-| `make release` | `signoff run signoff/slss.toml --release` on the database of the last `make signoff`, into `build/signoff/release`, once that run has passed and written its figures to `runs/signoff.csv` |
+| `make signoff RUN=NNN` | `make final-parasitics` and the ECO's extraction (`make eco-final-parasitics`), then the full sign-off runs of `slss` and `slss_eco` side by side (logs in `build/signoff/slss.log` and `build/signoff/slss_eco.log`), with the own checks and the hand-off views of both databases beside them; `RECORD=--record` renews `runs/signoff.csv` |
+| `make release` | the `--release` runs of both levels on the databases of the last `make signoff`, into `build/signoff/release` and `build/signoff/eco_release`, once both runs have passed and written their figures to `runs/signoff.csv` |
+| `make eco-src`, `make eco-synth` | the copy of `rtl/`, `tb/`, `model/`, `tests/cases/` and `design.json` with every patch of `eco/` applied (`build/eco/src`), and its synthesis with the flow's settings (`build/eco/synth`), which is `slss_eco`'s `files.synth` |
+| `make eco-layout` | release 1.1's database (`make eco-hold`) and the copy's synthesis, then the ECO stage (`make eco-route`, `eco/layout.sh`) into `build/eco/layout`: the edit on spare cells, the routing of the touched nets alone, the splice, the router's rule and antenna check on the result, and the flow's final report and GDS |
+| `make eco-bench` | `signoff run signoff/slss_eco.toml --only lock,design,bench` on the patched copy (part of `make ci`) |
+| `make eco-own-checks`, `make eco-views RUN=NNN` | the own checks and the hand-off views of the ECO's database, with the change view (`make eco-view`, `scripts/handoff_eco.tcl`) |
 | `make own-checks` | floorplan, clock figures, gate enables, idle ratio (with the gate-level workload run), reset state, scan shift and the directed bench runs on the final netlist |
 | `make views VIEWS_RUN=NNN` | the hand-off views of the sign-off database (below) |
 
 `FLOW_CORES` (default 8) sets the flow's threads and `CORES` (default 8) the
 sign-off command's jobs, so that runs repeat with the same counts.
 
-CI (`.ci/run`) installs what it uses and runs `make ci`. CI places without
+CI (`.ci/run`) installs what it uses and runs `make ci`, which also lays out
+the patched copy and runs `slss_eco`'s lock, design and bench checks on it
+(`make eco-bench`). CI places without
 the timing- and routability-driven passes of global placement, which take 10
 of the flow's 12 placement minutes; the checks that it runs on the placed
 database read constraints, taps, macros, pins and chains, which those passes
 do not change. Run one after the other, the checks and the mutants took 19
 of CI's 20 min 16 s in the last timed trial (commit e9eb056), and CI on
 commit 8663fe7 took 23 min 49 s. With the mutants beside the other checks,
-CI on commit bc8f5c1 passed in 18 min 8 s.
+CI on commit bc8f5c1 passed in 18 min 8 s, and `make ci` with the patched
+copy's bench in a clean clone of commit c9e6e59 passed in 13 min 42 s
+(beside other runs on the machine; `.ci/run` itself was not run).
 
 ## Hand-off views
 
