@@ -443,10 +443,11 @@ and ``overrun_flush`` (in acquisition or with a window open, and with the
 capture region clocked, the flush comes two cycles after the overrun). An
 overrun therefore no longer calls for ``$assertoff``.
 
-The release 1.2 bench adds the steps below. They are described here as
-intended and have not been run. At 1.5 times the specified rate decimated
-samples come 40 or 41 cycles apart and every one is evaluated, so the
-overrun steps use 1.6 times, where they come 37 or 38 cycles apart. The step
+The release 1.2 bench (``eco/30-tb.patch``) adds the steps below, all in
+the ``test=stream_break`` run; run 030 ran them on the patched RTL, at gate
+level and on the ECO's netlist. At 1.5 times the specified rate decimated
+samples come 40 or 41 cycles apart and every one is evaluated, which the
+bench checks, so the overrun steps use 1.75 times. The step
 at the limit places every ``clk_rx`` edge at the same phase to ``clk_core``
 and a whole number of cycles after the one before, so that the FIFO delivers
 the raw samples with exactly the spacing of their edges.
@@ -457,7 +458,7 @@ the raw samples with exactly the spacing of their edges.
 
    * - step
      - checks
-   * - samples at 1.6 times the rate
+   * - samples at 1.75 times the rate
      - Applied while a subframe is in progress, before its last sample.
        ``SEARCH_OVERRUN`` and ``ABORTED`` are set, the abort count rises,
        ``SAMPLE_DROPPED`` stays clear, no confirmation is accepted and no
@@ -475,8 +476,8 @@ the raw samples with exactly the spacing of their edges.
        the earlier writes and 0 after the later ones, with one change
        between them.
    * - ``rst_core_n`` during overruns
-     - ``rst_core_n`` alone while samples at 1.6 times keep overrunning the
-       search. Every sticky bit reads 0 after the release, acquisition
+     - ``rst_core_n`` alone with ``SEARCH_OVERRUN`` set and an early sample
+       in flight. Every sticky bit reads 0 after the release, acquisition
        resumes, and ``SEARCH_OVERRUN`` is set again, but not before the 129th
        decimated sample after the release.
    * - overflow alone
