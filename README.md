@@ -49,9 +49,11 @@ check that it ran (floorplan with 13 spares used, clock figures, enables,
 idle ratio 9.72%, reset state, scan shift, the netlist bench); the
 design-rule deck, `rtl` and `ir` did not run on the ECO's database, and its
 goals `cells_added` and `cells_removed` counted the two renamed flip-flops.
-`signoff/pending` lists what stays open. No clean `make signoff` of both
-levels has run yet, so release 1.2 is not signed off, and release 1.1
-remains the signed-off release.
+`signoff/pending` is empty for the clean `make signoff` of both levels, run
+031, which runs every check of both levels, the design-rule deck on the ECO's
+database among them, and records `slss_eco` for the first time. Until that
+run passes, release 1.2 is not signed off, and release 1.1 remains the
+signed-off release.
 
 **Previous release: release 1.0 is commit 2e13b3c**, signed off by run 026
 (runs/026-clean-checkout.rst), and it still builds from its commit. Its
