@@ -82,7 +82,7 @@ final-parasitics: eco-hold
 signoff: final-parasitics eco-final-parasitics
 	status=0; \
 	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 & pid=$$!; \
-	$(ECO_SIGNOFF) $(RECORD) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_pid=$$!; \
+	$(ECO_SIGNOFF_RUN) $(RECORD) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_pid=$$!; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_RUN=$(RUN) VIEWS_SIGNOFF=$(FINAL_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
@@ -105,7 +105,7 @@ release:
 	mkdir -p build/signoff
 	status=0; \
 	$(SIGNOFF) --release --out $(RELEASE_OUT) > $(RELEASE_OUT).log 2>&1 & pid=$$!; \
-	$(ECO_SIGNOFF) --release --out $(ECO_RELEASE_OUT) > $(ECO_RELEASE_OUT).log 2>&1 & eco_pid=$$!; \
+	$(ECO_SIGNOFF_RUN) --release --out $(ECO_RELEASE_OUT) > $(ECO_RELEASE_OUT).log 2>&1 & eco_pid=$$!; \
 	wait $$pid || status=1; \
 	wait $$eco_pid || status=1; \
 	tail -3 $(RELEASE_OUT).log $(ECO_RELEASE_OUT).log; \

@@ -59,11 +59,11 @@ eco-route:
 		REPORTS_DIR=$(ECO_LAYOUT)/reports OBJECTS_DIR=$(ECO_LAYOUT)/objects do-6_report do-gds
 
 # CI: the lock, the patched copy's design description and its bench
-ECO_SIGNOFF = signoff run $(ECO_SIGNOFF_CONFIG) -j $(CORES)
+ECO_SIGNOFF_RUN = signoff run $(ECO_SIGNOFF_CONFIG) -j $(CORES)
 .PHONY: eco-bench eco-final-parasitics
 
 eco-bench: eco-src
-	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/eco_bench
+	$(ECO_SIGNOFF_RUN) --only lock,design,bench --out build/signoff/eco_bench
 
 # The sign-off command's extraction of the ECO's database, which its own checks and views
 # read beside the full run, as for release 1.1.
@@ -71,7 +71,7 @@ ECO_FINAL_SIGNOFF = build/signoff/eco_final
 ECO_SPEF_SLOW = $(ECO_FINAL_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 eco-final-parasitics: eco-layout
-	$(ECO_SIGNOFF) --only parasitics --out $(ECO_FINAL_SIGNOFF)
+	$(ECO_SIGNOFF_RUN) --only parasitics --out $(ECO_FINAL_SIGNOFF)
 	test -f $(ECO_SPEF_SLOW)
 
 # Own checks and hand-off views of the ECO's database. The netlist bench runs the patched
