@@ -30,3 +30,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 028,clean checkout make signoff at e7ddd4c (spares and decap and the new abstract; one ECO round) with --record; 27 checks pass incl. drc 0 markers and lvs; slack fails on hold (3 capture bank 0 address pins),0.058,0,-0.071,0,0,1700650
 029,clean checkout make signoff at dc02677 (spares and decap and the new abstract; ECO and its hold round) with --record; SIGNOFF PASS (29 checks incl. drc 0 markers and lock) and --release SIGNOFF PASS (record 21 of 21 against run 029); release 1.1,0.058,0,0.052,0,0,1700740
 030,release 1.2 ECO development on run 029 hold-round database (13 spare cells; 37 nets routed; attempt d): 18 sign-off checks pass incl. frozen equiv lvs gatesim slack; goals missed on the two renames (bounds now 2); drc and rtl and ir not run,0.058,0,0.052,0,0,1700700
+031,clean checkout make signoff of both levels at b8e86b2 (made at a795a67; stopped after the first timing ECO round on a make variable clash; resumed with make -o eco) with --record; SIGNOFF PASS slss (29 checks) and slss_eco (30 checks incl. frozen 10 of 10 and goals 8 of 8 and drc 0 markers); release 1.2,0.0578,0,0.051689,0,0,1700740

@@ -11,24 +11,9 @@ decoder and CRC-16. Results leave on a 64-bit stream, and software controls
 the block over AXI4-Lite. Four regional clock gates (search, capture,
 demodulation, decoder) close the regions between the 160 ms sync windows.
 
-![routed slss, run 029](runs/029-routed-small.png)
+![routed slss_eco, run 031](runs/031-routed-small.png)
 
-**Signed off: release 1.1 is commit dc02677.** Run 029, a clean checkout's
-`make signoff RUN=029 RECORD=--record` at that commit, gave SIGNOFF PASS (29
-checks pass, `drc` 3 of 3 with the decap in the rows and `lock` against the
-locked limits among them; `frozen`, `rebuilt`, `levels` and `faults` have
-nothing to judge, and `record` wrote the run's figures), and every own check and every hand-off view
-step passed on its database. Release 1.1 adds 104 spare-cell groups (1,456
-spare cells and 520 ties) in every region, 18,865 decap cells placed before
-detailed routing, an abstract whose footprint on OVERLAP excludes the
-keep-out and which leaves the keep-out free on Metal1 to Metal4, and a second ECO round that
-repairs hold after the first round routes the clock trunk again. `make
-release` then ran on the same database once run 029's figures stood in
-`runs/signoff.csv`, and gave SIGNOFF PASS (30 checks, its `record` 21 of
-21 items against run 029's own figures). The run is recorded in
-runs/029-release-1-1.rst and `runs/signoff.csv`.
-
-**Release 1.2, in work and not signed off: a metal-only change to release
+**Signed off: release 1.2 is commit b8e86b2, a metal-only change to release
 1.1.** A decimated sample that reaches the search while it still evaluates
 the one before is a fourth kind of stream break and sets the new sticky bit
 `STATUS[6]` `SEARCH_OVERRUN` (doc/interface.rst, Search overrun). Release
@@ -38,61 +23,72 @@ patches in `eco/` to a copy of the sources (`make eco-src`, `make
 eco-synth`), and a scripted stage on release 1.1's sign-off database (`make
 eco-layout`) that connects 13 spare cells of groups 34, 35, 36 and 48 and
 routes only the 37 nets that the change names, every other wire held. No
-cell is added, removed, moved or resized, so only the masks of Metal1 to
-Metal5 and Via1 to Via4 change; the base layers and the TopMetal1 and
-TopMetal2 grid stay. `signoff/slss_eco.toml` signs off the level `slss_eco`
-with the same limits and a `[frozen]` table. Run 030, the development run on
-run 029's database (runs/030-eco-development.rst), passed `frozen`, `equiv`,
-`lvs`, `gatesim`, `bench` (with the new steps), `slack` (setup +0.058 ns,
-hold +0.052 ns, as release 1.1) and 12 more checks taken one by one, and every own
-check that it ran (floorplan with 13 spares used, clock figures, enables,
-idle ratio 9.72%, reset state, scan shift, the netlist bench); the
-design-rule deck, `rtl` and `ir` did not run on the ECO's database, and its
-goals `cells_added` and `cells_removed` counted the two renamed flip-flops.
-`signoff/pending` is empty for the clean `make signoff` of both levels, run
-031, which runs every check of both levels, the design-rule deck on the ECO's
-database among them, and records `slss_eco` for the first time. Until that
-run passes, release 1.2 is not signed off, and release 1.1 remains the
-signed-off release.
+cell is added, removed, moved or resized; two spare flip-flops take the
+register names of the patched netlist. **Masks changed: Metal1, Metal2,
+Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4.** The base layers and
+the TopMetal1 and TopMetal2 grid are release 1.1's. `signoff/slss_eco.toml`
+signs off the level `slss_eco` with the same limits and a `[frozen]` table
+whose start is release 1.1's database.
 
-**Previous release: release 1.0 is commit 2e13b3c**, signed off by run 026
-(runs/026-clean-checkout.rst), and it still builds from its commit. Its
-`--release` run compared its `record` against run 023's figures, because it
-ran before run 026 had written its own; since release 1.1, `make release`
-refuses to run until the full run's figures are in `runs/signoff.csv`.
+Run 031, a clean checkout's `make signoff RUN=031 RECORD=--record`
+(runs/031-release-1-2.rst), rebuilt release 1.1 and the change, and gave
+SIGNOFF PASS for both levels: `slss` 29 checks (its databases byte for byte
+run 029's) and `slss_eco` 30 checks, `frozen` 10 of 10, the change's goals
+(`cells_moved` and `cells_resized` 0, `cells_added` and `cells_removed` 2,
+the renames, `nets_rerouted` 37), `drc` 3 of 3, `lvs`, `equiv` and
+`gatesim` among them. Every own check and hand-off view step passed on both
+databases, the change view among them. The run was made at commit a795a67
+and stopped after the first timing ECO round on a make variable that
+`eco/eco.mk` had defined twice; commit b8e86b2 renames it, and the same
+build went on from that point (`make -o eco`), as the run record says.
+`make release` then gave SIGNOFF PASS for both levels against the run's
+own figures in `runs/signoff.csv`. `signoff/pending` is empty.
+
+**Previous releases.** Release 1.1 is commit dc02677, signed off by run 029
+(runs/029-release-1-1.rst): the spare-cell groups (1,456 spare cells and 520
+ties), 18,865 decap cells placed before detailed routing, the abstract
+whose footprint excludes the keep-out, and the ECO's hold round. Release
+1.0 is commit 2e13b3c, signed off by run 026 (runs/026-clean-checkout.rst);
+its `--release` run compared its `record` against run 023's figures, because
+it ran before run 026 had written its own, and since release 1.1 `make
+release` refuses to run until the full run's figures are in
+`runs/signoff.csv`. Each builds from its own commit with `make signoff`.
 
 ## Targets and results
 
-Figures from run 029 (commit dc02677, release 1.1, a clean checkout's `make
-signoff`); the own checks read the sign-off command's slow-corner SPEF of the
-hold round's database. Release 1.0's figures are in runs/026-clean-checkout.rst.
+Figures of release 1.2 (`slss_eco`) from run 031 (commit b8e86b2, a clean
+checkout's `make signoff`); the own checks read the sign-off command's
+slow-corner SPEF of the ECO's database. Release 1.1's figures are in
+runs/029-release-1-1.rst, and run 031 gave the same for `slss` rebuilt;
+release 1.0's are in runs/026-clean-checkout.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 029 |
-| result latency | at most 11,520 cycles | 6,272 | bench `test=workload`, run 029 |
-| bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 029 |
-| coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% | run 029 |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (28 of 30 and 17 of 20; five survivors, doc/verification.rst) | run 029 |
-| synthesized logic cells (size check) | at most 96,000 | 86,417 | run 029 |
-| cells as placed | the specification's sizing (doc/plan.rst, Sizing): 68,544 synthesized cells at `BIN_LANES` 5, the lowest accepted value, about 2.2 times the 32,000 estimate at every value | 110,370 logic cells, with 1,456 spare cells, 520 spare ties and 18,865 decap cells counted apart (112,346 placed before decap and fill) | run 029 |
-| spare cells | about 1% of the placed cells, every row point within about 150 um of a group | 104 groups, 1.30% of 112,346, farthest row point 144.0 um | run 029 |
+| search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 031 |
+| result latency | at most 11,520 cycles | 6,272 | bench `test=workload`, run 031 |
+| bench runs | all pass | 18 of 18 bench items (the overrun steps in `test=stream_break`), 24 of 24 gate-level items, five directed runs on the ECO's netlist | run 031 |
+| coverage, lines / branches | at least 90% / 90% | 98.75% / 97.94% | run 031 |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% and 85% (28 of 30 and 17 of 20; five survivors, doc/verification.rst) | run 031 |
+| synthesized logic cells (size check) | at most 96,000 | 85,811 (the patched copy's synthesis; release 1.1: 86,417) | run 031 |
+| cells as placed | the specification's sizing (doc/plan.rst, Sizing): 68,544 synthesized cells at `BIN_LANES` 5, the lowest accepted value, about 2.2 times the 32,000 estimate at every value | release 1.1's cells, none added, removed, moved or resized: 110,370 logic cells, with 1,456 spare cells, 520 spare ties and 18,865 decap cells counted apart (112,346 placed before decap and fill) | runs 029 and 031 |
+| spare cells | about 1% of the placed cells, every row point within about 150 um of a group | 104 groups, 1.30% of 112,346, farthest row point 144.0 um; 13 used by release 1.2 in groups 34, 35, 36 and 48, 1,443 left | run 031 |
+| metal-only change | no cell added, removed, moved or resized; only the change's nets routed again; TopMetal1 and TopMetal2 unchanged | `frozen` 10 of 10; 2 renamed flip-flops, 0 moved, 0 resized, 37 nets routed again, masks Metal1 to Metal5 and Via1 to Via4 | run 031 |
 | starting utilization | 52% | 51.88% (65.19% as placed) | run 029 |
 | global route overflow | none | 0 | run 029 |
-| detailed route violations | none | 0 after the flow's route and after each ECO round | run 029 |
-| insertion delay, `clk_core` | at most 2.7 ns | 2.473 ns | run 029 |
-| skew, `clk_core` | at most 0.6 ns | 0.554 ns (release 1.0: 0.411 ns; see Closed and open) | run 029 |
-| skew, `clk_rx` | at most 0.5 ns | 0.164 ns | run 029 |
-| regional gate arrival window | at most 150 ps | 28 ps | run 029 |
-| gate enables checked | 4 in `func`, 4 in `shift` | 4 and 4, `GATE` setup slack 5.582 to 6.033 ns, `SCE` 18.116 to 18.757 ns (runs/029-enable-report.txt) | run 029 |
-| idle power ratio | at most 15% of full load | 9.72%: standard cells 9.576 mW idle (1,455,728 to 1,559,888 ns of the workload) against 98.556 mW at full load (1,350,318 to 1,401,208 ns) | run 029 |
-| static IR drop | at most 3% per rail | VDD 0.13%, VSS 0.13%, with ideal supplies at the TopMetal2 pins (the top's drop adds to it) | run 029 |
-| setup, `func`, slow corner | no negative slack | +0.058 ns | run 029 |
-| hold, both modes, every corner | no negative slack | met, worst +0.052 ns (fast corner) | run 029 |
-| slew, capacitance, fanout | within the library's and the SDC's limits | none over (19 of 19 items) | run 029 |
-| LVS | clean | clean, 13 of 13 items | run 029 |
-| DRC | clean | clean, 3 of 3 items, 862 KLayout rules, M1.b clean with the decap (the kit's deck; density not checked by the command; SRAMs as black boxes) | run 029 |
-| die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | run 029 |
+| detailed route violations | none | 0 after the flow's route and after each ECO round; 0 around the change's 37 nets | runs 029 and 031 |
+| insertion delay, `clk_core` | at most 2.7 ns | 2.473 ns | run 031 |
+| skew, `clk_core` | at most 0.6 ns | 0.553 ns (release 1.1: 0.554 ns, release 1.0: 0.411 ns; see Closed and open) | run 031 |
+| skew, `clk_rx` | at most 0.5 ns | 0.164 ns | run 031 |
+| regional gate arrival window | at most 150 ps | 28 ps | run 031 |
+| gate enables checked | 4 in `func`, 4 in `shift` | 4 and 4, `GATE` setup slack 5.559 to 6.032 ns, `SCE` 18.115 to 18.756 ns (runs/031-enable-report.txt) | run 031 |
+| idle power ratio | at most 15% of full load | 9.72%: standard cells 9.577 mW idle (1,455,728 to 1,559,888 ns of the workload) against 98.560 mW at full load (1,350,318 to 1,401,208 ns) | run 031 |
+| static IR drop | at most 3% per rail | VDD 0.13%, VSS 0.13%, with ideal supplies at the TopMetal2 pins (the top's drop adds to it) | run 031 |
+| setup, `func`, slow corner | no negative slack | +0.058 ns | run 031 |
+| hold, both modes, every corner | no negative slack | met, worst +0.052 ns (fast corner) | run 031 |
+| slew, capacitance, fanout | within the library's and the SDC's limits | none over (19 of 19 items) | run 031 |
+| LVS | clean | clean, 13 of 13 items | run 031 |
+| DRC | clean | clean, 3 of 3 items, 862 KLayout rules (the kit's deck; density not checked by the command; SRAMs as black boxes) | run 031 |
+| die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | run 031 |
 
 ## Closed and open
 
@@ -107,22 +103,38 @@ DRC are clean, M1.b with the decap in the rows; the goals are met; every own
 check passes, the floorplan check's spare-cell item and the abstract's LEF
 check among them. `signoff/pending` is empty.
 
+Closed on run 031's databases (release 1.2): a search overrun is a stream
+break with its own status bit (doc/design_review.rst, K3), in metal alone on
+13 spare cells; `frozen` holds every cell, pin, the clock tree, the base
+layers and the TopMetal1 and TopMetal2 grid; the new bench steps fail on
+release 1.1's RTL and final netlist (run 030) and pass on the patched RTL
+and on the ECO's netlist in gate-level simulation and the netlist bench
+(run 031); the review's Q1 to Q5 are answered in doc/design_review.rst.
+
 Open, and not judged by the sign-off run: metal density (the command does
 not check it), the SRAMs' insides (black boxes in DRC and LVS), glitch power
 (the power figure comes from a run without cell delays), dynamic IR drop
 (not analysed), capture patterns for scan (none are provided), and the five
-surviving mutants listed in doc/verification.rst. No metal-only change has
-been made with the spare cells yet.
+surviving mutants listed in doc/verification.rst. Release 1.2's own
+weaknesses: the unit test of the search (`tests/unit/search`) is not built
+against the patched copy, whose search has a new output; the `CLEAR_STATUS`
+sweep across an overrun cannot tell, at the ports, a bit set in the same
+cycle as the clear from one set a cycle later; the patched bench reads the
+cases of the repository's `tests/cases/` (the patch changes none); the
+identification register still reads release 1.1's revision; the search's
+real limit is a spacing of 39 cycles (about 1.54 times the specified rate),
+so the overrun steps run at 1.75 times and a 1.5-times step checks that
+nothing overruns (doc/interface.rst, Search overrun).
 
-The `clk_core` skew rose from 0.411 ns (release 1.0) to 0.554 ns against the
-0.6 ns limit, and insertion delay from 2.341 to 2.473 ns. Run record 029
+The `clk_core` skew rose from 0.411 ns (release 1.0) to 0.554 ns (0.553 ns
+in release 1.2) against the 0.6 ns limit, and insertion delay from 2.341 to 2.473 ns. Run record 029
 traces both ends to the spare cells. Two spare groups at the die's west and
 east ends are clocked from the ungated branch, so that branch's tree spans
 about 1.95 mm and reaches the sequencer's registers (2.473 ns) through a
 detour. Eleven search registers now sit in the pocket between the western
 SRAMs, whose own small zone tree (1.919 ns) arrives 0.357 ns before the
 search tree's mean, and the balancing stage pads a region only at its root.
-The flow is unchanged for this release, so both remain.
+Releases 1.1 and 1.2 leave the flow and the tree as they are, so both remain.
 
 Open for a later release that rebuilds the layout, since a metal-only change
 cannot move the clock tree (doc/design_review.rst): K1, the `clk_core` skew
@@ -181,8 +193,13 @@ copy's bench in a clean clone of commit c9e6e59 passed in 13 min 42 s
 ## Hand-off views
 
 `make views` (part of `make signoff`) writes into `build/slss/views`, from
-the database that sign-off reads and the sign-off command's extraction of it; the
-tables in `doc/integration.rst` were last written from run 029's views:
+the database that sign-off reads and the sign-off command's extraction of it,
+and `make eco-views` writes the same files for release 1.2's database into
+`build/eco/views`, with the change view `slss_eco_change.rst` (each spare
+cell used with its group and site, every net connected, disconnected or
+routed again, and the layers whose masks changed). The tables in
+`doc/integration.rst` were last written from run 031's ECO views, release
+1.2's hand-off:
 
 | file | view |
 |---|---|
