@@ -492,7 +492,9 @@ release 1.2, a metal-only change on release 1.1's database, was read before
 any work on it (Q1 to Q5). Run 030 is the development run of release 1.2: the
 ECO on the hold round's database of run 029, which a clean ``make signoff``
 of release 1.1 rebuilds unchanged, and the sign-off of ``slss_eco`` on its
-result.
+result. Run 031 is the clean checkout's ``make signoff`` of both levels at
+commit b8e86b2, which gave SIGNOFF PASS for ``slss`` and ``slss_eco``:
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -530,9 +532,10 @@ result.
        ``STATUS[6]`` ``SEARCH_OVERRUN`` (doc/interface.rst, Search overrun),
        built from spare cells in metal alone (``eco/overrun.py``).
      - The new bench steps (doc/verification.rst, Overrun of the search) on
-       the patched RTL (``bench`` and ``gatesim`` of run 030) and on the
-       ECO's netlist (``make netlist-bench``), and ``equiv`` of run 030.
-       They fail on release 1.1's RTL and final netlist.
+       the patched RTL (``bench`` and ``gatesim`` of runs 030 and 031) and on
+       the ECO's netlist (``make netlist-bench``, runs 030 and 031), and
+       ``equiv`` of runs 030 and 031. They fail on release 1.1's RTL and
+       final netlist (run 030).
    * - K4
      - The flip-flops that release 1.2 takes from the spares (``busy`` and
        ``SEARCH_OVERRUN``) have no scan input and are in no chain.
@@ -540,8 +543,8 @@ result.
      - Accepted: a spare flip-flop is a plain ``sg13g2_dfrbpq_1``, and a
        chain cannot be restitched in metal alone. doc/integration.rst, Scan,
        says so.
-     - The scan shift check of run 030 (eight chains, the same flip-flops
-       as release 1.1).
+     - The scan shift check of runs 030 and 031 (eight chains, the same
+       flip-flops as release 1.1).
    * - Q1
      - The ``sample_spacing`` assertion of the search fires on the input
        that release 1.2 makes legal, so an over-rate bench step would need
@@ -551,7 +554,7 @@ result.
        the sequencer (the break in the overrun's cycle, ``SEARCH_OVERRUN``
        in the next, the flush two cycles after it), and no step turns
        assertions off.
-     - Every bench run of run 030 on the patched RTL.
+     - Every bench run of runs 030 and 031 on the patched RTL.
    * - Q2
      - At twice the rate the overrun aborts the subframe before the FIFO
        overflows, so the twice-rate step no longer shows a dropped sample
@@ -561,8 +564,9 @@ result.
        can come early: ``ABORTED`` and ``SAMPLE_DROPPED`` set,
        ``SEARCH_OVERRUN`` clear. The twice-rate step stays as the case where
        both are set.
-     - The bench steps of run 030, and ``mutants`` on the patched copy (28
-       of 30 and 17 of 20, the same five survivors as release 1.1).
+     - The bench steps of runs 030 and 031, and ``mutants`` on the patched
+       copy in run 031 (28 of 30 and 17 of 20, the same five survivors as
+       release 1.1).
    * - Q3
      - Equivalence pairs registers by name, and a spare flip-flop keeps its
        spare's name.
@@ -571,22 +575,25 @@ result.
        names in the netlist and the database (no mask change). Each keeps
        its spare's name in the property ``spare_origin``, and
        ``[frozen]`` lists both names under ``except``.
-     - ``equiv`` (6 of 6) and ``frozen`` of run 030. Its goals
-       ``cells_added`` and ``cells_removed`` counted the two renames, and
-       their bounds are now 2 with that reason.
+     - ``equiv`` (6 of 6) and ``frozen`` of runs 030 and 031. Run 030's
+       goals ``cells_added`` and ``cells_removed`` counted the two renames,
+       and their bounds are now 2 with that reason; run 031 passed them.
    * - Q4
      - Which layers does ``frozen`` hold? The grid lies on TopMetal1 and
        TopMetal2, and on Metal1 to Metal5 only the patch's nets may move.
      - serious
      - ``[frozen]`` holds TopMetal1 and TopMetal2 with the cells, pins,
        outline and clock tree, and the goal ``nets_rerouted`` bounds the
-       nets routed again to the 36 that the patch names.
-     - ``frozen`` of run 030 (10 of 10), its goal ``nets_rerouted`` (37),
-       and the change view (Metal1 to Metal5 and Via1 to Via4 changed).
+       nets routed again to the 37 that the patch names.
+     - ``frozen`` of runs 030 and 031 (10 of 10), the goal
+       ``nets_rerouted`` (37), and the change view (Metal1 to Metal5 and
+       Via1 to Via4 changed).
    * - Q5
      - One ``make signoff`` now builds release 1.1, the ECO and two
        sign-off runs, and release 1.1 alone took 4 h 14 min.
      - minor
      - The two sign-off runs go side by side, beside the own checks and
        views of both databases.
-     - The next clean ``make signoff`` (not yet run).
+     - Run 031: the make itself ran 4 h 8 min (1 h 39 min to the stop
+       after the first timing ECO round, 2 h 29 min on from there), and the
+       two sign-off runs 1 h 27 min side by side.

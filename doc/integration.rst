@@ -825,6 +825,12 @@ Known limitations
   2.473 ns, ``clk_core`` skew 0.554 ns, ``clk_rx`` skew 0.164 ns, gate
   window 28 ps and ``clk_axi`` 0.093 ns off the ``clk_core`` mean (slow
   corner, sign-off extraction).
+* Run 031, a clean checkout's ``make signoff`` at commit b8e86b2 (release
+  1.2, the metal-only change on release 1.1's database), gave SIGNOFF PASS
+  for ``slss`` and ``slss_eco``: setup +0.058 ns, hold +0.052 ns, insertion
+  2.473 ns, ``clk_core`` skew 0.553 ns, ``clk_rx`` skew 0.164 ns, gate
+  window 28 ps and ``clk_axi`` 0.092 ns off the ``clk_core`` mean on the
+  ECO's database, with 13 spare cells used and 1,443 left.
 * The ``clk_core`` skew of 0.554 ns is within the 0.6 ns limit but above
   release 1.0's 0.411 ns. Its late end is the ungated branch (sequencer,
   2.473 ns): two spare groups clocked from that branch stand at the die's
@@ -833,9 +839,9 @@ Known limitations
   the pocket between the western SRAMs (``zone_search_0``, 1.919 ns), whose
   own small tree arrives 0.357 ns before the search tree's mean. The next
   earliest register is at 2.018 ns. Run record 029 gives the paths.
-* The design-rule checks of run 026's and run 029's databases passed (the
-  kit's deck, with the SRAMs as black boxes), run 029's with the decap in
-  the rows. The sign-off command does not check density.
+* The design-rule checks of run 026's, run 029's and run 031's databases
+  passed (the kit's deck, with the SRAMs as black boxes), runs 029 and 031
+  with the decap in the rows, run 031 on both levels. The sign-off command does not check density.
 * ``scan_out[7]`` leaves from the chain of ``clk_rx`` flip-flops and is timed
   against ``clk_rx`` in ``func``, with 40% of that clock's period; the other
   scan outputs are timed against ``clk_core``.

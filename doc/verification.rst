@@ -444,8 +444,8 @@ capture region clocked, the flush comes two cycles after the overrun). An
 overrun therefore no longer calls for ``$assertoff``.
 
 The release 1.2 bench (``eco/30-tb.patch``) adds the steps below, all in
-the ``test=stream_break`` run; run 030 ran them on the patched RTL, at gate
-level and on the ECO's netlist. At 1.5 times the specified rate decimated
+the ``test=stream_break`` run; runs 030 and 031 ran them on the patched RTL,
+at gate level and on the ECO's netlist. At 1.5 times the specified rate decimated
 samples come 40 or 41 cycles apart and every one is evaluated, which the
 bench checks, so the overrun steps use 1.75 times. The step
 at the limit places every ``clk_rx`` edge at the same phase to ``clk_core``
