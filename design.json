@@ -31,6 +31,7 @@
     "rtl/front_end_taps.sv",
     "rtl/idft72_sequencer.sv",
     "rtl/idft72_twiddle.sv",
+    "rtl/metal_revision_bit.sv",
     "rtl/reg_file.sv",
     "rtl/reset_sync.sv",
     "rtl/result_out.sv",

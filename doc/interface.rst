@@ -200,8 +200,9 @@ access is to a whole 32-bit word. Addresses from 0x040 to 0x0FC and from
      - ``ID``
      - AXI
      - RO
-     - 0x534C_0105
-     - [31:16] 0x534C, [15:8] revision 1, [7:0] ``BIN_LANES`` (5 as built)
+     - 0x534C_0205
+     - [31:16] 0x534C, [15:12] metal revision, [11:8] all-layer revision,
+       [7:0] ``BIN_LANES`` (5 as built), see below
    * - 0x004
      - ``CTRL``
      - AXI
@@ -325,6 +326,46 @@ as a whole. Its four words are read separately, so a new result can arrive
 between two reads. Software that needs a consistent copy reads
 ``RESULT_COUNT`` before and after.
 
+``ID`` [15:8] gives the revision of the block. The all-layer revision in
+[11:8] is a constant of the RTL and is 2 in release 1.3. Each bit of the
+metal revision in [15:12] is driven by a tie cell of its own, and release
+1.3 ties all four low, so its metal revision is 0. A later metal-only change
+sets a metal revision bit by moving that bit's net to a tie of the other
+level. Releases 1.0 to 1.2 hold one revision byte of value 1, which reads as
+all-layer revision 1 and metal revision 0. Release 1.2, a metal-only change,
+could not raise it, because synthesis had folded the constant into the read
+logic.
+
+.. list-table:: ``ID`` by release, at ``BIN_LANES`` 5
+   :header-rows: 1
+   :widths: 14 18 20 24 24
+
+   * - release
+     - commit
+     - ``ID``
+     - all-layer revision
+     - metal revision
+   * - 1.0
+     - 2e13b3c
+     - 0x534C_0105
+     - 1
+     - 0
+   * - 1.1
+     - dc02677
+     - 0x534C_0105
+     - 1
+     - 0
+   * - 1.2
+     - b8e86b2
+     - 0x534C_0105
+     - 1
+     - 0
+   * - 1.3
+     - this release
+     - 0x534C_0205
+     - 2
+     - 0
+
 The metric that ``SEARCH_THRESHOLD`` is compared with is defined by the search
 arithmetic in the design plan. ``SEARCH_SHIFT`` shifts the 16-bit decimated
 samples right by 4 plus its value before they are rounded and saturated to
@@ -366,7 +407,7 @@ the 4-bit search samples.
      - ``SEARCH_OVERRUN``
      - sticky
      - a decimated sample overruns the search (see Search overrun), a bit
-       that release 1.1 kept reserved
+       that releases 1.0 and 1.1 keep reserved
    * - [9:8]
      - ``MODE``
      - live
@@ -601,10 +642,12 @@ that fills the FIFO before the next decimated sample can come early breaks
 the stream by the dropped sample alone, and the flush that follows empties
 the search.
 
-Release 1.1 had no overrun break. Its specification asked for 56 cycles
-between decimated samples. A sample that came sooner while an evaluation ran
-left the search's candidates and confirmations undefined until the next
-stream break, and below the rate at which the FIFO fills no status showed it.
+Releases 1.0 and 1.1 have no overrun break, and release 1.2 has the one
+described here. The specification of releases 1.0 and 1.1 asks for 56
+cycles between decimated samples. In those releases a sample that comes
+sooner while an evaluation runs leaves the search's candidates and
+confirmations undefined until the next stream break, and below the rate at
+which the FIFO fills no status shows it.
 
 Enable and register changes
 ---------------------------

@@ -212,10 +212,9 @@ which the front end restarts. With ``WINDOW_PERIOD`` above 1, an overrun
 after a subframe's last sample but within the 192 decimated samples in which
 its result forms can come before or after the search closes. It therefore
 stops the composition with an error, because ``SEARCH_OVERRUN`` is not
-decided. Release 1.1's model has no timing. Release 1.2 keeps its change to
-``search.py``, ``receiver.py`` and ``test_sidelink.py`` as a patch in
-``eco/``, which ``make eco-src`` applies to a copy of ``model/``, and none of
-the cases changes with it.
+decided. The model of releases 1.0 and 1.1 has no timing, and none of the
+cases changed when the overrun was added, because ``gen_cases.py`` takes the
+specified rate.
 
 Test cases
 ==========
@@ -348,6 +347,6 @@ Regenerating the cases
 ``make cases`` runs ``python3 model/gen_cases.py`` and rewrites every case.
 Names given on the command line select cases, and ``--stimulus-only`` writes
 ``rx.hex`` and ``case.txt`` without running the unit models. The self-test of
-the standard's rules, and in release 1.2 of the search overrun on the
-``stream_break`` and ``adjacent`` cases, runs with
+the standard's rules, and of the search overrun on the ``stream_break`` and
+``adjacent`` cases, runs with
 ``python3 model/test_sidelink.py``.

@@ -224,7 +224,8 @@ search
      output logic [3:0]  confirm_lane,    // 0 .. BIN_LANES-1
      output logic [23:0] confirm_index,   // first sample of the peak window
      output logic [15:0] confirm_metric,
-     output logic        candidate_valid  // pulse, for the status count
+     output logic        candidate_valid, // pulse, for the status count
+     output logic        overrun          // dec_valid while an evaluation runs
    );
 
 The search evaluates the window of the 128 newest 4-bit samples once for each
@@ -234,7 +235,9 @@ lane rotation, energy, normalized metric, candidate selection and repeat
 check is given in :doc:`units/search` and by ``model/search.py``.
 ``confirm_index`` is the decimated index of the first sample of the window in
 which the candidate peaked, which is the estimate of the start of PSSS symbol
-1's useful part (``s + 147``).
+1's useful part (``s + 147``). A sample that comes while the previous one is
+still evaluated raises ``overrun``, which the sequencer takes as a stream
+break, as :doc:`interface` (Search overrun) specifies.
 
 demod
 -----
@@ -338,6 +341,14 @@ Their behaviour is specified at the ports and registers in
 * A region closes only when every unit in it and every user of its memories
   is idle, with every SRAM it clocks deselected.
 
+``reg_file`` forms ``ID`` from the all-layer revision, a constant, and the
+four metal revision bits. Each bit comes from a ``metal_revision_bit``
+wrapper around one kit tie cell (``sg13g2_tielo`` in release 1.3), which
+synthesis keeps, so the bit reaches the read multiplexer as a net and is
+not folded. The flattened cells are
+``u_reg_file.g_metal_revision[0].u_bit.u_cell`` to ``[3]``, the names by
+which the floorplan script finds them.
+
 Cycle budgets
 =============
 
@@ -347,8 +358,9 @@ Search schedule
 A decimated sample arrives every 60 ``clk_core`` cycles on average (7.5 cycles
 for each of 8 raw samples). The search must finish the evaluation of one
 window within 45 cycles of ``dec_valid``, which leaves at least 15 cycles in
-60 for the jitter of the raw stream and for the sample that arrives while the
-previous one is still evaluated. :doc:`units/search` gives the
+60 for the jitter of the raw stream. A sample that arrives while the previous
+one is still evaluated is a search overrun and breaks the stream.
+:doc:`units/search` gives the
 cycle-by-cycle schedule. The testbench reads the search region's open cycles
 and evaluated samples from two counters and prints their ratio, which must not
 exceed 60. The bench's workload run (``test=workload``) measures 59.984.

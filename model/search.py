@@ -31,6 +31,9 @@ REPEAT_OFFSETS = (136, 137, 138)
 BLOCKER_DEPTH = 8
 PENDING_DEPTH = 2
 
+# the pulses of an evaluation come 36 + (BIN_LANES + 1) / 2 cycles after its sample
+PULSE_BASE = 36
+
 
 def reference_waveform(root):
     """Useful part of the PSSS symbol at 1.92 Msps, half-subcarrier shift included."""
@@ -61,6 +64,27 @@ def lane_offsets(bin_lanes):
         raise ValueError(f"BIN_LANES {bin_lanes} is not an odd value from 5 to 13")
     half = (bin_lanes - 1) // 2
     return np.arange(-half, half + 1, dtype=np.int64)
+
+
+def minimum_spacing(bin_lanes):
+    """Cycles from a sample that starts an evaluation to the first sample that does not overrun it."""
+    lane_offsets(bin_lanes)
+    return PULSE_BASE + (bin_lanes + 1) // 2
+
+
+def first_overrun(samples, bin_lanes):
+    """Position in a run of the first sample that comes while the one before is still evaluated.
+
+    Only samples from the 128th after a flush start an evaluation, so the first
+    position that can overrun is 128. Samples without a cycle never overrun.
+    """
+    spacing = minimum_spacing(bin_lanes)
+    for position in range(WINDOW, len(samples)):
+        previous = samples[position - 1]
+        sample = samples[position]
+        if len(previous) > 4 and len(sample) > 4 and sample[4] - previous[4] < spacing:
+            return position
+    return None
 
 
 def rotation_tables(bin_lanes):
@@ -194,15 +218,58 @@ class Selection:
         return candidate
 
 
+def evaluate_run(samples, bin_lanes):
+    """Pulses of the evaluated windows of one run, in the order of run()."""
+    observed = []
+    if len(samples) < WINDOW:
+        return observed
+    values = np.array([sample[:2] for sample in samples], dtype=np.int64)
+    if values.min() < -8 or values.max() > 7:
+        raise ValueError("search samples are 4-bit signed")
+    windows = np.lib.stride_tricks.sliding_window_view(values, WINDOW, axis=0)
+    window_i = np.ascontiguousarray(windows[:, 0, :])
+    window_q = np.ascontiguousarray(windows[:, 1, :])
+    power = powers(window_i, window_q, bin_lanes)
+    energy = energies(window_i, window_q)
+
+    selection = Selection(bin_lanes)
+    for offset in range(len(windows)):
+        index, threshold = samples[offset + WINDOW - 1][2:4]
+        start = (index - (WINDOW - 1)) & INDEX_MASK
+        evaluation = Evaluation(power[offset], energy[offset], start)
+        candidate, confirmation = selection.step(evaluation, threshold)
+        if confirmation is not None:
+            observed.append(
+                (
+                    "confirm",
+                    index,
+                    confirmation["root"],
+                    confirmation["lane"],
+                    confirmation["index"],
+                    confirmation["metric"],
+                )
+            )
+        if candidate is not None:
+            observed.append(("candidate", index))
+    return observed
+
+
 def run(events, bin_lanes):
     """What the ports show for a list of events.
 
-    An event is ("flush",) or ("sample", i, q, index, threshold). The result
-    lists ("candidate", index) for each candidate_valid pulse and ("confirm",
-    index, root, lane, confirm_index, metric) for each confirm_valid pulse, in
-    the order of the samples whose evaluation gave them, with index the
-    dec_index of that sample. A confirmation is listed before a candidate of
-    the same sample.
+    An event is ("flush",) or ("sample", i, q, index, threshold), to which a
+    sample can add the clk_core cycle in which it reaches the search. The
+    result lists ("candidate", index) for each candidate_valid pulse and
+    ("confirm", index, root, lane, confirm_index, metric) for each
+    confirm_valid pulse, in the order of the samples whose evaluation gave
+    them, with index the dec_index of that sample. A confirmation is listed
+    before a candidate of the same sample.
+
+    A sample that comes less than minimum_spacing() cycles after one that
+    started an evaluation is an overrun, listed as ("overrun", index) after
+    the pulses of the samples before the one that it overran. The pulses of
+    that evaluation and of every later sample up to the next flush are
+    undefined and are not listed.
     """
     lane_offsets(bin_lanes)
     runs = [[]]
@@ -214,34 +281,10 @@ def run(events, bin_lanes):
 
     observed = []
     for samples in runs:
-        if len(samples) < WINDOW:
-            continue
-        values = np.array([sample[:2] for sample in samples], dtype=np.int64)
-        if values.min() < -8 or values.max() > 7:
-            raise ValueError("search samples are 4-bit signed")
-        windows = np.lib.stride_tricks.sliding_window_view(values, WINDOW, axis=0)
-        window_i = np.ascontiguousarray(windows[:, 0, :])
-        window_q = np.ascontiguousarray(windows[:, 1, :])
-        power = powers(window_i, window_q, bin_lanes)
-        energy = energies(window_i, window_q)
-
-        selection = Selection(bin_lanes)
-        for offset in range(len(windows)):
-            _, _, index, threshold = samples[offset + WINDOW - 1]
-            start = (index - (WINDOW - 1)) & INDEX_MASK
-            evaluation = Evaluation(power[offset], energy[offset], start)
-            candidate, confirmation = selection.step(evaluation, threshold)
-            if confirmation is not None:
-                observed.append(
-                    (
-                        "confirm",
-                        index,
-                        confirmation["root"],
-                        confirmation["lane"],
-                        confirmation["index"],
-                        confirmation["metric"],
-                    )
-                )
-            if candidate is not None:
-                observed.append(("candidate", index))
+        overrun = first_overrun(samples, bin_lanes)
+        if overrun is None:
+            observed.extend(evaluate_run(samples, bin_lanes))
+        else:
+            observed.extend(evaluate_run(samples[:overrun - 1], bin_lanes))
+            observed.append(("overrun", samples[overrun][2]))
     return observed

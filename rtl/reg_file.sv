@@ -54,7 +54,19 @@ module reg_file #(
   localparam logic [9:0] WORD_SEARCH_SAMPLES = 10'd65;
   localparam logic [9:0] WORD_CANDIDATES = 10'd66;
 
-  localparam logic [31:0] IDENTITY = {16'h534C, 8'h01, 8'(BIN_LANES)};
+  localparam logic [3:0] LAYER_REVISION = 4'd2;
+
+  // revision
+  logic [3:0]  metal_revision;
+  logic [31:0] identity;
+
+  for (genvar n = 0; n < 4; n++) begin : g_metal_revision
+    metal_revision_bit u_bit (
+      .level (metal_revision[n])
+    );
+  end
+
+  assign identity = {16'h534C, metal_revision, LAYER_REVISION, 8'(BIN_LANES)};
 
   // writes
   logic byte0;
@@ -107,7 +119,7 @@ module reg_file #(
   always_comb begin
     read_error = 1'b0;
     case (read_word)
-      WORD_ID: read_data = IDENTITY;
+      WORD_ID: read_data = identity;
       WORD_CTRL: read_data = {31'd0, ctrl_enable};
       WORD_PERIOD: read_data = {24'd0, window_period};
       WORD_LENGTH: read_data = {28'd0, window_length};

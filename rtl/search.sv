@@ -14,7 +14,8 @@ module search #(
   output logic [3:0]  confirm_lane,
   output logic [23:0] confirm_index,
   output logic [15:0] confirm_metric,
-  output logic        candidate_valid
+  output logic        candidate_valid,
+  output logic        overrun
 );
 
   localparam int HALF = (BIN_LANES - 1) / 2;
@@ -386,9 +387,10 @@ module search #(
     .confirm_metric  (confirm_metric)
   );
 
-  // samples come at least 56 cycles apart, and an evaluation takes at most 43
-  sample_spacing : assert property (@(posedge clk) !(dec_valid && !flush && busy))
-    else $error("search: dec_valid while the previous sample is still evaluated");
+  // A sample that comes while the one before is still evaluated is an overrun: the
+  // sequencer breaks the stream on it, and the flush that follows clears busy. Samples at
+  // the specified rate come at least 56 cycles apart, and an evaluation takes at most 43.
+  assign overrun = dec_valid && !flush && busy;
 
   lane_count : assert property (@(posedge clk) BIN_LANES % 2 == 1 && BIN_LANES >= 5 && BIN_LANES <= 13)
     else $error("search: BIN_LANES must be odd, 5 to 13");

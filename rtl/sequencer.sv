@@ -30,6 +30,7 @@ module sequencer (
   input  logic [15:0]        confirm_metric,
   input  logic               candidate_valid,
   input  logic               search_sample,
+  input  logic               search_overrun,
 
   output logic               freeze_arm,
   output logic [23:0]        freeze_last,
@@ -191,7 +192,8 @@ module sequencer (
     .fire   (clear_counters)
   );
 
-  // stream breaks
+  // stream breaks: a receiver reset, a dropped sample, a gap and a search overrun
+  logic       overrun_seen;
   logic       rx_reset_seen;
   logic       stream_live;
   logic [6:0] gap_count;
@@ -219,7 +221,8 @@ module sequencer (
   end
 
   assign gap_break = stream_live & ~sample_valid & (gap_count == 7'd119);
-  assign stream_break = (rx_in_reset & ~rx_reset_seen) | sample_dropped | gap_break;
+  assign overrun_seen = region_clocked[SEARCH] & search_overrun;
+  assign stream_break = (rx_in_reset & ~rx_reset_seen) | sample_dropped | gap_break | overrun_seen;
 
   // unit events, valid only in a cycle that follows a gated edge
   logic confirm_seen;
@@ -611,7 +614,7 @@ module sequencer (
   end
 
   // status
-  logic [5:0] sticky;
+  logic [6:0] sticky;
   logic       result_dropped;
 
   assign result_dropped = result_push & result_occupied;
@@ -620,13 +623,13 @@ module sequencer (
     if (!rst_n) begin
       sticky <= '0;
     end else begin
-      sticky <= (clear_status ? 6'd0 : sticky)
-              | {confirm_dropped, result_now & ~crc_ok, sample_dropped, abort_now, result_dropped, result_sent};
+      sticky <= (clear_status ? 7'd0 : sticky)
+              | {overrun_seen, confirm_dropped, result_now & ~crc_ok, sample_dropped, abort_now, result_dropped, result_sent};
     end
   end
 
   assign status = {gate_enable[DECODER], gate_enable[DEMOD], gate_enable[CAPTURE], gate_enable[SEARCH],
-                   result_occupied, in_progress, mode, 2'd0, sticky};
+                   result_occupied, in_progress, mode, 1'b0, sticky};
 
   // event counters
   sequencer_counter u_confirm_accepted (
@@ -720,6 +723,21 @@ module sequencer (
     .increment (region_clocked[SEARCH] & search_sample),
     .count     (search_samples)
   );
+
+  // An overrun breaks the stream in its own cycle and sets SEARCH_OVERRUN in the next. In
+  // a window mode with the capture region clocked, the break sets flush_pending and the
+  // flush follows two cycles after the overrun, which clears the search's busy flag.
+  overrun_break : assert property (@(posedge clk) !rst_n || !overrun_seen || stream_break)
+    else $error("a search overrun did not break the stream");
+
+  overrun_status : assert property (@(posedge clk)
+    !rst_n || !$past(rst_n) || !$past(overrun_seen) || sticky[6])
+    else $error("SEARCH_OVERRUN not set in the cycle after an overrun");
+
+  overrun_flush : assert property (@(posedge clk)
+    !rst_n || !$past(rst_n) || !$past(rst_n, 2)
+    || !($past(overrun_seen, 2) && $past(window_mode_next, 2) && $past(region_clocked[CAPTURE], 2)) || flush)
+    else $error("no flush two cycles after a search overrun");
 
   // wake latency: enable flop in cycle 1, region open in cycle 3
   for (genvar region = 0; region < 4; region++) begin : g_wake_check

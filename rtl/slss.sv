@@ -246,6 +246,7 @@ module slss #(
   logic [23:0] confirm_index;
   logic [15:0] confirm_metric;
   logic        candidate_valid;
+  logic        search_overrun;
 
   assign search_valid = dec_valid & ~flush;
 
@@ -265,7 +266,8 @@ module slss #(
     .confirm_lane    (confirm_lane),
     .confirm_index   (confirm_index),
     .confirm_metric  (confirm_metric),
-    .candidate_valid (candidate_valid)
+    .candidate_valid (candidate_valid),
+    .overrun         (search_overrun)
   );
 
   // demodulation
@@ -402,6 +404,7 @@ module slss #(
     .confirm_metric        (confirm_metric),
     .candidate_valid       (candidate_valid),
     .search_sample         (search_valid),
+    .search_overrun        (search_overrun),
     .freeze_arm            (freeze_arm),
     .freeze_last           (freeze_last),
     .freeze_release        (freeze_release),

@@ -83,8 +83,7 @@ Ports
    * - ``overrun``
      - out
      - 1
-     - ``dec_valid`` while an evaluation runs and ``flush`` is low (release
-       1.2)
+     - ``dec_valid`` while an evaluation runs and ``flush`` is low
 
 ``BIN_LANES`` is odd, from 5 to 13, and the block is built with 5 (plus or
 minus 15 kHz). Lane ``l`` tests the offset ``h`` x 7.5 kHz with
@@ -358,8 +357,9 @@ and cleared by ``decide`` or ``flush``) is an overrun. The search raises
 the flush that follows clears ``busy`` and the window. ``busy`` is high from
 the cycle after ``dec_valid`` to the cycle of ``decide``, so the smallest
 spacing that the search takes is 36 + (``BIN_LANES`` + 1) / 2 cycles (39 at
-5 lanes). In release 1.1, ``busy`` fed only an
-assertion, synthesis removed it, and such a sample went unreported.
+5 lanes). ``busy`` is an ordinary flip-flop with the unit's reset and flush,
+and it is scanned like the others. In releases 1.0 and 1.1 ``busy`` fed only
+an assertion and synthesis removed it, so such a sample went unreported.
 
 Implementation
 ==============
@@ -393,8 +393,9 @@ one, two and three times E side by side, and applies the limits with the last
 digit so that M leaves from flip-flops. The threshold product is formed two
 bits a cycle during the correlation. The repeat-check queue takes each
 decision of the selection one cycle later, which is safe because decisions
-are at least 56 cycles apart and an emitted candidate stays in the tentative
-registers until the queue has taken it.
+are as far apart as the samples that start them, which is at least the
+smallest spacing above unless the search is overrun, and an emitted candidate stays in the tentative registers until
+the queue has taken it.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +473,10 @@ Verification
 and 13. ``search_check.py`` writes a 4-bit stream and the events that the
 model expects, the testbench drives the RTL with it and logs every pulse at
 the ports, and the script compares the two lists event by event, together
-with the pulse cycle of the table above. The stream holds, in order:
+with the pulse cycle of the table above. The testbench also logs each
+``overrun`` pulse with its sample and each flush and reset. The pulses from
+an overrun to the next flush are not defined, so the script leaves them out
+and reports how many there were. The stream holds, in order:
 
 * a sync subframe at the upper edge of the offset range, root 37, 8 dB SNR,
   through the wrap of ``dec_index``,
@@ -485,7 +489,15 @@ with the pulse cycle of the table above. The stream holds, in order:
   merged last entry blocks,
 * empty windows and noise with a zero threshold,
 * a flush between a candidate and its repeat check, a flush and a reset
-  inside evaluations and a flush with a sample, followed by a subframe.
+  inside evaluations and a flush with a sample, followed by a subframe,
+* a subframe with every sample at the smallest spacing that the search
+  takes, which must give no overrun,
+* a sample one cycle earlier than that inside a subframe, then a flush two
+  cycles later, as the sequencer issues it, and a subframe after it,
+* an early 128th sample after a flush, which overruns nothing, and an early
+  129th sample, which overruns and is followed by a reset,
+* a sample one cycle early right after a sample whose evaluation gives a
+  candidate, whose pulse is then not defined, followed by a flush and noise.
 
 For the subframes the script also checks that the model confirms the true
 root, lane and start of PSSS symbol 1.

@@ -193,12 +193,13 @@ has reported ``capture_done``, in either order, or at an abort.
 new confirmations and window closes.
 
 Stream breaks are the rising edge of ``rx_in_reset``, a ``sample_dropped``
-pulse, a gap of 120 cycles after a sample and, from release 1.2, a search
-overrun (``search_overrun`` in a cycle that follows a gated edge of the
-search region). The gap detector fires once per gap. An overrun also sets
-the sticky bit ``SEARCH_OVERRUN`` (``status[6]``) in the next cycle. A break while the store has not frozen aborts the subframe. A break
-with the search and capture regions awake sets ``flush_pending``, and the
-flush is issued once both regions are awake and open. The top masks
+pulse, a gap of 120 cycles after a sample and a search overrun
+(``search_overrun`` in a cycle that follows a gated edge of the search
+region). The gap detector fires once per gap. An overrun also sets the
+sticky bit ``SEARCH_OVERRUN`` (``status[6]``) in the next cycle, a plain
+flip-flop of the sticky register. A break while the store has not frozen
+aborts the subframe. A break with the search and capture regions awake sets
+``flush_pending``, and the flush is issued once both regions are awake and open. The top masks
 ``sample_valid`` to the front end and ``dec_valid`` to the search in the
 flush cycle, so a sample never meets a flush.
 
@@ -237,7 +238,8 @@ its failed checks:
        at every offset from 0 to 11 cycles, ``rst_core_n`` alone at twelve
        phases during back-to-back reads, an odd number of commands with each
        reset alone, ``rst_axi_n`` alone, and the first access after each
-       release
+       release. ``ID`` is read through the four tie cells of its metal
+       revision
    * - ``tb_result_out``
      - beat order, back-pressure, a result dropped while held and in the
        cycle of the payload transfer, ``sf_strobe``, and a core reset between
@@ -248,7 +250,8 @@ its failed checks:
        decoder: acquisition, realignment on the refined start, windows and
        their lengths, two subframes back to back, a confirmation while busy,
        the store read out before and after it froze, 64 store reads per
-       subframe against the running writes, a gap and a dropped sample
-       before the end, a receive reset after the end, a held result across
+       subframe against the running writes, a gap, a dropped sample and a
+       search overrun before the end (the overrun also sets
+       ``SEARCH_OVERRUN``), a receive reset after the end, a held result across
        the next window, two empty windows and the return to acquisition, and
        the enable cleared in a window

@@ -131,6 +131,7 @@ module tb_sequencer;
   logic [23:0] confirm_index;
   logic [15:0] confirm_metric;
   logic        candidate_valid;
+  logic        search_overrun;
   logic        freeze_arm;
   logic [23:0] freeze_last;
   logic        freeze_release;
@@ -196,7 +197,7 @@ module tb_sequencer;
     .flush (flush), .search_threshold (search_threshold), .search_shift (search_shift),
     .confirm_valid (confirm_valid), .confirm_root (confirm_root), .confirm_lane (confirm_lane),
     .confirm_index (confirm_index), .confirm_metric (confirm_metric), .candidate_valid (candidate_valid),
-    .search_sample (search_valid),
+    .search_sample (search_valid), .search_overrun (search_overrun),
     .freeze_arm (freeze_arm), .freeze_last (freeze_last), .freeze_release (freeze_release), .frozen (frozen),
     .demod_start (demod_start), .start_root (start_root), .start_lane (start_lane), .start_index (start_index),
     .demod_abort (demod_abort), .timing_valid (timing_valid), .subframe_start (subframe_start),
@@ -314,6 +315,19 @@ module tb_sequencer;
           confirm_metric <= 16'(dec_index);
         end
       end
+    end
+  end
+
+  // search overrun on the next search sample when asked for
+  bit overrun_request = 1'b0;
+  int overruns_given = 0;
+
+  assign search_overrun = search_valid & overrun_request;
+
+  always @(posedge clk_core) begin
+    if (search_overrun && gate_enable[SEARCH]) begin
+      overrun_request <= 1'b0;
+      overruns_given <= overruns_given + 1;
     end
   end
 
@@ -611,6 +625,7 @@ module tb_sequencer;
     int start_h;
     int start_j;
     int start_k;
+    int start_l;
     int open_w1;
     int open_w2;
     int open_w3;
@@ -771,6 +786,21 @@ module tb_sequencer;
     check(error_count == {16'd1, 16'd2}, $sformatf("error counts 0x%08h after the dropped sample", error_count));
     check(aborts_seen == 2, "second abort not seen by the demodulator");
 
+    // a search overrun before the end aborts, flushes and sets SEARCH_OVERRUN
+    start_l = int'(sample_index) / 8 + 300;
+    schedule(start_l, 0, 9'd48);
+    wait_raw(8 * (start_l + 900));
+    check(u_sequencer.active, "subframe L not in progress");
+    check(!status[6], "SEARCH_OVERRUN set before an overrun");
+    overrun_request = 1'b1;
+    wait (overruns_given == 1);
+    repeat (20) @(posedge clk_core);
+    check(status[6], "SEARCH_OVERRUN not set after an overrun");
+    check(error_count == {16'd1, 16'd3}, $sformatf("error counts 0x%08h after the overrun", error_count));
+    check(aborts_seen == 3, "abort after the overrun not seen by the demodulator");
+    check(!frozen && !freeze_arm && !u_sequencer.active, "subframe L still held after the overrun");
+    check(status[9:8] == 2'd1 && wake[SEARCH], "not searching in acquisition after the overrun");
+
     // a receive reset after the end keeps the stored subframe
     start_k = int'(sample_index) / 8 + 400;
     schedule(start_k, 0, 9'd66);
@@ -781,10 +811,10 @@ module tb_sequencer;
     repeat (300) @(posedge clk_core);
     wait_results(results_before + 1, 40000);
     check_result(results_before, start_k);
-    check(error_count[15:0] == 16'd2, "receive reset after the end aborted the subframe");
+    check(error_count[15:0] == 16'd3, "receive reset after the end aborted the subframe");
 
     repeat (10) @(posedge clk_core);
-    check(confirm_count == {16'd1, 16'd9}, $sformatf("final confirm counts 0x%08h", confirm_count));
+    check(confirm_count == {16'd1, 16'd10}, $sformatf("final confirm counts 0x%08h", confirm_count));
     check(result_count == {16'd1, 16'd6}, $sformatf("final result counts 0x%08h", result_count));
 
     if (errors == 0) begin

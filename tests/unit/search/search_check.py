@@ -173,6 +173,49 @@ def build(bin_lanes, seed):
     stimulus.expect(250, 0, half)
     in_phase, quadrature = four_bit(received(rng, 2300, 250, 90, 1000.0, 6.0), 2.5)
     stimulus.samples(in_phase, quadrature, 0x3000, np.full(2300, 60))
+
+    # every sample at the minimum spacing, which never overruns
+    minimum = search.minimum_spacing(bin_lanes)
+    stimulus.flush(80)
+    stimulus.expect(250, 1, half + 1)
+    in_phase, quadrature = four_bit(received(rng, 2300, 250, 250, LANE_SPACING, 8.0), 2.5)
+    stimulus.samples(in_phase, quadrature, 0x3000, np.full(2300, minimum))
+
+    # one sample a cycle early inside a signal, and the flush two cycles after it
+    stimulus.flush(80)
+    in_phase, quadrature = four_bit(received(rng, 600, 200, 120, 0.0, 8.0), 2.5)
+    spacing = np.full(600, 60)
+    spacing[-1] = minimum - 1
+    stimulus.samples(in_phase, quadrature, 0x3000, spacing)
+    stimulus.flush(1)
+    stimulus.expect(250, 0, half - 1)
+    in_phase, quadrature = four_bit(received(rng, 2300, 250, 60, -LANE_SPACING, 8.0), 2.5)
+    stimulus.samples(in_phase, quadrature, 0x3000, np.full(2300, 60))
+
+    # an early 128th sample after a flush overruns nothing, an early 129th is ended by a reset
+    for early, count in ((search.WINDOW - 1, search.WINDOW + 200), (search.WINDOW, search.WINDOW + 1)):
+        stimulus.flush(80)
+        in_phase, quadrature = four_bit(transmitter.noise(count, 1.0, rng), 2.5)
+        spacing = np.full(count, 60)
+        spacing[early] = 5
+        stimulus.samples(in_phase, quadrature, 0x0800, spacing)
+    stimulus.reset(1)
+
+    # the sample after one whose evaluation gives a candidate comes early
+    stimulus.flush(80)
+    in_phase, quadrature = four_bit(received(rng, 900, 200, 30, 0.0, 8.0), 2.5)
+    indices = [(stimulus.index + n) & search.INDEX_MASK for n in range(900)]
+    events = [("sample", int(i), int(q), index, 0x3000) for i, q, index in zip(in_phase, quadrature, indices)]
+    candidates = [indices.index(event[1]) for event in search.run(events, bin_lanes) if event[0] == "candidate"]
+    if not candidates:
+        raise RuntimeError("no candidate for the overrun of an evaluation that gives one")
+    count = candidates[0] + 2
+    spacing = np.full(count, 60)
+    spacing[-1] = minimum - 1
+    stimulus.samples(in_phase[:count], quadrature[:count], 0x3000, spacing)
+    stimulus.flush(1)
+    in_phase, quadrature = four_bit(transmitter.noise(400, 1.0, rng), 2.5)
+    stimulus.samples(in_phase, quadrature, 0x0800, np.full(400, 60))
     return stimulus
 
 
@@ -182,7 +225,9 @@ def expected_events(lines, bin_lanes):
     cancelled = set()
     since_sample = None
     last_index = None
+    cycle = 0
     for kind, idle, sample_i, sample_q, index, threshold in lines:
+        cycle += idle + 1
         if since_sample is not None:
             since_sample += idle + 1
         if kind != SAMPLE_KIND:
@@ -191,10 +236,10 @@ def expected_events(lines, bin_lanes):
             events.append(("flush",))
             since_sample = None
             continue
-        events.append(("sample", sample_i, sample_q, index, threshold))
+        events.append(("sample", sample_i, sample_q, index, threshold, cycle))
         since_sample = 0
         last_index = index
-    return [event for event in search.run(events, bin_lanes) if event[1] not in cancelled]
+    return [event for event in search.run(events, bin_lanes) if event[0] == "overrun" or event[1] not in cancelled]
 
 
 def generate(arguments):
@@ -210,21 +255,35 @@ def generate(arguments):
 
 
 def read_log(path):
+    """Port events and their latencies, without the pulses from an overrun to the next flush."""
     observed = []
     latencies = set()
+    overrun_latencies = set()
+    undefined = 0
+    overrun_open = False
     for line in open(path):
         fields = line.split()
+        if fields[0] == "flush":
+            overrun_open = False
+            continue
         values = [int(value) for value in fields[1:]]
+        if fields[0] == "overrun":
+            overrun_open = True
+            overrun_latencies.add(values[-1])
+        elif overrun_open:
+            undefined += 1
+            continue
+        else:
+            latencies.add(values[-1])
         observed.append(tuple([fields[0]] + values[:-1]))
-        latencies.add(values[-1])
-    return observed, latencies
+    return observed, latencies, overrun_latencies, undefined
 
 
 def compare(arguments):
     out = pathlib.Path(arguments.out)
     reference = json.load(open(out / "expected.json"))
     expected = [tuple(event) for event in reference["events"]]
-    observed, latencies = read_log(out / "observed.log")
+    observed, latencies, overrun_latencies, undefined = read_log(out / "observed.log")
     failures = []
 
     for position in range(max(len(expected), len(observed))):
@@ -235,6 +294,8 @@ def compare(arguments):
             break
     if latencies - {latency(arguments.bin_lanes)}:
         failures.append(f"pulse latencies {sorted(latencies)}, expected {latency(arguments.bin_lanes)}")
+    if overrun_latencies - {0}:
+        failures.append(f"overrun latencies {sorted(overrun_latencies)}, expected 0")
 
     confirmations = [event for event in expected if event[0] == "confirm"]
     for start, root, lane in reference["truth"]:
@@ -242,9 +303,11 @@ def compare(arguments):
             failures.append(f"no confirmation at index {start}, root {root}, lane {lane}")
 
     candidates = sum(1 for event in expected if event[0] == "candidate")
+    overruns = sum(1 for event in expected if event[0] == "overrun")
     print(
         f"BIN_LANES {arguments.bin_lanes}: {len(observed)} RTL events, {candidates} candidates, "
-        f"{len(confirmations)} confirmations in the model"
+        f"{len(confirmations)} confirmations and {overruns} overruns in the model, "
+        f"{undefined} RTL pulses after an overrun left out"
     )
     for failure in failures:
         print("FAIL", failure)

@@ -16,6 +16,7 @@ module search_tb;
   logic [23:0] confirm_index;
   logic [15:0] confirm_metric;
   logic        candidate_valid;
+  logic        overrun;
 
   search #(
     .BIN_LANES (BIN_LANES)
@@ -33,7 +34,8 @@ module search_tb;
     .confirm_lane    (confirm_lane),
     .confirm_index   (confirm_index),
     .confirm_metric  (confirm_metric),
-    .candidate_valid (candidate_valid)
+    .candidate_valid (candidate_valid),
+    .overrun         (overrun)
   );
 
   always #5 clk = ~clk;
@@ -91,23 +93,31 @@ module search_tb;
     $finish;
   end
 
-  // port log: pulses with the index of the last sample and the cycles since it
+  // port log: pulses with the index of the last sample and the cycles since it, overruns
+  // with their own sample, flushes and resets
+  // A pulse is logged against the sample before its cycle, because at the minimum spacing it
+  // shares that cycle with the next sample.
   logic [23:0] last_index = '0;
   int          since = 0;
 
   always @(posedge clk) begin
-    if (dec_valid) begin
-      last_index = dec_index;
-      since = 0;
-    end else begin
-      since = since + 1;
-    end
+    since = since + 1;
     if (confirm_valid) begin
       $fdisplay(log_file, "confirm %0d %0d %0d %0d %0d %0d", last_index, confirm_root, confirm_lane,
                 confirm_index, confirm_metric, since);
     end
     if (candidate_valid) begin
       $fdisplay(log_file, "candidate %0d %0d", last_index, since);
+    end
+    if (overrun) begin
+      $fdisplay(log_file, "overrun %0d 0", dec_index);
+    end
+    if (flush || !rst_n) begin
+      $fdisplay(log_file, "flush");
+    end
+    if (dec_valid) begin
+      last_index = dec_index;
+      since = 0;
     end
   end
 
