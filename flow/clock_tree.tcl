@@ -1,3 +1,4 @@
 source flow/stitch.tcl
 source flow/trunk.tcl
+source flow/ungated_trees.tcl
 source flow/zones.tcl

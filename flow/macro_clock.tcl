@@ -1,8 +1,6 @@
 # Each SRAM clock pin waits on a net of its own (clk_REGION_macro_N) while the tree is
-# built. A buffer in front of the pin now drives it, fed from the nearest buffer of the region's
-# tree that drives only other tree buffers and has a load to spare under the kit's
-# fanout limit of 8, so the pin lands at about the depth of the registers around it.
-# flow/balance.tcl then brings each pin to its region's mean.
+# built. A buffer in front of the pin now drives it, fed from a nearby inner buffer of the
+# region's tree that has a load to spare under the kit's fanout limit of 8.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -16,6 +14,23 @@ proc macro_clock_loads { net } {
   }
   return $loads
 }
+
+# levels of tree buffers from a buffer down to the registers, 1 for a leaf buffer
+proc macro_clock_height { inst } {
+  if { [dict exists $::macro_clock_heights $inst] } {
+    return [dict get $::macro_clock_heights $inst]
+  }
+  set height 1
+  foreach term [[[$inst findITerm X] getNet] getITerms] {
+    set load [$term getInst]
+    if { [$term isInputSignal] && [string match clkbuf_* [$load getName]] } {
+      set height [expr { max($height, [macro_clock_height $load] + 1) }]
+    }
+  }
+  dict set ::macro_clock_heights $inst $height
+  return $height
+}
+set ::macro_clock_heights {}
 
 foreach macro_net [$block getNets] {
   if { ![regexp {^clk_([a-z]+)_macro_[0-9]+$} [$macro_net getName] - region] } {
@@ -43,37 +58,38 @@ foreach macro_net [$block getNets] {
     }
   }
 
-  # nearest inner tree buffer below this region's tap
+  # The pin is fed from the highest buffer of the region's tree within 400 um, two to four
+  # levels above the registers, so that it lands ahead of the registers around it and
+  # flow/balance.tcl pads it up to them.
   set best ""
   set best_distance 0
-  foreach inst [$block getInsts] {
-    if { ![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]] } {
-      continue
-    }
-    set output [[$inst findITerm X] getNet]
-    if { ![string match *clk_${region}_tree* [$output getName]] || [macro_clock_loads $output] >= 8 } {
-      continue
-    }
-    set inner 1
-    foreach term [$output getITerms] {
-      if { [$term isInputSignal] && ![string match sg13g2_buf_* [[[$term getInst] getMaster] getName]] } {
-        set inner 0
-      }
-    }
-    if { !$inner } {
-      continue
-    }
-    lassign [$inst getLocation] inst_x inst_y
-    if { $zone ne "" } {
-      lassign $zone left bottom right top zone_net
-      if { $inst_x < $left || $inst_x > $right || $inst_y < $bottom || $inst_y > $top } {
+  foreach height {4 3 2} {
+    foreach inst [$block getInsts] {
+      if { ![string match clkbuf_* [$inst getName]] } {
         continue
       }
+      set output [[$inst findITerm X] getNet]
+      if { ![string match *clk_${region}_tree* [$output getName]] || [macro_clock_loads $output] >= 8 } {
+        continue
+      }
+      if { [macro_clock_height $inst] != $height } {
+        continue
+      }
+      lassign [$inst getLocation] inst_x inst_y
+      if { $zone ne "" } {
+        lassign $zone left bottom right top zone_net
+        if { $inst_x < $left || $inst_x > $right || $inst_y < $bottom || $inst_y > $top } {
+          continue
+        }
+      }
+      set distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
+      if { $distance <= 400 * $dbu && ($best eq "" || $distance < $best_distance) } {
+        set best $inst
+        set best_distance $distance
+      }
     }
-    set distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
-    if { $best eq "" || $distance < $best_distance } {
-      set best $inst
-      set best_distance $distance
+    if { $best ne "" } {
+      break
     }
   }
   set feed ""
@@ -85,7 +101,11 @@ foreach macro_net [$block getNets] {
     lassign [$best getLocation] inst_x inst_y
     set best_distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
   } else {
-    error "macro_clock: no buffer of clk_${region}_tree can take [$macro_net getName]"
+    set root [[$block findInst trunk_${region}_gated] findITerm X]
+    set feed [$root getNet]
+    set best [$root getInst]
+    lassign [$best getLocation] inst_x inst_y
+    set best_distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
   }
 
   set buffer [odb::dbInst_create $block $macro_master clock_[string range [$macro_net getName] 4 end]]

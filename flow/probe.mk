@@ -1,5 +1,7 @@
 # Global-route probe of the tree database (flow/probe.tcl), then setup in each mode and the
-# clock report with its parasitics. The probe fails on overflow and on a check that cannot run.
+# clock report with its parasitics. The probe fails on overflow, on a clock net over the kit's
+# fanout limit of 8 and on a check that cannot run; the other clock figures are read here and
+# judged on the sign-off database.
 PROBE_DB ?= $(FLOW_BUILD)/results/4_cts.odb
 PROBE_OUT ?= $(FLOW_BUILD)/probe
 
@@ -17,4 +19,5 @@ probe:
 	done
 	-CLOCK_DB=$(PROBE_DB) CLOCK_SPEF=$(PROBE_OUT)/slow.spef CLOCK_OUT=$(PROBE_OUT)/clock \
 		$(OPENROAD_CHECK) -log $(PROBE_OUT)/clock.log scripts/clock_report.tcl > /dev/null
-	grep "^clock_report" $(PROBE_OUT)/clock.log
+	grep "^clock_report: [^ut]\|^FIGURE" $(PROBE_OUT)/clock.log
+	grep -q "^FIGURE clock_net_max_loads .* PASS$$" $(PROBE_OUT)/clock.log || { echo "probe: a clock net is over 8 loads, or the clock report did not run"; exit 1; }

@@ -9,10 +9,22 @@ estimate_parasitics -placement
 source flow/zone_feed.tcl
 source flow/tree_placement.tcl
 source flow/macro_clock.tcl
+source flow/clock_fanout.tcl
 estimate_parasitics -placement
+detailed_placement
 
+# The balance reads global-route parasitics, because placement parasitics read the long zone
+# and subtree feeds up to 0.19 ns early (run 033), and the padding that they set left
+# zones and the SRAMs behind them late at the probe.
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source flow/routing.tcl
+source flow/global_route.tcl
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
 source flow/balance.tcl
 source flow/rx_balance.tcl
+detailed_placement
 estimate_parasitics -placement
 
 repair_timing_helper

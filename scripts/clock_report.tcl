@@ -140,6 +140,104 @@ foreach region {search capture demod decoder} {
   puts [format "clock_report: u_gate_%s clock pin %s at %.3f ns" $region [get_full_name $pin] $arrival]
 }
 set gate_times [dict values $gate_arrivals]
+
+# The tree of a sink is the net at the top of its chain of tree buffers: a trunk tap, a zone
+# root or a subtree root, whose driver is placed by the flow rather than by the tree builder.
+proc tree_root { term } {
+  for { set depth 0 } { $depth < 60 } { incr depth } {
+    set net [$term getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(clkbuf_|balance_|clock_split_)} [$inst getName]] } {
+      return [$net getName]
+    }
+    set term [$inst findITerm A]
+    if { $term eq "NULL" } {
+      return [$net getName]
+    }
+  }
+  return ""
+}
+
+proc unit_name { pin } {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if { [regexp {^(spare)_[0-9]+_} $name - unit] || [regexp {^([^./]+)[./]} $name - unit] } {
+    return $unit
+  }
+  return top
+}
+
+# arrivals and extent by unit and by tree
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set groups {}
+dict for {pin latency} [dict get $sinks clk_core] {
+  set term [sta::sta_to_db_pin [get_pins $pin]]
+  if { $term eq "" || $term eq "NULL" } {
+    check_fail "no database pin for $pin"
+  }
+  set root [tree_root $term]
+  if { $root eq "" } {
+    check_fail "no tree root above $pin"
+  }
+  lassign [[$term getInst] getLocation] x y
+  foreach key [list "unit [unit_name [get_pins $pin]]" "tree $root"] {
+    dict lappend groups $key [list $latency $x $y]
+  }
+}
+set table [open $out_dir/clock_groups.tsv w]
+puts $table "kind	name	sinks	mean_ns	earliest_ns	latest_ns	span_um"
+foreach key [lsort [dict keys $groups]] {
+  lassign $key kind name
+  set values [dict get $groups $key]
+  set latencies [lmap value $values { lindex $value 0 }]
+  set xs [lmap value $values { lindex $value 1 }]
+  set ys [lmap value $values { lindex $value 2 }]
+  set mean [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]
+  set span [expr { double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu }]
+  set line [format "%s\t%s\t%d\t%.3f\t%.3f\t%.3f\t%.0f" $kind $name [llength $latencies] $mean \
+    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $span]
+  puts $table $line
+  puts "clock_report: [string map {"\t" " "} $line]"
+}
+close $table
+
+# loads of every clock net against the kit's fanout limit
+set clock_nets {}
+foreach pin [all_registers -clock_pins] {
+  set term [sta::sta_to_db_pin $pin]
+  for { set depth 0 } { $term ne "NULL" && $depth < 60 } { incr depth } {
+    set net [$term getNet]
+    if { $net eq "NULL" || [dict exists $clock_nets [$net getName]] } {
+      break
+    }
+    set loads 0
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        incr loads
+      }
+    }
+    dict set clock_nets [$net getName] $loads
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set term [[$driver getInst] findITerm A]
+    if { $term eq "NULL" } {
+      set term [[$driver getInst] findITerm CLK]
+    }
+  }
+}
+set widest [lrange [lsort -stride 2 -index 1 -integer -decreasing $clock_nets] 0 1]
+set over [llength [lmap {net loads} $clock_nets { if { $loads > 8 } { set net } else { continue } }]]
+puts [format "clock_report: %d clock nets, widest %s with %d loads, %d over 8" \
+  [dict size $clock_nets] {*}$widest $over]
 set gate_window [expr { [tcl::mathfunc::max {*}$gate_times] - [tcl::mathfunc::min {*}$gate_times] }]
 
 # figures
@@ -154,10 +252,13 @@ proc figure { name value limit } {
   puts [format "FIGURE %s %.3f %.3f %s" $name $value $limit $status]
 }
 
-figure clk_core_insertion_ns $core_latest 2.700
-figure clk_core_skew_ns [expr { $core_latest - $core_earliest }] 0.600
+# Release 1.3's targets for insertion and skew are 2.45 and 0.45 ns, tighter than the
+# specification's 2.7 and 0.6 ns, to win back the margin that release 1.1 lost.
+figure clk_core_insertion_ns $core_latest 2.450
+figure clk_core_skew_ns [expr { $core_latest - $core_earliest }] 0.450
 figure clk_rx_skew_ns [expr { $rx_latest - $rx_earliest }] 0.500
 figure gate_window_ns $gate_window 0.150
+figure clock_net_max_loads [lindex $widest 1] 8
 
 # The offset is held to the clk_core skew limit, because a path between the two clocks sees
 # it as skew.
