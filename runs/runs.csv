@@ -31,3 +31,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 029,clean checkout make signoff at dc02677 (spares and decap and the new abstract; ECO and its hold round) with --record; SIGNOFF PASS (29 checks incl. drc 0 markers and lock) and --release SIGNOFF PASS (record 21 of 21 against run 029); release 1.1,0.058,0,0.052,0,0,1700740
 030,release 1.2 ECO development on run 029 hold-round database (13 spare cells; 37 nets routed; attempt d): 18 sign-off checks pass incl. frozen equiv lvs gatesim slack; goals missed on the two renames (bounds now 2); drc and rtl and ir not run,0.058,0,0.052,0,0,1700700
 031,clean checkout make signoff of both levels at b8e86b2 (made at a795a67; stopped after the first timing ECO round on a make variable clash; resumed with make -o eco) with --record; SIGNOFF PASS slss (29 checks) and slss_eco (30 checks incl. frozen 10 of 10 and goals 8 of 8 and drc 0 markers); release 1.2,0.0578,0,0.051689,0,0,1700740
+032,probe of release 1.1 (dc02677) and of the same placement with its ungated spare flip-flops cut: insertion 2.633 and 2.570 ns; skew 0.591 and 0.516 ns; 8 and 9 clock nets over 8 loads,0.007,0,,0,,
+033,release 1.3 tree at the probe on run 032's placement (attempt d): insertion 2.555 ns; skew 0.342 ns; no clock net over 8 loads,0.020,0,,0,,
