@@ -4,6 +4,24 @@ if { $::env(REMOVE_ABC_BUFFERS) } {
   remove_buffers
 }
 
+# metal revision ties
+# The four tie cells of the metal revision are do-not-touch before ORFS's repair_tie_fanout,
+# which would otherwise put a new tie, named after its load, in place of each one. They
+# are placed after global placement (flow/revision_ties.tcl).
+set revision_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] eq "sg13g2_tielo" && [string match {u_reg_file.g_metal_revision*.u_bit.u_cell} [$inst getName]] } {
+    set net [[$inst findITerm L_LO] getNet]
+    if { $net eq "NULL" } {
+      error "floorplan: [$inst getName] drives nothing"
+    }
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr revision_ties
+  }
+}
+puts "floorplan: $revision_ties metal revision ties kept"
+
 # cell and sram area
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
