@@ -7,7 +7,7 @@ CORES     ?= 8
 SIGNOFF   := signoff run signoff/slss.toml -j $(CORES)
 
 .PHONY: ci ci-checks ci-mutants ci-place model-test unit cases bench coverage mutants xcheck early signoff release final-parasitics own-checks scan-shift \
-	check-floorplan-final clock-report enable-report idle-ratio gate-workload xcheck-final netlist-bench
+	check-floorplan-final clock-report reset-report-final enable-report idle-ratio gate-workload xcheck-final netlist-bench
 
 # Three parts run side by side on 15 cores: the flow through placement (6 threads), the
 # mutants (5 jobs) and the other checks (4 jobs), which run one after another; the early
@@ -111,7 +111,7 @@ release:
 	tail -3 $(RELEASE_OUT).log $(ECO_RELEASE_OUT).log; \
 	exit $$status
 
-own-checks: check-floorplan-final clock-report enable-report idle-ratio xcheck-final scan-shift netlist-bench
+own-checks: check-floorplan-final clock-report reset-report-final enable-report idle-ratio xcheck-final scan-shift netlist-bench
 
 check-floorplan-final:
 	FLOORPLAN_DB=$(FINAL_ODB) FLOORPLAN_SETTINGS=flow/config.mk $(OPENROAD_CHECK) scripts/check_floorplan.tcl
@@ -120,6 +120,11 @@ clock-report:
 	mkdir -p $(OWN_CHECKS)
 	CLOCK_DB=$(FINAL_ODB) CLOCK_SPEF=$(SPEF_SLOW) CLOCK_OUT=$(OWN_CHECKS)/clock \
 		$(OPENROAD_CHECK) scripts/clock_report.tcl
+
+reset-report-final:
+	mkdir -p $(OWN_CHECKS)
+	RESET_DB=$(FINAL_ODB) RESET_SPEF=$(SPEF_SLOW) RESET_OUT=$(OWN_CHECKS)/reset \
+		$(OPENROAD_CHECK) scripts/reset_report.tcl
 
 enable-report:
 	ENABLE_DB=$(FINAL_ODB) ENABLE_SPEF=$(SPEF_SLOW) $(OPENROAD_CHECK) scripts/enable_report.tcl

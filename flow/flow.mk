@@ -19,7 +19,8 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD_CHECK = openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts route layout layout-parasitics eco eco-parasitics eco-hold views ci-flow flow-check check-floorplan check-floorplan-cases
+.PHONY: synth floorplan place cts route layout layout-parasitics eco eco-parasitics eco-hold views ci-flow flow-check check-floorplan check-floorplan-cases \
+	reset-report reset-report-cases revision-view-cases
 
 synth:
 	$(ORFS) synth
@@ -143,6 +144,9 @@ views:
 	HANDOFF_OUT=$(VIEWS_OUT)/slss_spares.rst $(HANDOFF) scripts/handoff_spares.tcl > $(VIEWS_LOGS)/spares.log 2>&1 \
 		|| { tail -20 $(VIEWS_LOGS)/spares.log; exit 1; }
 	grep "^handoff_spares:" $(VIEWS_LOGS)/spares.log
+	HANDOFF_OUT=$(VIEWS_OUT)/slss_revision.rst $(HANDOFF) scripts/handoff_revision.tcl > $(VIEWS_LOGS)/revision.log 2>&1 \
+		|| { tail -20 $(VIEWS_LOGS)/revision.log; exit 1; }
+	grep "^handoff_revision:" $(VIEWS_LOGS)/revision.log
 	TRUNK_DB=$(VIEWS_DB) TRUNK_RUN=$(VIEWS_RUN) TRUNK_THREADS=$(FLOW_THREADS) \
 		TRUNK_SDC_FUNC=constraints/slss_func.sdc TRUNK_SDC_SHIFT=constraints/slss_shift.sdc \
 		TRUNK_SPEF_SLOW=$(VIEWS_OUT)/slss_slow.spef TRUNK_SPEF_FAST=$(VIEWS_OUT)/slss_fast.spef \
@@ -208,4 +212,42 @@ lef-check-cases:
 			fail_*) test $$status -ne 0 && echo "$$line" | grep -q FAIL || exit 1 ;; \
 			*) echo "$$case is named neither pass_ nor fail_"; exit 1 ;; \
 		esac; \
+	done
+
+# The core reset tree: every reset pin's transition at the slow corner against 0.5 ns, and
+# recovery and removal slack by region. The cases must fail: the placed database with the
+# tree undone, and with one reset pin left open.
+RESET_DB ?= $(PLACED_ODB)
+RESET_SPEF ?=
+reset-report:
+	RESET_DB=$(RESET_DB) RESET_SPEF=$(RESET_SPEF) RESET_OUT=$(FLOW_BUILD)/reports/reset \
+		$(OPENROAD_CHECK) scripts/reset_report.tcl
+
+reset-report-cases:
+	for case in tests/cases/reset/*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		RESET_CASE_DB=$(PLACED_ODB) RESET_CASE_OUT=$(FLOW_BUILD)/results/3_place_$$name.odb $(OPENROAD_CHECK) $$case \
+			> $(FLOW_BUILD)/logs/reset_case_$$name.log || { cat $(FLOW_BUILD)/logs/reset_case_$$name.log; exit 1; }; \
+		RESET_DB=$(FLOW_BUILD)/results/3_place_$$name.odb RESET_OUT=$(FLOW_BUILD)/reports/reset_$$name \
+			$(OPENROAD_CHECK) scripts/reset_report.tcl > $(FLOW_BUILD)/logs/reset_report_$$name.log; \
+		status=$$?; \
+		echo "$$case:"; grep "^reset_report: " $(FLOW_BUILD)/logs/reset_report_$$name.log | tail -3; \
+		if [ $$status -eq 0 ] || ! grep -q "^reset_report: FAIL" $(FLOW_BUILD)/logs/reset_report_$$name.log; then \
+			echo "reset_report passed $$case"; exit 1; \
+		fi; \
+	done
+
+# The revision view must fail on the placed database with one revision tie replaced.
+revision-view-cases:
+	for case in tests/cases/revision/*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		REVISION_CASE_DB=$(PLACED_ODB) REVISION_CASE_OUT=$(FLOW_BUILD)/results/3_place_$$name.odb $(OPENROAD_CHECK) $$case \
+			> $(FLOW_BUILD)/logs/revision_case_$$name.log || { cat $(FLOW_BUILD)/logs/revision_case_$$name.log; exit 1; }; \
+		HANDOFF_DB=$(FLOW_BUILD)/results/3_place_$$name.odb HANDOFF_OUT=$(FLOW_BUILD)/reports/revision_$$name.rst \
+			$(OPENROAD_CHECK) -no_splash scripts/handoff_revision.tcl > $(FLOW_BUILD)/logs/revision_view_$$name.log 2>&1; \
+		status=$$?; \
+		echo "$$case:"; grep "^handoff_revision:" $(FLOW_BUILD)/logs/revision_view_$$name.log; \
+		if [ $$status -eq 0 ] || ! grep -q "^handoff_revision: FAIL" $(FLOW_BUILD)/logs/revision_view_$$name.log; then \
+			echo "handoff_revision passed $$case"; exit 1; \
+		fi; \
 	done
