@@ -243,7 +243,7 @@ revision-view-cases:
 		name=$$(basename $$case .tcl); \
 		REVISION_CASE_DB=$(PLACED_ODB) REVISION_CASE_OUT=$(FLOW_BUILD)/results/3_place_$$name.odb $(OPENROAD_CHECK) $$case \
 			> $(FLOW_BUILD)/logs/revision_case_$$name.log || { cat $(FLOW_BUILD)/logs/revision_case_$$name.log; exit 1; }; \
-		HANDOFF_DB=$(FLOW_BUILD)/results/3_place_$$name.odb HANDOFF_OUT=$(FLOW_BUILD)/reports/revision_$$name.rst \
+		HANDOFF_DB=$(FLOW_BUILD)/results/3_place_$$name.odb HANDOFF_RUN=case HANDOFF_OUT=$(FLOW_BUILD)/reports/revision_$$name.rst \
 			$(OPENROAD_CHECK) -no_splash scripts/handoff_revision.tcl > $(FLOW_BUILD)/logs/revision_view_$$name.log 2>&1; \
 		status=$$?; \
 		echo "$$case:"; grep "^handoff_revision:" $(FLOW_BUILD)/logs/revision_view_$$name.log; \
