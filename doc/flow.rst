@@ -588,8 +588,8 @@ modes.
 Tree
 ----
 
-The tree builder runs on the tap nets only: the four ``clk_*_tree`` nets,
-``clock_ungated``, and the roots of ``clk_axi`` and ``clk_rx``. Clusters hold at
+The tree builder runs on the tap nets only: the four ``clk_*_tree`` nets, the
+zone and ungated subtree roots, and the roots of ``clk_axi`` and ``clk_rx``. Clusters hold at
 most 8 sinks (the kit's fanout limit) within 60 um, and the builder chooses its
 own buffer spacing. It would give SRAM clock pins a tree of their own and put
 one more buffer ahead of the register tree, so ``flow/trunk.tcl`` moves each
@@ -610,6 +610,19 @@ because the builder would otherwise take the feed for a sink, and
 ``flow/zone_feed.tcl`` then moves it to the gated buffer's output, since three
 loads on the single-strength gate cost 0.2 ns.
 
+The ungated sinks span the die: the core side of ``rx_fifo`` reaches the west
+edge beside the capture gate, ``result_out`` and the sequencer's result
+registers stand at the east pins, and each gate's enable flip-flop stands
+beside its gate. One tree over them reached the sequencer through an 800 um
+detour in release 1.1 (runs 029 and 032). ``flow/ungated_trees.tcl`` therefore
+splits them by place before the tree is built. The sequencer's median and the
+``result_out`` registers seed two subtrees, and every other sink joins the
+nearest one within 500 um or starts one of its own, so a far spare group never
+lengthens the path to the sequencer. Each subtree's root buffer stands at the
+centroid of its sinks and is fed from the ungated tap through a do-not-touch
+feed with a repeater every 700 um, as a zone is fed from its gate. Run 033 has
+seven subtrees, of 4 to 569 sinks.
+
 After the tree, ``flow/repair.tcl`` runs these fixes before timing repair.
 
 #. ``flow/zone_feed.tcl`` moves each zone's feed to its region's gated
@@ -619,15 +632,26 @@ After the tree, ``flow/repair.tcl`` runs these fixes before timing repair.
    sinks are uneven, the builder can leave one buffer hundreds of microns from
    its loads, and that net then carries most of the branch's delay.
 #. ``flow/macro_clock.tcl`` puts a buffer in front of each SRAM clock pin and
-   feeds it from the nearest inner tree buffer of its region that has a load
-   to spare, inside the pin's zone where it has one, so the pin lands at about
-   the depth of the registers around it.
-#. ``flow/balance.tcl`` adds sg13g2_buf_4 stages at the roots. Each register
-   tree of ``clk_core`` is brought up to the slowest one, each SRAM clock pin
-   to the mean of its region's registers, and ``clk_axi`` to the mean of
-   ``clk_core``. A buffer that passes its target is taken out again, because
-   the latest sink sets the insertion delay. ``reports/clock_balance.rpt``
-   gives each group before and after.
+   feeds it from the highest buffer of its region's tree within 400 um that
+   has a load to spare, inside the pin's zone where it has one, so that the
+   pin lands ahead of the registers around it.
+#. ``flow/clock_fanout.tcl`` splits every clock net that the builder leaves
+   over the kit's fanout limit of 8 (second-level buffers of the search and
+   decoder trees drove 16 loads in every run up to 032). The net's driver is
+   cloned onto its own input net and the loads are split by place between
+   the copies, so that every load keeps its depth and the balance that
+   follows sees the split. No clock net is split after this step.
+#. The tree database is routed globally, and ``flow/balance.tcl`` reads
+   global-route parasitics, because placement parasitics read the long zone
+   and subtree feeds up to 0.19 ns early (run 033). Every root (the region
+   trees, the zones, the ungated subtrees and the SRAM clock nets) is padded
+   up to the mean of the slowest register tree of at least 100 sinks, one
+   buffer at a time, with the slowest of sg13g2_buf_2, _4, _8 and _16 that
+   does not carry the mean more than 10 ps past that target. A smaller tree
+   that arrives later still is left as built, since padding cannot speed it
+   up. ``clk_axi`` is brought to the ``clk_core`` mean.
+   ``reports/clock_balance.rpt`` names the tree that set the target and gives
+   each root before and after.
 #. ``flow/rx_balance.tcl`` pads the ``clk_rx`` root to its target (see Target
    latencies).
 
@@ -637,9 +661,45 @@ and hold with a hold margin of 0.1 ns. The flow SDC leaves ``scan_en`` free,
 so the shift paths get hold repair in the same pass.
 
 The tree settings were chosen on run 010's placement (run 012), the fixes on
-run 014's (run 015), and the zones and the single-buffer branches on run 017's
-(run 018). ``make probe`` judges each change at global route, where run 018's
-tree read an insertion delay of 2.592 ns and a skew of 0.455 ns.
+run 014's (run 015), the zones and the single-buffer branches on run 017's
+(run 018), and the ungated subtrees, the split and the padding of every root
+on run 032's (run 033). ``make probe`` judges each change at global route,
+where run 033's tree read an insertion delay of 2.555 ns and a skew of
+0.342 ns, against 2.633 and 0.591 ns for release 1.1's tree (run 032). The
+probe fails on any clock net over 8 loads.
+
+Core reset tree
+---------------
+
+The core reset leaves its ``reset_sync`` (``u_reset_core``) for about 1,730
+flip-flop reset pins; the other flip-flops have no reset in the RTL.
+``flow/reset_tree.tcl`` builds its buffer tree after global placement, in
+place of the buffers that placement had added. An sg13g2_buf_16 at the root
+feeds one sg13g2_buf_16 a region (search, capture, demodulation, decoder and
+ungated, by the clock tree of each flip-flop), and below them sg13g2_buf_8
+inner levels and sg13g2_buf_4 leaves drive at most 8 pins a net. A group is
+cut where its pins lie 20 um or more apart, which an SRAM between them
+causes, and a leaf group wider than 250 um is split again. The tree's cells
+and nets are do-not-touch, so that repair leaves them alone, and each tree
+buffer has an sg13g2_antennanp at its input, because the router's antenna
+repair cannot put a diode on a do-not-touch net (ODB-0373).
+``scripts/reset_report.tcl`` (``make reset-report``, and among the own checks
+on the sign-off database) fails on any core reset pin over 0.5 ns at the
+slow corner and reports recovery and removal slack by region.
+
+Metal revision ties
+-------------------
+
+The four tie cells of the metal revision field of ``ID`` must survive every
+step, so that a later metal-only change can move a bit's net to a tie of the
+other level. ``flow/floorplan.tcl`` marks them and their nets do-not-touch
+before the flow's ``repair_tie_fanout``, which would otherwise put a new tie
+named after its load in place of each one. They are placed after global
+placement, when the read logic that they feed has a place, by
+``flow/revision_ties.tcl``: fixed, in one row, against the spare group
+nearest that logic, whose ``sg13g2_tiehi`` cells are the other level. The
+view ``slss_revision.rst`` lists each bit's tie, site, net and load, and the
+nearest tie of the other level with its distance.
 
 Scan chains
 -----------
