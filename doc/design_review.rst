@@ -514,15 +514,18 @@ release 1.2.
      - Open for a later release that rebuilds the layout: clock the far
        ungated groups from the nearest gated tree or a tap of their own, and
        pad a zone's root to its region's mean. A metal-only change cannot
-       move the tree's cells.
-     - Not covered. The README lists it among the open items.
+       move the tree's cells. Release 1.3 splits the ungated branch and pads
+       every root (M1, M4).
+     - Runs 032 and 033 at the probe; open until release 1.3's run.
    * - K2
      - The post-route ECO splits clock nets over the fanout limit and routes
        the trunk again, which moves the arrivals that its own hold repair saw,
        hence the second, hold-only round.
      - minor
-     - Open for a later release that rebuilds the layout.
-     - Not covered. The README lists it among the open items.
+     - Open for a later release that rebuilds the layout. Release 1.3 splits
+       clock nets at the tree stage (M3) and routes only the round's own
+       nets (M2).
+     - Open until release 1.3's run.
    * - K3
      - A decimated sample that comes while the search still evaluates the
        one before leaves its candidates and confirmations undefined, and
@@ -544,7 +547,9 @@ release 1.2.
        chain cannot be restitched in metal alone. doc/integration.rst, Scan,
        says so.
      - The scan shift check of runs 030 and 031 (eight chains, the same
-       flip-flops as release 1.1).
+       flip-flops as release 1.1). In release 1.3 both are ordinary RTL flip-flops, which the
+       scan flow stitches with every other; the scan shift check of its run
+       is open.
    * - Q1
      - The ``sample_spacing`` assertion of the search fires on the input
        that release 1.2 makes legal, so an over-rate bench step would need
@@ -597,3 +602,108 @@ release 1.2.
      - Run 031: the make itself ran 4 h 8 min (1 h 39 min to the stop
        after the first timing ECO round, 2 h 29 min on from there), and the
        two sign-off runs 1 h 27 min side by side.
+
+Release 1.2 at hand-off
+=======================
+
+Release 1.2 was read as a block owner reads a metal-only release before the
+next revision on every layer (L1 to L4), and the plan for release 1.3, a new
+revision on every layer, was read by one reviewer who had no part in it
+(M1 to M5), with each fault fixed in the plan before the work began. Run 032
+probes release 1.1's tree with its ungated spare flip-flops cut, and run 033
+is the development probe of release 1.3's tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Run 031 stopped at the first ECO round's extraction on a make
+       variable defined twice and went on at the next commit with ``make
+       -o eco``, so the release commit never ran as one ``make signoff``
+       from a clean checkout.
+     - minor
+     - The release run of a revision is one uninterrupted clean-checkout
+       ``make signoff``; a stopped run starts again from an empty build.
+     - Open: release 1.3's run has not been made.
+   * - L2
+     - ``ID`` still reads release 1.1's revision after release 1.2, because
+       synthesis folded the constant into the read logic, so no metal-only
+       change can set it.
+     - serious
+     - ``ID`` [15:12] is a metal revision from four kept tie cells behind
+       ``metal_revision_bit``, placed beside a spare group, and [11:8] a
+       layer revision of 2 (doc/interface.rst).
+     - The ``test=registers`` step that reads every field of ``ID``; the
+       synthesized netlist holds the four ties, each driving read logic;
+       the view ``slss_revision.rst``, which fails on a replaced tie
+       (``make revision-view-cases``). ``equiv`` on release 1.3's database
+       is open until its run.
+   * - L3
+     - The core reset after its ``reset_sync`` is left to the repair step,
+       with transitions of 0.9 to 1.2 ns at the slow corner.
+     - minor
+     - A planned buffer tree with one branch a region, built after global
+       placement (``flow/reset_tree.tcl``).
+     - ``scripts/reset_report.tcl``, which fails on a pin over 0.5 ns and on
+       the cases of ``tests/cases/reset``: 0.13 to 0.28 ns at the global
+       route of a tree database of release 1.3's RTL, against 0.60 to
+       1.15 ns for release 1.1's. The sign-off database's figures are open
+       until the release run.
+   * - L4
+     - Five mutants survive, and at least two look reachable.
+     - minor
+     - A better test for each survivor that an input can expose
+       (doc/verification.rst, Known mutation survivors).
+     - ``mutants`` of the bench as landed (doc/verification.rst).
+   * - M1
+     - The ungated branch spans the die on its own registers, so keeping
+       spares off it changes nothing, and the 800 um detour to the
+       sequencer stays.
+     - serious
+     - The ungated branch split by place into subtrees with their own roots
+       and padding (``flow/ungated_trees.tcl``).
+     - Run 032: with the ungated spares cut, release 1.1's ungated tree still
+       spans 3,069 um and its latest sink moves from 2.438 to 2.496 ns.
+       Run 033: seven subtrees, the widest 1,641 um, skew 0.342 ns at the
+       probe. The routed figure is open until the release run.
+   * - M2
+     - Forbidding the post-route round's reroute of the trunk brings back
+       run 019's open trunk nets, and keeping it moves arrivals after hold
+       repair.
+     - serious
+     - The round routes only its own nets with every other wire held, a
+       comparison of every clock net's wires before and after it is a step
+       of ``make signoff``, and the hold round goes once it passes.
+     - The comparison ``make clock-wires`` (doc/flow.rst, Timing ECO); the
+       release run is open.
+   * - M3
+     - The tree builder leaves second-level clock buffers with 16 loads,
+       which only the post-route round split.
+     - serious
+     - ``flow/clock_fanout.tcl`` clones such a driver at the tree stage,
+       before the balance, and the probe fails on a clock net over 8 loads.
+     - Run 032: 8 nets over 8 loads in release 1.1's tree. Run 033: none,
+       after nine drivers were cloned. ``electrical`` on release 1.3's
+       database is open until its run.
+   * - M4
+     - An insertion target of 2.4 ns rests on a margin that no step
+       provides.
+     - minor
+     - The target is 2.45 ns with the 5% derate, and the run record names
+       the tree that sets the balance target.
+     - Run 033 names ``clk_demod_tree`` (2.429 ns at the tree stage's
+       global route); the probe read 2.555 ns, and the routed figure is
+       open until the release run.
+   * - M5
+     - ``make ci`` applies release 1.2's patches to a copy, which no longer
+       apply once the sources hold the change.
+     - minor
+     - ``slss_eco``, ``eco/`` and its patch bench leave ``make ci`` and
+       ``make signoff``.
+     - CI of the landing that removes them.
