@@ -7,9 +7,10 @@ ports and registers as :doc:`interface` specifies them, against the result
 beats that the reference model (:doc:`model`) writes for each case in
 ``tests/cases/``. It is written from the specification alone and never looks
 inside the design. Verilator builds it with the kit's SRAM models and the
-design's own assertions, so the wake-latency and SRAM-select assertions are
-live in every run. Each run is one entry ``+test=NAME``, and a run passes when
-its last line is ``BENCH PASS``. The bench is held to twelve runs, so later
+design's own assertions, so the wake-latency, SRAM-select, search-overrun,
+column-skip and path-metric assertions are live in every run. Each run is
+one entry ``+test=NAME``, and a run passes when its last line is
+``BENCH PASS``. The bench is held to twelve runs, so later
 checks are added to the run whose subject they share.
 
 Testbench
@@ -62,7 +63,8 @@ fails on one longer than a cycle.
 Every run compares each result whole with ``expected.hex``, reads the six
 event counters, ``STATUS``, the last result and, where the run has one clean
 pass of a case, ``SEARCH_CANDIDATES``, and compares each with the value that
-the run must leave. A watchdog ends a run after 8 ms of simulated time.
+the run must leave. A watchdog ends a run after 8 ms of simulated time, or
+24 ms in the stream-break run.
 
 Runs
 ====
@@ -91,8 +93,10 @@ Runs
      - R11
    * - ``test=registers``
      - ``search_settings``
-     - Reset values, reserved bits, each byte strobe alone on every
-       writable register, address bits [1:0], SLVERR on read-only and
+     - Each field of ``ID`` on its own, so that a miss names the field
+       (the code, the metal revision, the all-layer revision and
+       ``BIN_LANES``, as release 1.3 reads them), then reset values,
+       reserved bits, each byte strobe alone on every writable register, address bits [1:0], SLVERR on read-only and
        unmapped addresses, address and data in either order (also just
        after a write of another register, which must stay unchanged), a
        write and a read of one address taken on one edge (the read returns
@@ -104,7 +108,7 @@ Runs
        model confirms it (at ``SEARCH_SHIFT`` 0 or 1 nothing is confirmed),
        must decode exactly with the model's candidates. A replay at 0x9F28
        must leave one candidate, no confirmation and no result.
-     - AXI4-Lite port, search settings
+     - AXI4-Lite port, ``ID``, search settings
    * - ``test=offset_high``
      - ``offset_high``, ``low_snr_lane0``
      - +15 kHz at 25 dB. The subframe start, lane 4 and fine offset must be
@@ -160,10 +164,10 @@ Runs
        ``rst_rx_n`` held for 20 us during demodulation of a replay. Each
        sets ``ABORTED``, raises the abort count by one and closes the
        demodulation and decoder gates. A third replay with a gap 16 decimated
-       samples after the subframe's end decodes exactly. Three more replays
-       follow, each from acquisition with a fresh raw count and the sticky
-       bits cleared, and are listed below.
-     - R5, S1, receive FIFO overflow, ``EMPTY_WINDOWS`` 0
+       samples after the subframe's end decodes exactly. Eight more steps
+       follow and are listed below. Each but the ``rst_core_n`` step starts
+       from acquisition with a fresh raw count and the sticky bits cleared.
+     - R5, S1, receive FIFO overflow, search overrun, ``EMPTY_WINDOWS`` 0
    * - ``test=mid_period``
      - ``mid_period``
      - A subframe found by continuous search 1.2 ms into the stream with
@@ -220,7 +224,7 @@ command toggles stand at 1 through every reset.
 Between these steps a decode from a clean start of the raw count must match
 the model, and a ``CLEAR_COUNTERS`` after ``rst_axi_n`` acts once.
 
-The later replays of the stream-break run are:
+The later steps of the stream-break run are:
 
 .. list-table::
    :header-rows: 1
@@ -244,9 +248,42 @@ The later replays of the stream-break run are:
        acquisition when that empty window closes.
    * - overflow during demodulation
      - 400 samples at twice the rate while the subframe is demodulated must
-       abort it and set ``SAMPLE_DROPPED``, with no result. The design's
-       assertions are held off from the burst to 200 cycles after the abort
-       (see Overrun of the search).
+       abort it, with no result. Both the overrun and the overflow come, so
+       ``SEARCH_OVERRUN``, ``ABORTED`` and ``SAMPLE_DROPPED`` are all set.
+   * - overflow alone
+     - A burst at 10 ns a sample that fills the receive FIFO before the next
+       decimated sample can come early, started just after raw sample
+       8d + 7 while a subframe is in progress. ``ABORTED`` and
+       ``SAMPLE_DROPPED`` are set, both counts rise, ``SEARCH_OVERRUN`` stays
+       clear, and no result follows.
+   * - samples at 1.75 times the rate
+     - First 800 samples at 1.5 times the rate, which overrun nothing and
+       keep the subframe, then samples at 1.75 times while it is in
+       progress. ``SEARCH_OVERRUN`` and ``ABORTED`` are set, the abort count
+       rises, ``SAMPLE_DROPPED`` stays clear, no confirmation is accepted and
+       no result or strobe follows. Back at the specified rate and with no
+       reset, a replay in the running stream decodes exactly.
+   * - spacing at the limit
+     - Decimated samples exactly 39 cycles apart from raw sample 0 leave
+       ``SEARCH_OVERRUN`` clear, and the case decodes exactly. At 38 cycles
+       apart with no subframe in progress ``SEARCH_OVERRUN`` is set and no
+       abort is counted.
+   * - ``rst_core_n`` during overruns
+     - ``rst_core_n`` alone with ``SEARCH_OVERRUN`` set and an early sample
+       in flight. Every sticky bit and counter reads 0 after the release,
+       acquisition resumes, and with every later sample early
+       ``SEARCH_OVERRUN`` is set again, but not within the first 100
+       decimated samples after the release.
+   * - ``CLEAR_STATUS`` across an overrun
+     - The write is moved one cycle at a time, over 14 offsets, across the
+       overrun caused by one early sample. Which write meets the overrun's
+       own cycle is not visible at the ports (see Not covered), so
+       ``SEARCH_OVERRUN`` must read 1 after the earlier writes and 0 after
+       the later ones, with exactly one change between them.
+
+On a copy of the RTL whose ``ID`` reads 0x534C_0105, as releases 1.0 to 1.2
+do, ``test=registers`` failed with the all-layer revision named as the field
+that missed.
 
 Figures
 =======
@@ -365,7 +402,8 @@ reset values. Scan shift is checked by its own simulation, and review findings
 R9, R15, R16, R17 and R18's port budgets by the flow and sign-off timing.
 
 The receive FIFO overflows only when samples arrive faster than the
-specification's rate, so the bench sends short bursts at twice the rate. How
+specification's rate, so the bench sends short bursts at twice the rate or
+faster. How
 many samples are dropped depends on the phase of the two clocks and on how
 early the FIFO reports full, so the count is checked against the delay of the
 next window and is otherwise only required to be above 0.
@@ -402,9 +440,10 @@ was run from random start values (seeds 1 and 2, ``--x-initial-edge``) with
 every other assertion on. Each passed except the stream-break run, whose only
 failure was the ``sample_spacing`` assertion during the overflow step (see
 Overrun of the search). With that run continued past the assertion, the rest
-of its checks passed. Release 1.2 removes ``sample_spacing``, and its three
-overrun assertions in ``sequencer.sv`` hold while ``rst_n`` is low by their
-own condition, so they need no change.
+of its checks passed. The search no longer has ``sample_spacing``, and the
+overrun assertions in ``sequencer.sv``, ``column_skip`` in ``demod.sv`` and
+``metric_hold`` in ``decoder.sv`` hold while ``rst_n`` is low by their own
+condition, so they need no change.
 
 At high SNR a secondary detection lane that loses half its terms still
 decides the true ID, so a lane is only tested by a case near the limit. The
@@ -418,106 +457,86 @@ A copy of the RTL in which lane 0 or lane 6 drops its odd terms failed
 Overrun of the search
 =====================
 
-In release 1.1 an overrun of the search had no status. At twice the rate the
-receive FIFO delivers a raw sample every 4 cycles, so the search got a
-decimated sample every 32 cycles, and its ``sample_spacing`` assertion
-(``search.sv`` line 390) failed before the first sample was dropped. The
-ports were right once the run was continued past the assertion: 34 of 400
-samples dropped, the subframe aborted and counted, no result. The overflow
-step therefore holds every design assertion off (``$assertoff``) from the
-burst to 200 cycles after the abort, because the bench may not name a signal
-inside the design, and judges the outcome at the ports. The assertion fired
-on the condition that release 1.2 takes as an overrun, a sample less than
-36 + (``BIN_LANES`` + 1) / 2 cycles after one whose window is evaluated. So
-release 1.1 evaluated every sample below about 1.54 times the specified rate,
-although its specification asked for 56 cycles and left faster samples
-undefined, and from there to the rate at which the FIFO fills no status
-showed the overrun.
+A decimated sample that reaches the search while it still evaluates the one
+before is a stream break and sets ``SEARCH_OVERRUN`` (:doc:`interface`,
+Search overrun). The stream-break run checks it with the steps listed
+above, and no step holds an assertion off. The design checks itself with
+three assertions in ``sequencer.sv``: ``overrun_break`` (an overrun that the
+sequencer takes breaks the stream in its cycle), ``overrun_status``
+(``SEARCH_OVERRUN`` is set in the next cycle) and ``overrun_flush`` (in
+acquisition or with a window open, and with the capture region clocked, the
+flush comes two cycles after the overrun).
 
-Release 1.2 makes the overrun a stream break that sets ``SEARCH_OVERRUN``
-(doc/interface.rst, Search overrun). ``sample_spacing`` gives way to the
-search's ``overrun`` output and three assertions in ``sequencer.sv``:
-``overrun_break`` (an overrun that the sequencer takes breaks the stream in
-its cycle), ``overrun_status`` (``SEARCH_OVERRUN`` is set in the next cycle)
-and ``overrun_flush`` (in acquisition or with a window open, and with the
-capture region clocked, the flush comes two cycles after the overrun). An
-overrun therefore no longer calls for ``$assertoff``.
+At 1.5 times the specified rate decimated samples come 40 or 41 cycles apart
+and every one is evaluated, so the overrun steps use 1.75 times. The steps
+at the limit and around ``CLEAR_STATUS`` place every ``clk_rx`` edge a
+quarter period after a ``clk_core`` edge and a whole number of cycles after
+the one before, so that the receive FIFO delivers the raw samples with
+exactly the spacing of their edges.
 
-The release 1.2 bench (``eco/30-tb.patch``) adds the steps below, all in
-the ``test=stream_break`` run; runs 030 and 031 ran them on the patched RTL,
-at gate level and on the ECO's netlist. At 1.5 times the specified rate decimated
-samples come 40 or 41 cycles apart and every one is evaluated, which the
-bench checks, so the overrun steps use 1.75 times. The step
-at the limit places every ``clk_rx`` edge at the same phase to ``clk_core``
-and a whole number of cycles after the one before, so that the FIFO delivers
-the raw samples with exactly the spacing of their edges.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - step
-     - checks
-   * - samples at 1.75 times the rate
-     - Applied while a subframe is in progress, before its last sample.
-       ``SEARCH_OVERRUN`` and ``ABORTED`` are set, the abort count rises,
-       ``SAMPLE_DROPPED`` stays clear, no confirmation is accepted and no
-       result or strobe follows. Back at the specified rate, a replay from
-       a fresh raw count decodes exactly.
-   * - spacing at the limit
-     - One pair of decimated samples 39 cycles apart, after the search's
-       window has filled, leaves ``SEARCH_OVERRUN`` clear, and the case
-       still decodes exactly. One pair 38 cycles apart sets
-       ``SEARCH_OVERRUN``.
-   * - ``CLEAR_STATUS`` across an overrun
-     - The write is moved over successive ``clk_axi`` edges around an
-       overrun. Which write meets the overrun's own cycle is not visible at
-       the ports (see Not covered), so ``SEARCH_OVERRUN`` must read 1 after
-       the earlier writes and 0 after the later ones, with one change
-       between them.
-   * - ``rst_core_n`` during overruns
-     - ``rst_core_n`` alone with ``SEARCH_OVERRUN`` set and an early sample
-       in flight. Every sticky bit reads 0 after the release, acquisition
-       resumes, and ``SEARCH_OVERRUN`` is set again, but not before the 129th
-       decimated sample after the release.
-   * - overflow alone
-     - A burst that fills the receive FIFO before the next decimated sample
-       can come early, started just after raw sample 8d + 7, while a
-       subframe is in progress. ``ABORTED`` and ``SAMPLE_DROPPED`` are set
-       and both counts rise, ``SEARCH_OVERRUN`` stays clear, and no result
-       follows.
-   * - overflow during demodulation
-     - The stream-break replay at twice the rate listed above, with no
-       assertion held off. Here the overrun and the overflow both come, so
-       ``SEARCH_OVERRUN``, ``ABORTED`` and ``SAMPLE_DROPPED`` are all set.
+Release 1.1 had no overrun status. Its bench held every design assertion off
+(``$assertoff``) during the overflow step, because the search's
+``sample_spacing`` assertion failed there, and judged only the ports.
 
 Known mutation survivors
 ========================
 
-Some faults in the design cannot change anything at the ports, or change
-them only in cases that the bench does not have. Mutation runs report them as
-surviving. The following are known.
+The mutants are drawn from the RTL as Yosys reads it and simulated without
+the design's assertions, so only the ports can catch one. The release 1.3
+bench catches 28 of the 30 drawn over all modules and 17 of the 20 in control
+logic, and five survive. The table gives each fault, where it is drawn, and
+the test that now holds it or the reason why the ports cannot show it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 26 20 54
 
    * - fault
-     - why the ports do not show it
-   * - a channel-estimate multiply issued outside the 72 DMRS slots
-     - The product is never written to the estimate memory.
-   * - the second primary angle reloaded on every cycle
-     - Its source holds still from the timing start until the angle is taken.
-   * - a segment multiple passed on during a search flush
-     - Accumulation is stopped by the flush one stage later, and the window
-       must refill before the next candidate.
+     - place
+     - test or reason
+   * - a path metric bit lost while the trellis is held
+     - ``viterbi_acs.sv`` line 31, bit 13 of state 1 cleared in every
+       cycle without a step or a clear
+     - The trellis steps on every cycle of a pass, so the fault acts only
+       after step 191, while the best-state scan reads the metrics. With bit
+       13 of state 1 set the scan takes state 1, and the result changes only
+       when the traceback from state 1 gives other bits than the traceback
+       from the best state. In the strong cases the bit is set but the
+       traceback converges, and at the decoder's limit the metrics lie near
+       0x4800 to 0x5F00, with the bit clear. No case of the bench has both.
+       A subframe with the settings of ``traceback_start`` and another noise
+       seed has both and decodes its parity with errors. Played as a third
+       decode of ``test=crc_fail``, it matched the model on the RTL and
+       failed on the mutated design (the received CRC), but it is not one of
+       the cases. The assertion ``metric_hold`` in ``decoder.sv`` holds every
+       metric while the trellis neither steps nor clears. A copy of the RTL
+       with the fault failed it in ``test=workload``.
    * - a broadcast-channel column that starts before the store resumed is
        transformed instead of skipped
-     - Every sample before ``store_start`` enters the rotator as zero, so the
-       column's soft bits are zero either way. Only the latency grows, and
-       the latency is bounded, not fixed.
-   * - a path metric bit lost while the trellis is stalled
-     - It matters only when a state metric has reached 8,192 at a stall.
+     - ``demod.sv`` line 219, ``window_skip`` never set
+     - The store resumes part way into the column's window, so the column is
+       transformed from partly stored samples. Its soft bits are no longer
+       zero but mostly right, and the decoder absorbs them. The model gave
+       the same second result with and without the fault for 90 back-to-back
+       pairs at -1 to 3 dB, and for one other pair only at some resume
+       points. That pair on the mutated design sent the same results, 1,310
+       cycles later, and the latency is bounded, not fixed. The rule is held
+       by the assertion ``column_skip`` in ``demod.sv``, checked as each
+       column leaves ``JOB_WAIT``. A copy of the RTL with the fault failed it
+       in ``test=adjacent``.
+   * - a channel-estimate multiply issued outside the 72 DMRS slots
+     - ``demod_psbch_estimate.sv`` line 190
+     - The extra multiply comes in the lead-in slot or while the estimate is
+       idle. Its result is neither stored nor pushed, and the estimate takes
+       the multiplier's results only in its own slots.
+   * - the second primary angle reloaded on every cycle
+     - ``demod_timing.sv`` line 83
+     - Its source holds still from the timing start until the angle is taken.
+   * - a segment multiple passed on during a search flush
+     - ``search_multiples.sv`` line 50
+     - Accumulation is stopped by the flush one stage later, and the window
+       must refill before the next candidate. This holds for the flush of a
+       search overrun as for any other.
 
 A wrong traceback start state and bits emitted during the traceback run-in
 are shown by ``traceback_start`` and ``traceback_run_in``. In a copy of the

@@ -274,4 +274,9 @@ module decoder (
     end
   end
 
+  // the best-state scan reads the metrics of step 191, so they hold until the next step or clear
+  metric_hold : assert property (@(posedge clk)
+    !rst_n || !$past(rst_n) || $past(step_enable) || $past(state == DRAIN) || metric == $past(metric))
+    else $error("decoder: a path metric changed while the trellis neither stepped nor cleared");
+
 endmodule

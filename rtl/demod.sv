@@ -568,4 +568,13 @@ module demod #(parameter int BIN_LANES = 9) (
     .llr_ready        (llr_ready)
   );
 
+  // A broadcast-channel column is skipped exactly when its first sample lies before
+  // store_start. The check is made as the column leaves JOB_WAIT, because the store can
+  // resume, and store_start move, once the last column's transform has read it.
+  column_skip : assert property (@(posedge clk)
+    !rst_n || state != JOB_WAIT || !job_is_psbch || !(window_skip || window_stored)
+    || window_skip == (24'(subframe_start + 24'(job_begin) - store_start) >= 24'h80_0000))
+    else $error("demod: column %0d has window_skip %0d against its first sample and store_start",
+                job - 4'd4, window_skip);
+
 endmodule
