@@ -785,8 +785,9 @@ Programming sequence
 The registers are listed in :doc:`interface`. After the resets, software
 brings the block up in this order:
 
-#. Read ``ID`` (0x000). It reads 0x534C_0105 in this build, with
-   ``BIN_LANES`` 5 in bits [7:0].
+#. Read ``ID`` (0x000). Release 1.3 reads 0x534C_0205: layer revision 2 in
+   bits [11:8], metal revision 0 in bits [15:12] and ``BIN_LANES`` 5 in bits
+   [7:0]. Releases 1.0 to 1.2 read 0x534C_0105.
 #. Write ``WINDOW_PERIOD`` (0x008), ``WINDOW_LENGTH`` (0x00C),
    ``SEARCH_THRESHOLD`` (0x010), ``SEARCH_SHIFT`` (0x014) and
    ``EMPTY_WINDOWS`` (0x018), or keep their reset values (160 ms, 3 ms,
