@@ -33,3 +33,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 031,clean checkout make signoff of both levels at b8e86b2 (made at a795a67; stopped after the first timing ECO round on a make variable clash; resumed with make -o eco) with --record; SIGNOFF PASS slss (29 checks) and slss_eco (30 checks incl. frozen 10 of 10 and goals 8 of 8 and drc 0 markers); release 1.2,0.0578,0,0.051689,0,0,1700740
 032,probe of release 1.1 (dc02677) and of the same placement with its ungated spare flip-flops cut: insertion 2.633 and 2.570 ns; skew 0.591 and 0.516 ns; 8 and 9 clock nets over 8 loads,0.007,0,,0,,
 033,release 1.3 tree at the probe on run 032's placement (attempt d): insertion 2.555 ns; skew 0.342 ns; no clock net over 8 loads,0.020,0,,0,,
+034,release 1.3 sources with the reset tree and ties and run 033's tree stage (9e57093) at the probe: insertion 2.590 ns; skew 0.456 ns; no clock net over 8 loads; reset transitions 0.135 to 0.275 ns; detailed routing not ended at the record,-0.439,-0.8,,0,,
