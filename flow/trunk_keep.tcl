@@ -1,6 +1,6 @@
-# trunk nets do-not-touch again
+# held clock and reset nets do-not-touch again
 foreach net [[ord::get_db_block] getNets] {
-  if { [string match trunk_* [$net getName]] || [string match zone_*_feed [$net getName]] } {
+  if { [trunk_held_net [$net getName]] } {
     $net setDoNotTouch 1
   }
 }
