@@ -29,7 +29,7 @@ ci-place:
 	$(MAKE) --no-print-directory ci-flow FLOW_BUILD=$(CI_BUILD) FLOW_CORES=6 ORFS_SETTINGS='$(CI_PLACE)'
 
 ci-checks:
-	$(MAKE) --no-print-directory model-test unit xcheck bench coverage lef-check-cases eco-bench CORES=4
+	$(MAKE) --no-print-directory model-test unit xcheck bench coverage lef-check-cases CORES=4
 
 ci-mutants:
 	$(MAKE) --no-print-directory mutants MUTANT_JOBS=5
@@ -60,55 +60,45 @@ early:
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
 
 # The full run records its figures only when asked: make signoff RECORD=--record.
-# It builds release 1.1's database and the ECO's on it, and signs off both levels side by
-# side. The own checks and the hand-off views read the sign-off command's extraction of
-# each database (build/signoff/final and build/signoff/eco_final), made first, so that
-# they run beside the two full runs, whose design-rule checks take about two hours each
-# (run 029). The views compare that folder's database with the one they write from.
-# Every own check runs even when a run fails, and the target fails if any did.
+# It builds the flow's database and the post-route round's on it, and signs off the
+# round's. The own checks, the hand-off views and the clock-wire comparison read the
+# sign-off command's extraction of that database (build/signoff/final), made first, so
+# that they run beside the full run, whose design-rule checks take about two hours (run
+# 029). The views compare that folder's database with the one they write from. Every own
+# check runs even when the run fails, and the target fails if any did.
 SIGNOFF_OUT = build/signoff/slss
 SIGNOFF_LOG = build/signoff/slss.log
-ECO_SIGNOFF_OUT = build/signoff/slss_eco
-ECO_SIGNOFF_LOG = build/signoff/slss_eco.log
 FINAL_SIGNOFF = build/signoff/final
 SPEF_SLOW = $(FINAL_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 OWN_CHECKS = build/checks
 
-final-parasitics: eco-hold
+final-parasitics: eco
 	signoff run signoff/slss.toml -j $(CORES) --only parasitics --out $(FINAL_SIGNOFF)
 	test -f $(SPEF_SLOW)
 
 # RUN names the run in the hand-off views.
-signoff: final-parasitics eco-final-parasitics
+signoff: final-parasitics
 	status=0; \
 	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 & pid=$$!; \
-	$(ECO_SIGNOFF_RUN) $(RECORD) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_pid=$$!; \
+	$(MAKE) --no-print-directory clock-wires || status=1; \
+	$(MAKE) --no-print-directory clock-wires-cases || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_RUN=$(RUN) VIEWS_SIGNOFF=$(FINAL_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-views RUN=$(RUN) || status=1; \
 	wait $$pid || status=1; \
-	wait $$eco_pid || status=1; \
-	cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); \
+	cat $(SIGNOFF_LOG); \
 	exit $$status
 
-# The release bars (--release) of both levels on the databases of the last make signoff,
-# into folders of their own so that the full runs' reports stay. It builds nothing, and
-# runs only once both full runs have passed and written their figures to
-# runs/signoff.csv (make signoff RECORD=--record), because the bars' record check reads
-# that file.
+# The release bars (--release) on the database of the last make signoff, into a folder of
+# its own so that the full run's report stays. It builds nothing, and runs only once the
+# full run has passed and written its figures to runs/signoff.csv (make signoff
+# RECORD=--record), because the bars' record check reads that file.
 RELEASE_OUT = build/signoff/release
-ECO_RELEASE_OUT = build/signoff/eco_release
 release:
 	$(PYTHON) scripts/release_ready.py $(SIGNOFF_OUT)/report.json runs/signoff.csv
-	$(PYTHON) scripts/release_ready.py $(ECO_SIGNOFF_OUT)/report.json runs/signoff.csv
 	mkdir -p build/signoff
-	status=0; \
-	$(SIGNOFF) --release --out $(RELEASE_OUT) > $(RELEASE_OUT).log 2>&1 & pid=$$!; \
-	$(ECO_SIGNOFF_RUN) --release --out $(ECO_RELEASE_OUT) > $(ECO_RELEASE_OUT).log 2>&1 & eco_pid=$$!; \
-	wait $$pid || status=1; \
-	wait $$eco_pid || status=1; \
-	tail -3 $(RELEASE_OUT).log $(ECO_RELEASE_OUT).log; \
+	$(SIGNOFF) --release --out $(RELEASE_OUT) > $(RELEASE_OUT).log 2>&1; \
+	status=$$?; \
+	tail -3 $(RELEASE_OUT).log; \
 	exit $$status
 
 own-checks: check-floorplan-final clock-report enable-report idle-ratio xcheck-final scan-shift netlist-bench
@@ -143,7 +133,13 @@ scan-shift:
 	bash scripts/scan_shift.sh $(FINAL_BUILD)/results/6_final.v $(FLOW_BUILD)/reports/scan_chains.rpt
 	bash scripts/scan_shift.sh --self-test $(FINAL_BUILD)/results/6_final.v $(FLOW_BUILD)/reports/scan_chains.rpt
 
+# simulation work folders, under OWN_CHECKS when that is given on the command line
+OWN_WORK ?= $(if $(filter command line,$(origin OWN_CHECKS)),$(OWN_CHECKS)/work,build)
+SCAN_WORK ?= $(OWN_WORK)/scan
+GATE_WORKLOAD_WORK ?= $(OWN_WORK)/power
+NETLIST_BENCH_WORK ?= $(OWN_WORK)/netlist_bench
+XCHECK_WORK ?= $(OWN_WORK)/xcheck
+export SCAN_WORK GATE_WORKLOAD_WORK NETLIST_BENCH_WORK XCHECK_WORK
+
 include flow/flow.mk
-include eco/eco.mk
-include eco/checks.mk
 include flow/probe.mk

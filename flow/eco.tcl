@@ -2,8 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set eco_results $::env(ECO_RESULTS_DIR)
-file mkdir $eco_results
+set eco_work $::env(ECO_WORK)
+file mkdir $eco_work
 
 # extracted parasitics for every corner
 # SIGNOFF_PARASITICS names the folder of the sign-off run's extraction, one CORNER_*.spef
@@ -33,9 +33,9 @@ proc instance_state { inst } {
   return $state
 }
 
-# Nets of every instance that is new, removed or changed in any way since the snapshot,
-# with the nets it had before. Pin swaps and moved loads keep master and place, and clock
-# nets are included, since the tree's root nets are split too.
+# Nets whose pins changed or moved since the snapshot: every net of an instance that is
+# new, removed, resized or moved, and the old and new net of a pin that changed nets on an
+# instance that stayed, such as a register whose data pin takes a hold buffer.
 proc changed_nets { block before } {
   set nets {}
   set present {}
@@ -43,15 +43,33 @@ proc changed_nets { block before } {
     set name [$inst getName]
     dict set present $name 1
     set state [instance_state $inst]
-    if { [dict exists $before $name] && [dict get $before $name] eq $state } {
+    if { ![dict exists $before $name] } {
+      foreach {- net} [lrange $state 4 end] {
+        dict set nets $net 1
+      }
       continue
     }
-    foreach {- net} [lrange $state 4 end] {
-      dict set nets $net 1
+    set old [dict get $before $name]
+    if { $old eq $state } {
+      continue
     }
-    if { [dict exists $before $name] } {
-      foreach {- net} [lrange [dict get $before $name] 4 end] {
+    if { [lrange $old 0 3] ne [lrange $state 0 3] } {
+      foreach {- net} [concat [lrange $old 4 end] [lrange $state 4 end]] {
         dict set nets $net 1
+      }
+      continue
+    }
+    set old_pins [dict create {*}[lrange $old 4 end]]
+    set pins [dict create {*}[lrange $state 4 end]]
+    foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $pins]]] {
+      set old_net [expr { [dict exists $old_pins $pin] ? [dict get $old_pins $pin] : "" }]
+      set net [expr { [dict exists $pins $pin] ? [dict get $pins $pin] : "" }]
+      if { $old_net ne $net } {
+        foreach name [list $old_net $net] {
+          if { $name ne "" } {
+            dict set nets $name 1
+          }
+        }
       }
     }
   }
@@ -65,17 +83,70 @@ proc changed_nets { block before } {
   return [dict keys $nets]
 }
 
-proc clear_wires { block names } {
-  set cleared 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
+proc net_pins { net } {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+
+# clock network held
+# After detailed routing no clock net is split, resized, buffered or routed again. Routed
+# again from their global routes, the trunk and zone feeds moved the arrivals that hold
+# repair had seen (run 029), and kept while their neighbours were routed again, eight of
+# them were broken (run 019). Every net from the clock ports through buffers, gates and
+# muxes to the register clock pins is held against repair, with every cell whose inputs
+# are all on such nets.
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach net [sta::find_clk_nets $clock] {
+    dict set clock_nets [$net getName] $net
+  }
+}
+if { [dict size $clock_nets] == 0 } {
+  error "eco: the timer finds no clock net"
+}
+set clock_pins {}
+set clock_cells {}
+set freed_nets {}
+dict for {name net} $clock_nets {
+  dict set clock_pins $name [net_pins $net]
+  if { ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend freed_nets $net
+  }
+  foreach term [$net getITerms] {
+    dict set clock_cells [[$term getInst] getName] [[[$term getInst] getMaster] getName]
+  }
+}
+
+# A cell with a data input on it (a register, an SRAM, a gate's enable, a mux's select)
+# stays free, because a do-not-touch cell stops the repair when it buffers one of that
+# cell's input nets (RSZ-3006). What the repair does to such a cell is undone below.
+set freed_cells {}
+dict for {name master} $clock_cells {
+  set inst [$block findInst $name]
+  if { [$inst isDoNotTouch] } {
+    continue
+  }
+  set clock_inputs 1
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if { [$term isInputSignal] && $net ne "NULL" && ![dict exists $clock_nets [$net getName]] } {
+      set clock_inputs 0
+      break
     }
   }
-  return $cleared
+  if { $clock_inputs } {
+    $inst setDoNotTouch 1
+    lappend freed_cells $inst
+  }
 }
+puts "eco: [dict size $clock_nets] clock nets held, [dict size $clock_cells] cells on them, [llength $freed_cells] of them marked do not touch"
 
 set before {}
 foreach inst [$block getInsts] {
@@ -94,19 +165,8 @@ source flow/global_route.tcl
 global_route -start_incremental
 
 # The hold round (ECO_HOLD_ONLY) repairs hold alone on the first round's database, against
-# that database's sign-off extraction. The first round routes the trunk and zone feed nets
-# again, which moves the clock arrivals after its own hold repair: in run 027 the capture
-# zone feed of SRAM bank 0 read 0.12 ns later, and three write address pins missed hold
-# by up to 0.071 ns at the fast corner where the round had left 0.05 ns of margin.
+# that database's sign-off extraction.
 set hold_only [expr { [env_var_exists_and_non_empty ECO_HOLD_ONLY] && $::env(ECO_HOLD_ONLY) }]
-
-if { !$hold_only } {
-  # clock nets over the kit's fanout limit of 8, split by place
-  source flow/clock_fanout.tcl
-
-  # clk_rx root for the scan shift port skew
-  source flow/rx_balance.tcl
-}
 
 # The detailed router takes some nets around the SRAMs, whose obstructions reach Metal4,
 # far beyond the length that global routing and its repair saw. Slew, capacitance and
@@ -131,86 +191,217 @@ if { !$hold_only } {
 unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin 0.05 -verbose
 
-# Cells that the repair left as they were are locked, so that only new and resized cells
-# move and the routing of their neighbours stays valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } {
-    continue
+# Every cell on a clock net keeps its master, so that its clock pin stays where the clock
+# wire ends. A register that setup repair sized up gets its master back.
+set restored 0
+dict for {name master} $clock_cells {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    error "eco: the repair removed $name, a cell on a clock net"
   }
-  if { [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if { [[$inst getMaster] getName] ne $master } {
+    puts "eco: $name is given its master $master back from [[$inst getMaster] getName]"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+puts "eco: $restored cells on clock nets given their masters back"
 
+# Cells other than those given are locked, so that only new and resized cells move and
+# the routing of their neighbours stays valid.
+proc legalize { block movable } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# cells that are new, resized or moved since the snapshot
+proc placed_changes { block before } {
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [[$inst getMaster] isFiller] } {
+      continue
+    }
+    if { ![dict exists $before $name] || [lrange [dict get $before $name] 0 3] ne [lrange [instance_state $inst] 0 3] } {
+      dict set cells $name 1
+    }
+  }
+  return $cells
+}
+
+proc clear_wires { block names } {
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+proc check_clock_nets { block touched } {
+  set changes {}
+  foreach name $touched {
+    if { [dict exists $::clock_nets $name] } {
+      lappend changes $name
+    }
+  }
+  dict for {name pins} $::clock_pins {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [net_pins $net] ne $pins } {
+      lappend changes $name
+    }
+  }
+  set changes [lsort -unique $changes]
+  if { [llength $changes] > 0 } {
+    error "eco: the repair changed [llength $changes] clock nets: [lrange $changes 0 9]"
+  }
+}
+
+legalize $block [placed_changes $block $before]
+check_placement -verbose
 set touched [changed_nets $block $before]
 
-# Nets that the flow's detailed router left with a violation are routed again as well.
+# Nets that the flow's detailed router left with a violation are routed again as well,
+# unless they carry a clock.
 set report [open $::env(ROUTE_DRC_REPORT)]
 foreach line [split [read $report] "\n"] {
-  if { [regexp {^\s*srcs:} $line] } {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        lappend touched $name
-      }
+  if { ![regexp {^\s*srcs:} $line] } {
+    continue
+  }
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net isSpecial] } {
+      continue
     }
+    if { [dict exists $clock_nets $name] } {
+      puts "eco: $name keeps its wiring and its violation, since it carries a clock"
+      continue
+    }
+    lappend touched $name
   }
 }
 close $report
-
-# Repair never changes the pins of the trunk's nets, which are do-not-touch, but their
-# routing is cleared and routed again with everything else. Kept, the detailed router's
-# incremental pass ripped up and rerouted parts of these non-default-rule nets without
-# joining them again: in run 019 eight of the 14 trunk and zone feed nets were open in
-# the sign-off extraction, and setup fell from -0.10 to -0.92 ns. Routed again from their
-# global routes they change length, so the clock figures are those of the ECO database.
-foreach net [$block getNets] {
-  if { [string match trunk_* [$net getName]] || [string match zone_*_feed [$net getName]] } {
-    lappend touched [$net getName]
-  }
-}
-puts "eco: [llength [lsort -unique $touched]] nets touched, [clear_wires $block $touched] routed nets cleared"
-set unrouted {}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] eq "NULL" } {
-    lappend unrouted [$net getName]
-  }
-}
+check_clock_nets $block $touched
+puts "eco: [llength [lsort -unique $touched]] nets changed, [clear_wires $block $touched] routed nets cleared"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Diodes go in on the global routes first, because each antenna round after detailed
-# routing costs another pin access pass over the whole block. The antenna check draws
-# the global routes of unrouted nets as wires and, with other nets routed in detail,
-# leaves them in the database. The detailed router would keep them as finished routing,
-# with vias on pin centres away from the access points (DRT-1231), so they are removed
-# again, with the routing of every net on a diode or on a cell that the repair moved.
-source flow/trunk_free.tcl
+# Diodes go in on the global routes, since a diode placed after routing would need a site
+# among routed Metal1. The antenna check draws the global routes of the unrouted nets as
+# wires and leaves them, so they are cleared again with the nets of the diodes.
 repair_antennas -ratio_margin 30
-lappend unrouted {*}[changed_nets $block $before]
-puts "eco: [clear_wires $block $unrouted] wires drawn from global routes cleared"
+lappend touched {*}[changed_nets $block $before]
+set touched [lsort -unique $touched]
+check_clock_nets $block $touched
+puts "eco: [clear_wires $block $touched] wires drawn from global routes cleared"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $eco_results/maze.log -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
-set rounds 0
-while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
+# Shapes on Metal1 and Metal2, and vias from them, as {xMin yMin xMax yMax}
+proc low_shapes { wire } {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $piece] } {
+      set shape [$piece cget -shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [[$shape getVia] getTechVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if { $layer in {Metal1 Metal2} } {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-source flow/trunk_keep.tcl
+
+# new cells under clock wires moved
+# A cell placed where fill stood can lie under a clock wire that was routed over the fill,
+# and its pins can then be reached only through that wire, which stays. Each such cell is
+# moved off a placement blockage drawn over it, until none is left under a clock wire.
+set blockages {}
+for { set pass 1 } { $pass <= 6 } { incr pass } {
+  set cells [placed_changes $block $before]
+  set under {}
+  foreach name [dict keys $clock_nets] {
+    set wire [[$block findNet $name] getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    foreach box [low_shapes $wire] {
+      lassign $box x1 y1 x2 y2
+      foreach cell [dict keys $cells] {
+        set bbox [[$block findInst $cell] getBBox]
+        if { $x2 > [$bbox xMin] && $x1 < [$bbox xMax] && $y2 > [$bbox yMin] && $y1 < [$bbox yMax] } {
+          dict set under $cell $name
+        }
+      }
+    }
+  }
+  if { [dict size $under] == 0 } {
+    break
+  }
+  puts "eco: pass $pass, [dict size $under] new or moved cells under clock wires: $under"
+  if { $pass == 6 } {
+    error "eco: [dict size $under] cells remain under clock wires"
+  }
+  dict for {cell -} $under {
+    set bbox [[$block findInst $cell] getBBox]
+    lappend blockages [odb::dbBlockage_create $block [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+  }
+  legalize $block $under
+}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+check_placement -verbose
+lappend touched {*}[changed_nets $block $before]
+set touched [lsort -unique $touched]
+check_clock_nets $block $touched
+clear_wires $block $touched
+
+# changed cells for flow/held_route.py and flow/splice_faults.py: new, resized or moved
+# (placed), or with a pin on another net (pins)
+set placed [placed_changes $block $before]
+set cells [open $eco_work/changed_cells.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $placed $name] } {
+    puts $cells "$name placed"
+  } elseif { [dict exists $before $name] && [dict get $before $name] ne [instance_state $inst] } {
+    puts $cells "$name pins"
+  }
+}
+close $cells
+set file [open $eco_work/touched.txt w]
+foreach name $touched {
+  if { [$block findNet $name] ne "NULL" } {
+    puts $file $name
+  }
+}
+close $file
+set file [open $eco_work/clock_nets.txt w]
+puts $file [join [lsort [dict keys $clock_nets]] "\n"]
+close $file
+puts "eco: [llength $touched] nets to route, [dict size $placed] cells placed"
 
 # global_connect skips a cell marked do not touch, and run 018's zone roots were left
 # without supplies that way, so those cells are freed for it.
@@ -227,7 +418,16 @@ global_connect
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
+foreach net $freed_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $freed_cells {
+  $inst setDoNotTouch 0
+}
 check_placement -verbose
 
-write_db $eco_results/6_1_fill.odb
-write_sdc -no_timestamp $eco_results/6_1_fill.sdc
+# The changed nets are routed in a session of their own (flow/eco_route.sh) and spliced
+# into this database.
+write_db $eco_work/edited.odb
+write_def $eco_work/edited.def
+write_sdc -no_timestamp $eco_work/edited.sdc

@@ -2,10 +2,10 @@ FLOW_BUILD ?= build/slss
 FLOW_CORES ?= 8
 FLOW_THREADS ?= 2
 ECO_BUILD ?= $(FLOW_BUILD)_eco
-HOLD_BUILD ?= $(FLOW_BUILD)_hold
 PLACED_ODB = $(FLOW_BUILD)/results/3_place.odb
-# The sign-off database is the one that the ECO's hold round writes.
-FINAL_BUILD = $(HOLD_BUILD)
+ROUTED_ODB = $(FLOW_BUILD)/results/6_final.odb
+# The sign-off database is the one that the post-route round writes.
+FINAL_BUILD = $(ECO_BUILD)
 FINAL_ODB = $(FINAL_BUILD)/results/6_final.odb
 
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -19,7 +19,8 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD_CHECK = openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts route layout layout-parasitics eco eco-parasitics eco-hold views ci-flow flow-check check-floorplan check-floorplan-cases
+.PHONY: synth floorplan place cts route layout layout-parasitics eco clock-wires clock-wires-cases views ci-flow flow-check \
+	check-floorplan check-floorplan-cases
 
 synth:
 	$(ORFS) synth
@@ -51,37 +52,52 @@ layout-parasitics: layout
 	test -f $(LAYOUT_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 	test -f $(LAYOUT_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
-# Timing ECO on the finished database (flow/eco.tcl), with the sign-off command's
-# parasitics of that database (ECO_PARASITICS names the folder; empty, the flow's own
-# extraction stands in), then the final report and the GDS of its result in a folder of
-# its own. The finished database stays as the flow left it.
+# The post-route round on the finished database (flow/eco.tcl): repair against the sign-off
+# command's parasitics of that database (ECO_PARASITICS names the folder; empty, the flow's
+# own extraction stands in) with every clock net and clock cell held, then the nets that
+# it changed routed in a session of their own with every other wire held and spliced back
+# (flow/eco_route.sh), and the final report and GDS of the result in a folder of its own.
+# The finished database stays as the flow left it.
 ECO_PARASITICS ?= $(LAYOUT_SIGNOFF)/parasitics
+ECO_WORK = $(ECO_BUILD)/work
+ECO_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+	RM_IHPSG13_2P_256x32_c2_bm_bist,$(ECO_SRAM_LEF)/$(m).lef)
 eco: layout-parasitics
-	mkdir -p $(ECO_BUILD)/results $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/objects
-	$(ORFS) LOG_DIR=$(ECO_BUILD)/logs REPORTS_DIR=$(ECO_BUILD)/reports \
-		ECO_RESULTS_DIR=$(ECO_BUILD)/results ROUTE_DRC_REPORT=$(FLOW_BUILD)/reports/5_route_drc.rpt \
-		SIGNOFF_PARASITICS=$(ECO_PARASITICS) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK) $(ECO_BUILD)/results $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/objects
+	$(ORFS) LOG_DIR=$(ECO_BUILD)/logs REPORTS_DIR=$(ECO_BUILD)/reports ECO_WORK=$(ECO_WORK) \
+		ROUTE_DRC_REPORT=$(FLOW_BUILD)/reports/5_route_drc.rpt SIGNOFF_PARASITICS=$(ECO_PARASITICS) \
+		RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco run
+	ECO_WORK=$(ECO_WORK) ECO_RESULTS=$(ECO_BUILD)/results ECO_LOGS=$(ECO_BUILD)/logs ECO_LEFS="$(ECO_LEFS)" \
+		ECO_THREADS=$(FLOW_CORES) bash flow/eco_route.sh
 	cp $(ECO_BUILD)/results/6_1_fill.sdc $(ECO_BUILD)/results/6_final.sdc
 	$(ORFS) WORK_HOME=$(ECO_BUILD) RESULTS_DIR=$(ECO_BUILD)/results LOG_DIR=$(ECO_BUILD)/logs \
 		REPORTS_DIR=$(ECO_BUILD)/reports OBJECTS_DIR=$(ECO_BUILD)/objects do-6_report do-gds
 
-# The ECO's hold round on the first round's database, against the sign-off command's
-# extraction of it, in a folder of its own. The first round routes the clock trunk again,
-# which moves the arrivals that its hold repair saw.
-ECO_SIGNOFF = build/signoff/eco
-eco-parasitics: eco
-	signoff run signoff/slss.toml -j $(CORES) -D final=$(ECO_BUILD) --only parasitics --out $(ECO_SIGNOFF)
-	test -f $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
-	test -f $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+# Every clock net's connections and wiring in the finished database against the sign-off
+# database, which must be the same.
+CLOCK_WIRES_BEFORE ?= $(ROUTED_ODB)
+CLOCK_WIRES_AFTER ?= $(FINAL_ODB)
+CLOCK_WIRES_OUT ?= build/clock_wires
+clock-wires:
+	CLOCK_WIRES_BEFORE=$(CLOCK_WIRES_BEFORE) CLOCK_WIRES_AFTER=$(CLOCK_WIRES_AFTER) CLOCK_WIRES_OUT=$(CLOCK_WIRES_OUT) \
+		$(OPENROAD_CHECK) -no_splash scripts/clock_wires.tcl
 
-eco-hold: eco-parasitics
-	mkdir -p $(HOLD_BUILD)/results $(HOLD_BUILD)/logs $(HOLD_BUILD)/reports $(HOLD_BUILD)/objects
-	$(ORFS) RESULTS_DIR=$(ECO_BUILD)/results LOG_DIR=$(HOLD_BUILD)/logs REPORTS_DIR=$(HOLD_BUILD)/reports \
-		ECO_RESULTS_DIR=$(HOLD_BUILD)/results ROUTE_DRC_REPORT=$(ECO_BUILD)/reports/eco_route_drc.rpt \
-		SIGNOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics ECO_HOLD_ONLY=1 RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=8_eco_hold run
-	cp $(HOLD_BUILD)/results/6_1_fill.sdc $(HOLD_BUILD)/results/6_final.sdc
-	$(ORFS) WORK_HOME=$(HOLD_BUILD) RESULTS_DIR=$(HOLD_BUILD)/results LOG_DIR=$(HOLD_BUILD)/logs \
-		REPORTS_DIR=$(HOLD_BUILD)/reports OBJECTS_DIR=$(HOLD_BUILD)/objects do-6_report do-gds
+# The comparison must fail on the finished database with the trunk spine's wiring removed.
+CLOCK_WIRES_CASE = $(CLOCK_WIRES_OUT)/case
+clock-wires-cases:
+	mkdir -p $(CLOCK_WIRES_CASE)
+	CUT_DB=$(ROUTED_ODB) CUT_OUT=$(CLOCK_WIRES_CASE)/spine_cut.odb $(OPENROAD_CHECK) -no_splash \
+		tests/cases/clock_wires/spine_cut.tcl > $(CLOCK_WIRES_CASE)/spine_cut.log 2>&1 || { cat $(CLOCK_WIRES_CASE)/spine_cut.log; exit 1; }
+	CLOCK_WIRES_BEFORE=$(ROUTED_ODB) CLOCK_WIRES_AFTER=$(CLOCK_WIRES_CASE)/spine_cut.odb CLOCK_WIRES_OUT=$(CLOCK_WIRES_CASE) \
+		$(OPENROAD_CHECK) -no_splash scripts/clock_wires.tcl > $(CLOCK_WIRES_CASE)/clock_wires.log 2>&1; \
+	status=$$?; \
+	grep "^clock_wires:" $(CLOCK_WIRES_CASE)/clock_wires.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^clock_wires: trunk_spine: wiring changed" $(CLOCK_WIRES_CASE)/clock_wires.log; then \
+		echo "clock_wires did not fail the database without the spine's wiring"; exit 1; \
+	fi
 
 # Hand-off views of a routed database with the parasitics that its sign-off run extracted,
 # so the views need that run (VIEWS_SIGNOFF, the command's --out folder) on this database.

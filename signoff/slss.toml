@@ -2,11 +2,11 @@ include = "signoff/slss.limits.toml"
 design = "design.json"
 patience = 4
 
-# final names the flow folder of the sign-off database: the ECO hold round's by default,
-# the routed database's (-D final=build/slss) and the first ECO round's
-# (-D final=build/slss_eco) for the extractions that the two rounds repair against
+# final names the flow folder of the sign-off database: the post-route round's by default,
+# and the routed database's (-D final=build/slss) for the extraction that the round
+# repairs against
 [vars]
-final = "build/slss_hold"
+final = "build/slss_eco"
 
 [files]
 synth = "build/slss/results/1_synth.v"

@@ -1,9 +1,6 @@
-"""A net's routing as the wire encoder's calls, read and written back.
-
-Junctions are kept by their index in the source wire, and a patch (RECT) by its offsets
-from the point before it, read from the wire's data since the decoder's getRect takes
-references that the Python binding cannot pass.
-"""
+# A junction is kept by its index in the source wire, and a patch (RECT) by its offsets
+# from the point before it, read from the wire's data, because the decoder's getRect takes
+# references that the Python binding cannot pass.
 import odb
 
 DECODER = odb.dbWireDecoder
@@ -88,15 +85,3 @@ def encode(block, wire_net, calls):
     encoder.end()
     return wire
 
-
-def comparable(calls):
-    # junction indices differ between two encodings of one wire, so they are dropped
-    plain = []
-    for call in calls:
-        if call[0] in ("point", "tech_via", "via"):
-            plain.append(call[:-1])
-        elif call[0] == "point_ext":
-            plain.append(call[:-1])
-        else:
-            plain.append(call)
-    return plain

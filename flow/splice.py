@@ -1,13 +1,4 @@
-"""Wiring of the touched nets into the edited database (openroad -python eco/splice.py).
-
-Replays eco/route.py's wiring of each touched net through the wire encoder, checks that
-the result reads back as the same calls, and writes the database for eco/check.tcl and
-the flow's final report and GDS steps.
-
-    ECO_WORK     folder of edited.odb and wiring.json
-    ECO_RESULTS  folder of the written 6_1_fill.odb and 6_1_fill.sdc
-    ECO_SDC      release 1.1's 6_final.sdc
-"""
+# ECO_WORK=DIR ECO_RESULTS=DIR openroad -python -exit -no_init flow/splice.py
 import json
 import os
 import shutil
@@ -21,26 +12,29 @@ from wiring import decode, encode  # noqa: E402
 
 
 def fail(message):
-    print(f"eco_splice: FAIL: {message}")
+    print(f"splice: FAIL: {message}")
     sys.exit(1)
 
 
 work = os.environ["ECO_WORK"]
 results = os.environ["ECO_RESULTS"]
-os.makedirs(results, exist_ok=True)
 tech = Tech()
 design = Design(tech)
 design.readDb(os.path.join(work, "edited.odb"))
 block = design.getBlock()
 wiring = json.load(open(os.path.join(work, "wiring.json")))
+neighbours = {line.strip() for line in open(os.path.join(work, "neighbours.txt")) if line.strip()}
 
+# wiring of the changed nets and of the nets over changed cells, each read back
 calls_total = 0
 for name, calls in sorted(wiring.items()):
     wire_net = block.findNet(name)
     if wire_net is None:
         fail(f"no net {name} in the edited database")
     if wire_net.getWire() is not None:
-        fail(f"{name} is still wired in the edited database")
+        if name not in neighbours:
+            fail(f"{name} is still wired in the edited database")
+        odb.dbWire_destroy(wire_net.getWire())
     if not calls:
         continue
     try:
@@ -50,9 +44,10 @@ for name, calls in sorted(wiring.items()):
     if decode(wire) != calls:
         fail(f"{name}: the spliced wiring reads back differently")
     calls_total += len(calls)
-print(f"eco_splice: {len(wiring)} nets wired with {calls_total} encoder calls, each read back unchanged")
+print(f"splice: {len(wiring)} nets wired ({len(neighbours)} of them over changed cells) with {calls_total} encoder calls, "
+      "each read back unchanged")
 
-# boxes around every spliced net, for eco/check.tcl
+# boxes around every spliced net for flow/splice_check.tcl
 margin = 3 * block.getDbUnitsPerMicron()
 with open(os.path.join(work, "boxes.txt"), "w") as boxes:
     for index, (name, calls) in enumerate(sorted(wiring.items())):
@@ -62,4 +57,4 @@ with open(os.path.join(work, "boxes.txt"), "w") as boxes:
             boxes.write(f"{index} {min(xs) - margin} {min(ys) - margin} {max(xs) + margin} {max(ys) + margin}\n")
 
 odb.write_db(design.getDb(), os.path.join(results, "6_1_fill.odb"))
-shutil.copyfile(os.environ["ECO_SDC"], os.path.join(results, "6_1_fill.sdc"))
+shutil.copyfile(os.path.join(work, "edited.sdc"), os.path.join(results, "6_1_fill.sdc"))

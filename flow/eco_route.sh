@@ -1,0 +1,38 @@
+#!/bin/bash
+# routing of the round's changed nets with every other wire held, in up to three rounds
+set -u -o pipefail
+
+fail() {
+  echo "eco_route: FAIL: $*"
+  exit 1
+}
+
+for name in ECO_WORK ECO_RESULTS ECO_LOGS ECO_LEFS ECO_THREADS; do
+  [ -n "${!name:-}" ] || fail "$name is not set"
+done
+for file in edited.odb edited.def edited.sdc touched.txt changed_cells.txt clock_nets.txt; do
+  [ -f "$ECO_WORK/$file" ] || fail "no $ECO_WORK/$file"
+done
+export ECO_WORK ECO_RESULTS ECO_LEFS ECO_THREADS
+python="openroad -python -exit -no_init -threads $ECO_THREADS"
+rm -f "$ECO_WORK/blockages.json"
+
+for round in 1 2 3; do
+  log=$ECO_LOGS/7_2_held_route_$round.log
+  $python flow/held_route.py > "$log" 2>&1 || { tail -20 "$log"; fail "routing, round $round"; }
+  grep "^held_route:" "$log"
+
+  log=$ECO_LOGS/7_3_splice_$round.log
+  $python flow/splice.py > "$log" 2>&1 || { tail -20 "$log"; fail "splice, round $round"; }
+  grep "^splice:" "$log"
+
+  log=$ECO_LOGS/7_4_splice_check_$round.log
+  ECO_CHECK_DB=$ECO_RESULTS/6_1_fill.odb openroad -exit -no_init -threads "$ECO_THREADS" flow/splice_check.tcl \
+    > "$log" 2>&1 || { tail -20 "$log"; fail "check, round $round"; }
+  if python3 flow/splice_faults.py "$ECO_WORK" | tee "$ECO_LOGS/7_5_splice_faults_$round.log"; then
+    echo "eco_route: round $round is clean"
+    exit 0
+  fi
+done
+rm -f "$ECO_RESULTS/6_1_fill.odb"
+fail "faults remain after round 3"
