@@ -24,6 +24,7 @@ MUTANT_JOBS ?= 6
 ci:
 	$(MAKE) -j3 --no-print-directory ci-checks ci-mutants ci-place
 	$(MAKE) --no-print-directory early FLOW_BUILD=$(CI_BUILD)
+	$(MAKE) --no-print-directory reset-report-cases revision-view-cases FLOW_BUILD=$(CI_BUILD)
 
 ci-place:
 	$(MAKE) --no-print-directory ci-flow FLOW_BUILD=$(CI_BUILD) FLOW_CORES=6 ORFS_SETTINGS='$(CI_PLACE)'
