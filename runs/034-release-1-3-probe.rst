@@ -8,8 +8,10 @@ Run 034 is the first run of release 1.3's sources with its whole tree stage:
 database beside it. The clone holds the RTL with the overrun break and the
 metal revision ties, the core reset tree, the ties' placement and run 033's
 tree stage. It holds neither the post-route round of release 1.3 nor its
-removal of the hold round. Detailed routing had not ended when this record
-was written, so no routed or extracted figure of it is here.
+removal of the hold round. Global routing passed with no overflow, and
+detailed routing was stopped in its third iteration (10,845 and then 4,967
+violations after the first two) to leave the cores to the landing's CI run,
+so no routed or extracted figure of it is here.
 
 Synthesis, floorplan and placement
 ==================================

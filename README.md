@@ -13,22 +13,36 @@ demodulation, decoder) close the regions between the 160 ms sync windows.
 
 ![routed slss_eco, run 031](runs/031-routed-small.png)
 
+**Release 1.3 is in development and not signed off.** It is a new revision
+on every layer. Its sources hold release 1.2's change as ordinary RTL, model,
+bench steps and unit tests, so the two flip-flops of the change are scan
+flip-flops like any other. `ID` gains a metal revision field from four kept
+tie cells and reads 0x534C_0205 (doc/interface.rst). The tree stage splits
+the ungated branch into subtrees by place, splits every clock net over 8
+loads by cloning its driver, and pads every tree root with global-route
+parasitics, and a planned buffer tree distributes the core reset (doc/flow.rst,
+Clock tree). Run 033's probe of the new tree read a `clk_core` skew of 0.342 ns
+and an insertion delay of 2.555 ns, against 0.591 and 2.633 ns for release
+1.1's tree (run 032), and the release's own targets are 0.45 and 2.45 ns on
+the sign-off database. No `make signoff` of release 1.3 has run, so every
+figure in the table below is still release 1.2's.
+
 **Signed off: release 1.2 is commit b8e86b2, a metal-only change to release
 1.1.** A decimated sample that reaches the search while it still evaluates
 the one before is a fourth kind of stream break and sets the new sticky bit
-`STATUS[6]` `SEARCH_OVERRUN` (doc/interface.rst, Search overrun). Release
-1.1's RTL, bench, model, cases and flow stay as they are, and `make signoff`
-still rebuilds and signs off `slss` from them. The change is a set of
-patches in `eco/` to a copy of the sources (`make eco-src`, `make
-eco-synth`), and a scripted stage on release 1.1's sign-off database (`make
-eco-layout`) that connects 13 spare cells of groups 34, 35, 36 and 48 and
-routes only the 37 nets that the change names, every other wire held. No
-cell is added, removed, moved or resized; two spare flip-flops take the
-register names of the patched netlist. **Masks changed: Metal1, Metal2,
-Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4.** The base layers and
-the TopMetal1 and TopMetal2 grid are release 1.1's. `signoff/slss_eco.toml`
-signs off the level `slss_eco` with the same limits and a `[frozen]` table
-whose start is release 1.1's database.
+`STATUS[6]` `SEARCH_OVERRUN` (doc/interface.rst, Search overrun). At that
+commit release 1.1's RTL, bench, model, cases and flow stood as they were,
+and the change was a set of patches in `eco/` to a copy of the sources and a
+scripted stage on release 1.1's sign-off database that connected 13 spare
+cells of groups 34, 35, 36 and 48 and routed only the 37 nets that the change
+names, every other wire held. No cell was added, removed, moved or resized;
+two spare flip-flops took the register names of the patched netlist.
+**Masks changed: Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3 and
+Via4.** The base layers and the TopMetal1 and TopMetal2 grid are release
+1.1's. That commit's `signoff/slss_eco.toml` signs off the level `slss_eco`
+with the same limits and a `[frozen]` table whose start is release 1.1's
+database. Since release 1.3 the change is part of the sources, and `eco/`
+and `slss_eco` are gone from the tree.
 
 Run 031, a clean checkout's `make signoff RUN=031 RECORD=--record`
 (runs/031-release-1-2.rst), rebuilt release 1.1 and the change, and gave
@@ -52,7 +66,13 @@ whose footprint excludes the keep-out, and the ECO's hold round. Release
 its `--release` run compared its `record` against run 023's figures, because
 it ran before run 026 had written its own, and since release 1.1 `make
 release` refuses to run until the full run's figures are in
-`runs/signoff.csv`. Each builds from its own commit with `make signoff`.
+`runs/signoff.csv`. Each release builds from its own commit: clone the
+repository, check out the commit (2e13b3c, dc02677 or b8e86b2), and run
+`make signoff RUN=NNN` in the clone with an empty `build/`, beside the
+locked limits that `signoff` compares. At b8e86b2 that signs off both
+`slss` and `slss_eco`. `signoff/slss_eco.limits.toml` stays in the tree,
+equal to the locked copy, because the lock check of `slss` compares every
+locked file and release 1.2's commit needs it.
 
 ## Targets and results
 
@@ -144,6 +164,34 @@ the trunk again, which needs the hold round. K4: the two spare flip-flops that
 release 1.2 uses (`busy` and `SEARCH_OVERRUN`) have no scan input and are in
 no chain.
 
+Open for release 1.3, which has no `make signoff` yet (doc/design_review.rst,
+L1 to L4 and M1 to M5):
+
+- The release run, one uninterrupted clean-checkout `make signoff` of the
+  release commit (L1), and with it every routed figure: `equiv` of the
+  revision bits, `electrical`, hold at the fast corner, the clock-wire
+  comparison and every own check on the new database.
+- The clock targets. Run 034's probe of the new tree read an insertion delay
+  of 2.590 ns and a skew of 0.456 ns against 2.45 and 0.45 ns. A capture zone
+  fed by two buffers and a millimetre of wire below the gated buffer, and the
+  two SRAMs fed from it, arrive last, and padding cannot speed them up. Three
+  `rx_fifo` endpoints missed setup by up to 0.439 ns at that probe.
+- The post-route round that routes only its own nets with every other wire
+  held is in `flow/eco.tcl` and `flow/eco_route.sh`, and has not yet been
+  seen to finish on a routed database.
+- The metal revision ties are placed after global placement, not by the
+  floorplan script, because before placement neither the AXI pins nor the
+  read logic have a place.
+- The resets other than the core reset are reported, not planned:
+  `u_reset_axi` 0.694 ns, the core reset of `rx_fifo` 0.758 ns and the raw
+  `rst_core_n` into its input synchroniser 0.798 ns at run 034's probe.
+- The five mutants still survive (L4). The two new assertions fail on
+  hand-made copies with the faults, but the mutant runs read the RTL without
+  assertions. A subframe that exposes the lost path metric bit at the ports
+  exists (the settings of `traceback_start` with noise seed 1297), but the
+  case generator rejects its decode, whose parity has errors, and the bench's
+  twelve runs already take 38.2 of their 40 s, so it is not yet a case.
+
 ## Using the repository
 
 Tools the project needs: the installed `signoff` command (version 1.6d, the
@@ -159,27 +207,22 @@ PDK (`PDK_ROOT`). `build/` holds every result and is not committed.
 | `make coverage` | `signoff run signoff/slss.toml --only lock,coverage` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place`, `make cts`, `make route` | the flow into `build/slss`, to the stage named |
-| `make probe` | global route of the tree database with setup in both modes and the clock report at that stage (`build/slss/probe`) |
+| `make probe` | global route of the tree database with setup in both modes and the clock report at that stage (`build/slss/probe`); fails on overflow and on a clock net over 8 loads |
 | `make layout` | the flow to the routed database and the GDS in `build/slss` |
-| `make layout-parasitics` | the sign-off command's extraction of the routed database (`-D final=build/slss --only parasitics`), which the ECO repairs against |
-| `make eco` | the timing ECO on the routed database into `build/slss_eco`: repair against that extraction, incremental routing, fill and the GDS |
-| `make eco-hold` | the ECO's hold round on the first round's database, against the sign-off command's extraction of it (`build/signoff/eco`), into `build/slss_hold`; sign-off reads its `6_final.odb` and `6_final.gds` |
-| `make final-parasitics` | the sign-off command's extraction of the hold round's database into `build/signoff/final`, which the own checks and the views read |
-| `make signoff RUN=NNN` | `make final-parasitics` and the ECO's extraction (`make eco-final-parasitics`), then the full sign-off runs of `slss` and `slss_eco` side by side (logs in `build/signoff/slss.log` and `build/signoff/slss_eco.log`), with the own checks and the hand-off views of both databases beside them; `RECORD=--record` renews `runs/signoff.csv` |
-| `make release` | the `--release` runs of both levels on the databases of the last `make signoff`, into `build/signoff/release` and `build/signoff/eco_release`, once both runs have passed and written their figures to `runs/signoff.csv` |
-| `make eco-src`, `make eco-synth` | the copy of `rtl/`, `tb/`, `model/`, `tests/cases/` and `design.json` with every patch of `eco/` applied (`build/eco/src`), and its synthesis with the flow's settings (`build/eco/synth`), which is `slss_eco`'s `files.synth` |
-| `make eco-layout` | release 1.1's database (`make eco-hold`) and the copy's synthesis, then the ECO stage (`make eco-route`, `eco/layout.sh`) into `build/eco/layout`: the edit on spare cells, the routing of the touched nets alone, the splice, the router's rule and antenna check on the result, and the flow's final report and GDS |
-| `make eco-bench` | `signoff run signoff/slss_eco.toml --only lock,design,bench` on the patched copy (part of `make ci`) |
-| `make eco-own-checks`, `make eco-views RUN=NNN` | the own checks and the hand-off views of the ECO's database, with the change view (`make eco-view`, `scripts/handoff_eco.tcl`) |
-| `make own-checks` | floorplan, clock figures, gate enables, idle ratio (with the gate-level workload run), reset state, scan shift and the directed bench runs on the final netlist |
+| `make layout-parasitics` | the sign-off command's extraction of the routed database (`-D final=build/slss --only parasitics`), which the post-route round repairs against |
+| `make eco` | the post-route round on the routed database into `build/slss_eco`: repair against that extraction with every clock net and clock cell held, the changed nets routed with every other wire held and spliced back, fill and the GDS; sign-off reads its `6_final.odb` and `6_final.gds` |
+| `make final-parasitics` | the sign-off command's extraction of the round's database into `build/signoff/final`, which the own checks and the views read |
+| `make clock-wires`, `make clock-wires-cases` | every clock net's connections and wires in the routed database against the sign-off database, which must be the same, and the same comparison on a database with the trunk spine's wiring removed, which must fail |
+| `make signoff RUN=NNN` | `make final-parasitics`, then the full sign-off run of `slss` (log in `build/signoff/slss.log`) with the clock-wire comparison, the own checks and the hand-off views beside it; `RECORD=--record` renews `runs/signoff.csv` |
+| `make release` | the `--release` run on the database of the last `make signoff`, into `build/signoff/release`, once that run has passed and written its figures to `runs/signoff.csv` |
+| `make own-checks` | floorplan, clock figures, core reset tree, gate enables, idle ratio (with the gate-level workload run), reset state, scan shift and the directed bench runs on the final netlist |
+| `make reset-report`, `make reset-report-cases`, `make revision-view-cases` | the core reset tree's check on a database (the placed one by default), and the bad inputs that it and the revision view must fail on |
 | `make views VIEWS_RUN=NNN` | the hand-off views of the sign-off database (below) |
 
 `FLOW_CORES` (default 8) sets the flow's threads and `CORES` (default 8) the
 sign-off command's jobs, so that runs repeat with the same counts.
 
-CI (`.ci/run`) installs what it uses and runs `make ci`, which also lays out
-the patched copy and runs `slss_eco`'s lock, design and bench checks on it
-(`make eco-bench`). CI places without
+CI (`.ci/run`) installs what it uses and runs `make ci`. CI places without
 the timing- and routability-driven passes of global placement, which take 10
 of the flow's 12 placement minutes; the checks that it runs on the placed
 database read constraints, taps, macros, pins and chains, which those passes
@@ -193,13 +236,12 @@ copy's bench in a clean clone of commit c9e6e59 passed in 13 min 42 s
 ## Hand-off views
 
 `make views` (part of `make signoff`) writes into `build/slss/views`, from
-the database that sign-off reads and the sign-off command's extraction of it,
-and `make eco-views` writes the same files for release 1.2's database into
-`build/eco/views`, with the change view `slss_eco_change.rst` (each spare
-cell used with its group and site, every net connected, disconnected or
+the database that sign-off reads and the sign-off command's extraction of it.
+Release 1.2's commit also wrote its change view `slss_eco_change.rst` (each
+spare cell used with its group and site, every net connected, disconnected or
 routed again, and the layers whose masks changed). The tables in
-`doc/integration.rst` were last written from run 031's ECO views, release
-1.2's hand-off:
+`doc/integration.rst` were last written from run 031's views of release 1.2,
+and release 1.3's run will write them again:
 
 | file | view |
 |---|---|
@@ -211,6 +253,7 @@ routed again, and the layers whose masks changed). The tables in
 | `slss_func_slow.sdc`, `slss_func_fast.sdc`, `slss_shift_slow.sdc`, `slss_shift_fast.sdc` | the constraints of each mode, self-contained, with the outside latencies written as numbers from the run |
 | `slss_trunk_plan.rst`, `slss_pins.rst`, `slss_axi_offset.rst` | trunk plan, gate sites and latencies; pin map, supply pins and keep-out; the offset that the top may leave between the `clk_core` and `clk_axi` pins |
 | `slss_spares.rst` | spare-cell groups with their clock trees, boxes and cells, and the counts by kind and tree |
+| `slss_revision.rst` | each metal revision bit's tie cell, site, net and load, and the nearest tie of the other level with its distance, for a later metal-only change |
 
 `doc/integration.rst` is what an integrator reads: clocks and the latencies
 that the top balances to, resets, port budgets, the pin map, supplies and the
@@ -221,7 +264,9 @@ limitations.
 
 The RTL (`rtl/`, `design.json`) is frozen at commit 68f5c7b. A later change to
 it needs a reason from a timing or sign-off report, a review finding or a
-failing test, stated in its commit message.
+failing test, stated in its commit message. Release 1.3 changes it for two
+review findings: release 1.2's overrun break (K3) and the revision field of
+`ID` (L2), and adds two assertions for surviving mutants (L4).
 
 ## Documents
 
