@@ -753,11 +753,9 @@ The steps:
 
 #. the state of every instance is noted (master, place, orientation and the
    net on each pin), the plain fill cells are removed while the decap stays
-   (see `Decap and fill`_), and global routing is opened incrementally
-#. ``flow/clock_fanout.tcl`` splits any tree net over the fanout limit of 8
-   into groups of at most 8 by place, each behind an sg13g2_buf_16
-#. ``flow/rx_balance.tcl`` pads the ``clk_rx`` root where it is still short of
-   its target (see Target latencies)
+   (see `Decap and fill`_), and every clock net and clock cell is marked
+   do-not-touch, so that no repair splits, sizes, buffers or moves them. The
+   tree stage has split and balanced the clocks already (see Tree).
 #. ``repair_design`` with a slew and capacitance margin of 20%. It sizes its
    buffers with wire-load estimates on the nets that it changes (EST-0027),
    so sg13g2_buf_1, sg13g2_buf_2 and the delay cells are left out of its
@@ -769,37 +767,32 @@ The steps:
    multiplexer, each routed about 1 mm round an SRAM, at 2.55 to 3.02 ns
    against 2.507. ``flow/slew_buffers.tcl`` then puts an sg13g2_buf_8 beside
    the driver of every net that the extraction shows over 80% of the slew
-   limit (2.006 ns), clock and do-not-touch nets aside. The margin is that of
-   ``repair_design``: the ECO's rerouting loads the nets beside the ones it
-   routes again, and in run 023 two capture multiplexer nets that the
-   extraction of the routed database read at 2.046 and 2.380 ns read 2.595
-   and 2.549 ns in that of the ECO database
+   limit (2.006 ns), clock and do-not-touch nets aside
 #. setup repair with a 0.05 ns margin and hold repair with a 0.05 ns margin
 #. the new and resized cells are legalized with every unchanged cell locked,
-   and the wires are cleared of every net of an instance that is new,
-   removed or changed in any way, clock nets included, and of every net that
-   the flow's detailed router left with a violation. The trunk and zone feed
-   nets are cleared too: with their wires kept, the incremental detailed
-   route ripped up and rerouted eight of these non-default-rule nets without
-   joining them again, and the sign-off extraction of run 019 found them
-   open
-#. global routing closes and antenna diodes go in on the global routes. The
-   antenna repair draws every unrouted net's global route as wires and leaves
-   them while other nets are routed in detail, so those wires are cleared
-   again before the detailed router routes the cleared nets, with up to five
-   antenna rounds
+   and the nets of every instance that is new, removed or changed, and every
+   net that the flow's detailed router left with a violation, lose their
+   wires
+#. ``flow/eco_route.sh`` routes those nets alone, as release 1.2's change
+   was routed: in a session of its own from the DEF, every other net becomes
+   a special net with its wires as special shapes, so that the routers keep
+   clear of it and move none, the changed nets are routed globally and in
+   detail, and their wiring is spliced back into the database. With the
+   trunk's wires kept in the database instead, the incremental detailed
+   route ripped up and rerouted eight non-default-rule trunk and zone feed
+   nets without joining them again (run 019)
 #. plain fill cells go back, and the result is written as ``6_1_fill.odb`` in
-   ``build/slss_eco``, where the flow's final report and GDS steps run
+   ``build/slss_eco``, where the flow's final report and GDS steps run. It is
+   the sign-off database.
 
-The first round routes the trunk and zone feed nets again after its hold
-repair, so the clock arrivals that the repair saw move. On run 027 the
-capture zone feed of SRAM bank 0 came out 0.12 ns slower at the fast corner,
-and three write address pins of the bank missed hold by up to 0.071 ns where
-the repair had left 0.051 ns. The hold round (``make eco-hold``) therefore
-runs ``flow/eco.tcl`` again on the first round's database, against the
-sign-off extraction of that database (``build/signoff/eco``), with
-``ECO_HOLD_ONLY=1``: no clock net is split or balanced and only hold is
-repaired, so the nets that it routes again are its own and the trunk's.
+Up to release 1.2 the round also split clock nets and routed the trunk and
+zone feeds again after its hold repair, so that the arrivals moved (0.12 ns
+on a capture zone feed in run 027) and a second, hold-only round followed.
+With no clock net touched, that round goes. ``make clock-wires`` compares
+every clock net's connections and wires in the routed database with the
+sign-off database and fails on any difference; ``make signoff`` runs it, and
+``make clock-wires-cases`` shows it failing on a database whose trunk spine
+has lost its wiring.
 
 The leftover global-route wires were the cause of the router's stops on pins
 without an access point (DRT-1231) on run 016. Their vias sat on pin centres,
