@@ -231,7 +231,10 @@ of CI's 20 min 16 s in the last timed trial (commit e9eb056), and CI on
 commit 8663fe7 took 23 min 49 s. With the mutants beside the other checks,
 CI on commit bc8f5c1 passed in 18 min 8 s, and `make ci` with the patched
 copy's bench in a clean clone of commit c9e6e59 passed in 13 min 42 s
-(beside other runs on the machine; `.ci/run` itself was not run).
+(beside other runs on the machine; `.ci/run` itself was not run). With release 1.3's placement hooks and the reset and revision cases,
+`make ci` in a clean clone of commit 3cb206a passed in 31 min, beside a
+routing ECO run on 6 threads, over CI's 20-minute aim (`.ci/run` itself was
+not run).
 
 ## Hand-off views
 
