@@ -181,9 +181,18 @@ search metric is 6,720 against the threshold of 8,192.
 ``gen_cases.py`` stops with an error, and writes no ``expected.hex``, when a
 unit model or one of its functions is missing, when an assumption above does
 not decide the outcome, or when a case does not decode as it is meant to
-(wrong ``N_ID_SL`` or payload, unexpected CRC status, a lane more than one
-away from the true offset, or a subframe start more than 3 decimated samples
-from the true one).
+(wrong ``N_ID_SL`` or payload, a received CRC other than the transmitted
+one, unexpected CRC status, a lane more than one away from the true offset,
+or a subframe start more than 3 decimated samples from the true one).
+
+A case can state that its parity decodes with errors. Its received CRC must
+then differ from the transmitted one and its CRC must fail, while every other
+field must still decode as above. ``metric_hold`` is such a case. Its
+subframe is sent with a correct CRC, and near the decoder's limit the
+traceback gives the payload right and some parity bits wrong. The generator
+also requires that bit 13 of the final path metric of state 1 is set and
+that the traceback from the best state with that bit cleared gives other
+bits, so that the case shows a metric bit lost while the trellis holds.
 
 Search overrun
 ==============

@@ -50,6 +50,13 @@ which each sample is taken at the pins. Raw index 0 is the first sample after
 ``ENABLE`` has opened the search and capture regions, or after a reset of the
 receive path with no sample near it, as the model assumes.
 
+The stream-break run, and the resets run from its decode on, replay their
+case many times and start it at line 5,120 of ``rx.hex``. That leaves 128
+decimated samples of noise ahead of the ``stream_break`` subframe and 160
+ahead of ``payload2``, more than the search window. The model gives the same
+beats for both files from that line, with the subframe start 640 lower, and
+the bench moves the expected start by as much.
+
 The AXI4-Lite master drives and samples 1 ns after each ``clk_axi`` edge. In
 normal operation it requires every address and data to be taken on the first
 edge that sees it, every response to rise on the edge after the handshake,
@@ -107,7 +114,8 @@ Runs
        and ``SEARCH_THRESHOLD`` 0x9F27, the highest threshold at which the
        model confirms it (at ``SEARCH_SHIFT`` 0 or 1 nothing is confirmed),
        must decode exactly with the model's candidates. A replay at 0x9F28
-       must leave one candidate, no confirmation and no result.
+       must leave one candidate, no confirmation and no result up to 200
+       decimated samples after the subframe's last sample.
      - AXI4-Lite port, ``ID``, search settings
    * - ``test=offset_high``
      - ``offset_high``, ``low_snr_lane0``
@@ -122,17 +130,22 @@ Runs
        -1 dB subframe whose ID the seventh lane decides (N_ID(1) mod 8 of 6).
      - offset range, R3, R4, detection lanes
    * - ``test=crc_fail``
-     - ``crc_fail``, ``traceback_start``, ``traceback_run_in``
+     - ``crc_fail``, ``traceback_start``, ``traceback_run_in``,
+       ``metric_hold``
      - A result with ``crc_ok`` 0 and ``CRC_FAILED``, taken under random
        ``res_tready``. Then ``CLEAR_STATUS`` and ``CLEAR_COUNTERS``, each with
        a read whose address is taken on the edge of the command's response,
        which must see the effect. The search counters clear with the event
-       counters. Then two subframes whose DMRS and broadcast-channel symbols
-       are 5 dB below the sync symbols, so that the decoder works near its
-       limit, must each decode exactly. In the first the traceback from
+       counters. Then three subframes whose DMRS and broadcast-channel
+       symbols are 5 dB below the sync symbols, so that the decoder works near
+       its limit, must each decode exactly. In the first the traceback from
        state 63 gives other bits than the traceback from the best state, and
-       in the second the traceback has not converged within its run-in.
-     - R11, traceback
+       in the second the traceback has not converged within its run-in. In
+       the third the final path metric of state 1 has bit 13 set, and the
+       traceback from state 1 gives other bits than the traceback from the
+       best state. Its parity decodes with errors, so its result carries the
+       right payload with ``crc_ok`` 0 and sets ``CRC_FAILED``.
+     - R11, traceback, path metrics at the best-state scan
    * - ``test=payload2``
      - ``payload2``, ``low_snr``, ``low_snr_lane3``, ``low_snr_lane7``
      - A second payload on root 26 at 6 dB, then both commands in one write.
@@ -384,9 +397,32 @@ search over each case. None of the cases drops a confirmation.
    * - ``traceback_run_in``
      - 2
      - 14,968
+   * - ``metric_hold``
+     - 2
+     - 17,719
    * - ``search_settings``
      - 2, and 1 at threshold 0x9F28
      - 41,324
+
+Run time
+========
+
+The sign-off tool allows 40 s for all runs together, because the gate-level
+runs and the mutants repeat them. Most of that time goes into decodes, and a
+decode from raw index 0 takes about 1.45 ms of simulated time, 0.4 ms of it
+noise ahead of the subframe. The stream-break run replays its case ten times,
+and the resets run replays its case twice after the resets in mid-traffic.
+Those replays start at line 5,120 (see Testbench), which saves 61,440 raw
+samples or 4.0 ms. The replay of ``search_settings`` at threshold 0x9F28 ends 200
+decimated samples after the subframe's last sample, because a result must
+leave within 192, and no longer runs 200 decimated samples past the end of
+the file. These changes make room for ``metric_hold`` in ``test=crc_fail``.
+The runs then simulate about 10 ms in ``test=stream_break``, about 6 ms
+each in ``test=crc_fail`` and ``test=payload2``, and at most about 4 ms in
+each of the others. On a machine shared with other jobs, at a load average
+of 8 to 10 on 15 cores, the twelve runs took 49 s together in the sign-off
+tool's bench check, against 56 s for the bench before these changes at a
+similar load. They have not been timed on an idle machine.
 
 Not covered
 ===========
@@ -483,8 +519,8 @@ Known mutation survivors
 
 The mutants are drawn from the RTL as Yosys reads it and simulated without
 the design's assertions, so only the ports can catch one. The release 1.3
-bench catches 28 of the 30 drawn over all modules and 17 of the 20 in control
-logic, and five survive. The table gives each fault, where it is drawn, and
+bench catches 29 of the 30 drawn over all modules and 17 of the 20 in control
+logic, and four survive. The table gives each fault, where it is drawn, and
 the test that now holds it or the reason why the ports cannot show it.
 
 .. list-table::
@@ -502,15 +538,15 @@ the test that now holds it or the reason why the ports cannot show it.
        13 of state 1 set the scan takes state 1, and the result changes only
        when the traceback from state 1 gives other bits than the traceback
        from the best state. In the strong cases the bit is set but the
-       traceback converges, and at the decoder's limit the metrics lie near
-       0x4800 to 0x5F00, with the bit clear. No case of the bench has both.
-       A subframe with the settings of ``traceback_start`` and another noise
-       seed has both and decodes its parity with errors. Played as a third
-       decode of ``test=crc_fail``, it matched the model on the RTL and
-       failed on the mutated design (the received CRC), but it is not one of
-       the cases. The assertion ``metric_hold`` in ``decoder.sv`` holds every
-       metric while the trellis neither steps nor clears. A copy of the RTL
-       with the fault failed it in ``test=workload``.
+       traceback converges, and at the decoder's limit the metrics mostly lie
+       near 0x4800 to 0x5F00, with the bit clear. The case ``metric_hold``
+       has both, with 0x61C8 for state 1 against 0x616A for the best state
+       16, and the generator requires both. It is now caught by
+       ``test=crc_fail``, where the mutated design sent the received CRC
+       0xB4FD for the expected 0xB4D2 in the payload beat of that case. The
+       assertion ``metric_hold`` in ``decoder.sv`` also holds every metric
+       while the trellis neither steps nor clears, and a copy of the RTL with
+       the fault failed it in ``test=workload``.
    * - a broadcast-channel column that starts before the store resumed is
        transformed instead of skipped
      - ``demod.sv`` line 219, ``window_skip`` never set

@@ -21,6 +21,10 @@ TAIL = MS // 10
 # decimated samples between the reported and the true start, filter delay included
 TIMING_TOLERANCE = 3
 
+# path metric bit that a case must show lost while the trellis holds
+HELD_STATE = 1
+HELD_BIT = 13
+
 
 @dataclass
 class Case:
@@ -32,6 +36,7 @@ class Case:
     offset_hz: float = 0.0
     gain: complex = 1.0
     crc_mask: int = 0
+    parity_errors: bool = False
     broadcast_db: float = 0.0
     length: int = 0
     window_period: int = receiver.WINDOW_PERIOD
@@ -77,6 +82,12 @@ CASES = [
          sensitive=("run_in",),
          remarks=["the weak broadcast channel puts the decoder near its limit, where the traceback "
                   "has not converged in its run-in"]),
+    Case("metric_hold", 1297, (121,), (6144.5,), 2.0, -1500.0, 0.9 * cmath.exp(-0.6j), broadcast_db=-5.0,
+         parity_errors=True, sensitive=("metric_hold",),
+         remarks=["the weak broadcast channel puts the decoder near its limit, where the final path metric "
+                  "of state 1 has bit 13 set and the traceback from state 1 gives other bits than the "
+                  "traceback from the best state",
+                  "the parity decodes with errors, so the CRC fails although the payload is right"]),
     Case("search_settings", 110, (290,), (5120.75,), 20.0, 7500.0, 3.0 * cmath.exp(0.9j),
          threshold=0x9F27, search_shift=2, sensitive=("settings",),
          remarks=["a strong signal that saturates the search samples at SEARCH_SHIFT 0",
@@ -151,7 +162,13 @@ def check_results(case, payloads, results):
         lane = round(case.offset_hz / 7500) + (receiver.BIN_LANES - 1) // 2
         if result["n_id"] != n_id or result["payload"] != payload:
             faults.append(f"decoded N_ID_SL {result['n_id']} payload 0x{result['payload']:012x}")
-        if result["crc_ok"] != (case.crc_mask == 0):
+        sent = sidelink.to_int(sidelink.attach_crc(payload)[sidelink.PAYLOAD_BITS:]) ^ case.crc_mask
+        received = result["beats"][1] & 0xFFFF
+        if case.parity_errors and received == sent:
+            faults.append("the parity decodes without the errors that the case states")
+        if not case.parity_errors and received != sent:
+            faults.append(f"received CRC 0x{received:04x} differs from the transmitted 0x{sent:04x}")
+        if result["crc_ok"] != (case.crc_mask == 0 and not case.parity_errors):
             faults.append("CRC status differs from the transmitted block")
         if abs(result["lane"] - lane) > 1:
             faults.append(f"lane {result['lane']} for an offset of {case.offset_hz:+.0f} Hz")
@@ -185,6 +202,14 @@ def insensitive(case, result):
         payload_steps = range(2 * decoder.STEPS, 2 * decoder.STEPS + decoder.PAYLOAD_BITS)
         if all(traced[step] == traced[step - decoder.STEPS] for step in payload_steps):
             faults.append("the run-in of the traceback repeats the decided payload bits")
+    if "metric_hold" in case.sensitive:
+        held = list(metrics)
+        held[HELD_STATE] &= ~(1 << HELD_BIT)
+        if not metrics[HELD_STATE] >> HELD_BIT & 1:
+            faults.append(f"bit {HELD_BIT} of the final metric of state {HELD_STATE} is clear")
+        elif decoder.traceback(decisions, decoder.best_state(held)) == decoder.traceback(decisions, best):
+            faults.append(f"without bit {HELD_BIT} of state {HELD_STATE} the traceback gives the bits of the "
+                          f"best state {best}")
     return faults
 
 

@@ -694,9 +694,17 @@ module slss_tb;
     write_register(CTRL, {31'd0, enable});
   endtask
 
+  // Runs that replay a case many times start it at line 5,120, which still
+  // leaves more than a search window of noise ahead of the subframe. The
+  // model gives the same beats from there, with the subframe start 640 lower.
+  localparam int REPLAY_LINE = 5120;
+  int first_line = 0;
+
   task automatic start_stream(input string name);
     load_case(name);
-    stream_position = 0;
+    for (int result = 0; result < expected_results; result++)
+      expected_beats[2 * result][44:21] = expected_beats[2 * result][44:21] - 24'(first_line / 8);
+    stream_position = first_line;
     rx_taken = 0;
     @(posedge clk_rx);
     stream_on = 1'b1;
@@ -973,7 +981,7 @@ module slss_tb;
     payload_beats = 0;
     strobes = 0;
     begin_case("search_settings", 160, 3, 3);
-    wait_raw(case_length + 8 * 200);
+    wait_raw(last_raw(expected_beats[0]) + 1 + 8 * 200);
     if (results != 0 || strobes != 0)
       fail($sformatf("search_settings: %0d results and %0d strobes above the highest threshold", results, strobes));
     expect_live(MODE_ACQUISITION, GATE_SEARCH | GATE_CAPTURE, "search_settings, threshold 0x9F28");
@@ -1069,6 +1077,7 @@ module slss_tb;
       "low_snr_lane6": return {16'd10512, 16'd2};
       "traceback_start": return {16'd12880, 16'd2};
       "traceback_run_in": return {16'd14968, 16'd2};
+      "metric_hold": return {16'd17719, 16'd2};
       "search_settings": return {16'd41324, 16'd2};
       "adjacent": return {16'd21034, 16'd4};
       "mid_period": return {16'd37465, 16'd3};
@@ -1205,11 +1214,15 @@ module slss_tb;
 
   // one subframe decoded and compared whole
   task automatic run_decode(input string name);
+    logic [6:0] sticky;
     begin_case(name, 160, 3, 3);
     decode_one(name, 200000);
     expect_counts(1, 0, 1, 0, 0, 0, name);
     expect_candidates(name, name);
-    expect_sticky(7'(1 << RESULT_SENT), name);
+    sticky = 7'(1 << RESULT_SENT);
+    if (!expected_beats[0][59])
+      sticky = sticky | 7'(1 << CRC_FAILED);
+    expect_sticky(sticky, name);
     if (results != 1 || strobes != 1)
       fail($sformatf("%s: %0d results and %0d strobes, expected one of each", name, results, strobes));
   endtask
@@ -1268,10 +1281,11 @@ module slss_tb;
     expect_sticky(7'd0, "crc_fail after both commands");
     check_last(expected_beats[0], expected_beats[1], "crc_fail, last result after the commands");
 
-    // two subframes near the decoder's limit
+    // three subframes near the decoder's limit, the last with its parity decoded wrong
     ready_mode = READY_ALWAYS;
     run_after_restart("traceback_start");
     run_after_restart("traceback_run_in");
+    run_after_restart("metric_hold");
   endtask
 
   // two subframes back to back
@@ -1358,6 +1372,7 @@ module slss_tb;
     logic [31:0] status;
     int unsigned end_raw;
 
+    first_line = REPLAY_LINE;
     begin_case("stream_break", 160, 3, 3);
     end_raw = last_raw(expected_beats[0]);
 
@@ -1569,9 +1584,9 @@ module slss_tb;
   task automatic replay_in_stream(input string name, output int unsigned base);
     load_case(name);
     wait_phase(7);
-    stream_position = 0;
+    stream_position = first_line;
     base = rx_taken + 1;
-    expected_beats[0][44:21] = expected_beats[0][44:21] + 24'(base / 8);
+    expected_beats[0][44:21] = expected_beats[0][44:21] + 24'(base / 8) - 24'(first_line / 8);
     $display("%s: replayed from raw sample %0d", name, base);
   endtask
 
@@ -2162,6 +2177,7 @@ module slss_tb;
 
     // a decode from a clean start of the raw count
     quiet_rx_restart();
+    first_line = REPLAY_LINE;
     start_stream("payload2");
     decode_one("resets, payload2", 200000);
     expect_counts(1, 0, 1, 0, 0, 0, "resets, after the decode");
