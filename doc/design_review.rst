@@ -653,14 +653,17 @@ is the development probe of release 1.3's tree.
      - ``scripts/reset_report.tcl``, which fails on a pin over 0.5 ns and on
        the cases of ``tests/cases/reset``: 0.13 to 0.28 ns at the global
        route of a tree database of release 1.3's RTL, against 0.60 to
-       1.15 ns for release 1.1's. The sign-off database's figures are open
+       1.15 ns for release 1.1's, and 0.136 to 0.233 ns on run 035's routed
+       and extracted database. The sign-off database's figures are open
        until the release run.
    * - L4
      - Five mutants survive, and at least two look reachable.
      - minor
      - A better test for each survivor that an input can expose
        (doc/verification.rst, Known mutation survivors).
-     - ``mutants`` of the bench as landed (doc/verification.rst).
+     - ``mutants`` of the bench as landed (doc/verification.rst): the case
+       ``metric_hold`` in ``test=crc_fail`` catches the lost path-metric
+       bit, so 29 of 30 and 17 of 20 are caught and four survive.
    * - M1
      - The ungated branch spans the die on its own registers, so keeping
        spares off it changes nothing, and the 800 um detour to the
@@ -671,7 +674,9 @@ is the development probe of release 1.3's tree.
      - Run 032: with the ungated spares cut, release 1.1's ungated tree still
        spans 3,069 um and its latest sink moves from 2.438 to 2.496 ns.
        Run 033: seven subtrees, the widest 1,641 um, skew 0.342 ns at the
-       probe. The routed figure is open until the release run.
+       probe. Run 035, routed and extracted: eight subtrees, the widest
+       1,548 um, skew 0.386 ns. The sign-off database's figure is open until
+       the release run.
    * - M2
      - Forbidding the post-route round's reroute of the trunk brings back
        run 019's open trunk nets, and keeping it moves arrivals after hold
@@ -689,7 +694,8 @@ is the development probe of release 1.3's tree.
      - ``flow/clock_fanout.tcl`` clones such a driver at the tree stage,
        before the balance, and the probe fails on a clock net over 8 loads.
      - Run 032: 8 nets over 8 loads in release 1.1's tree. Run 033: none,
-       after nine drivers were cloned. ``electrical`` on release 1.3's
+       after nine drivers were cloned. Run 035: none of 2,280 clock nets on
+       the routed database. ``electrical`` on release 1.3's sign-off
        database is open until its run.
    * - M4
      - An insertion target of 2.4 ns rests on a margin that no step
@@ -698,8 +704,9 @@ is the development probe of release 1.3's tree.
      - The target is 2.45 ns with the 5% derate, and the run record names
        the tree that sets the balance target.
      - Run 033 names ``clk_demod_tree`` (2.429 ns at the tree stage's
-       global route); the probe read 2.555 ns, and the routed figure is
-       open until the release run.
+       global route); the probe read 2.555 ns. Run 035 names the same tree
+       (2.410 ns) and reads 2.399 ns on the routed and extracted database.
+       The sign-off database's figure is open until the release run.
    * - M5
      - ``make ci`` applies release 1.2's patches to a copy, which no longer
        apply once the sources hold the change.

@@ -21,9 +21,10 @@ tie cells and reads 0x534C_0205 (doc/interface.rst). The tree stage splits
 the ungated branch into subtrees by place, splits every clock net over 8
 loads by cloning its driver, and pads every tree root with global-route
 parasitics, and a planned buffer tree distributes the core reset (doc/flow.rst,
-Clock tree). Run 033's probe of the new tree read a `clk_core` skew of 0.342 ns
-and an insertion delay of 2.555 ns, against 0.591 and 2.633 ns for release
-1.1's tree (run 032), and the release's own targets are 0.45 and 2.45 ns on
+Clock tree). On run 035's routed database, extracted by the sign-off command
+before the post-route round, the `clk_core` skew is 0.386 ns and the
+insertion delay 2.399 ns, against 0.542 and 2.476 ns for release 1.1's
+routed tree (run 032), and the release's own targets are 0.45 and 2.45 ns on
 the sign-off database. No `make signoff` of release 1.3 has run, so every
 figure in the table below is still release 1.2's.
 
@@ -171,11 +172,18 @@ L1 to L4 and M1 to M5):
   release commit (L1), and with it every routed figure: `equiv` of the
   revision bits, `electrical`, hold at the fast corner, the clock-wire
   comparison and every own check on the new database.
-- The clock targets. Run 034's probe of the new tree read an insertion delay
-  of 2.590 ns and a skew of 0.456 ns against 2.45 and 0.45 ns. A capture zone
-  fed by two buffers and a millimetre of wire below the gated buffer, and the
-  two SRAMs fed from it, arrive last, and padding cannot speed them up. Three
-  `rx_fifo` endpoints missed setup by up to 0.439 ns at that probe.
+- The clock targets on the sign-off database. Run 034's probe of the new
+  tree read an insertion delay of 2.590 ns and a skew of 0.456 ns, with a
+  capture zone last. The same database, routed and extracted by the sign-off
+  command in run 035, reads 2.399 and 0.386 ns (targets 2.45 and 0.45 ns),
+  a gate window of 62 ps, a `clk_rx` skew of 0.075 ns and no clock net over 8
+  loads. The `rx_fifo` paths that missed setup at the probe have 1.07 ns of
+  slack there. The post-route round holds every clock net, so these figures
+  should carry over, but the sign-off database has not been built.
+- Run 035's routed database misses setup by 0.183 ns at 16 decoder
+  registers and has 27 slew misses (five of them at SRAM pins) and 3
+  capacitance misses at the slow corner, which are the post-route round's
+  work.
 - The post-route round that routes only its own nets with every other wire
   held is in `flow/eco.tcl` and `flow/eco_route.sh`, and has not yet been
   seen to finish on a routed database.
@@ -183,14 +191,18 @@ L1 to L4 and M1 to M5):
   floorplan script, because before placement neither the AXI pins nor the
   read logic have a place.
 - The resets other than the core reset are reported, not planned:
-  `u_reset_axi` 0.694 ns, the core reset of `rx_fifo` 0.758 ns and the raw
-  `rst_core_n` into its input synchroniser 0.798 ns at run 034's probe.
-- The five mutants still survive (L4). The two new assertions fail on
-  hand-made copies with the faults, but the mutant runs read the RTL without
-  assertions. A subframe that exposes the lost path metric bit at the ports
-  exists (the settings of `traceback_start` with noise seed 1297), but the
-  case generator rejects its decode, whose parity has errors, and the bench's
-  twelve runs already take 38.2 of their 40 s, so it is not yet a case.
+  `u_reset_axi` 0.768 ns, the core reset of `rx_fifo` 0.635 ns and the raw
+  `rst_core_n` into its input synchroniser 0.747 ns on run 035's routed
+  database.
+- Four mutants survive (L4). The case `metric_hold` (the settings of
+  `traceback_start` with noise seed 1297, whose parity decodes with errors)
+  now catches the lost path-metric bit in `test=crc_fail`, for 29 of 30 and
+  17 of 20. The two assertions fail on hand-made copies with their faults,
+  but the mutant runs read the RTL without assertions. To make room in the
+  bench's 40 s, the stream-break and resets runs replay their cases from line
+  5,120; that the model gives the same beats from there was run once by hand
+  and is not a check of the generator. The bench's runs took 49 s at a load
+  average of 8 to 10 and have not been timed on an idle machine.
 
 ## Using the repository
 
