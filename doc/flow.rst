@@ -769,10 +769,16 @@ The steps:
    the driver of every net that the extraction shows over 80% of the slew
    limit (2.006 ns), clock and do-not-touch nets aside
 #. setup repair with a 0.05 ns margin and hold repair with a 0.05 ns margin
-#. the new and resized cells are legalized with every unchanged cell locked,
-   and the nets of every instance that is new, removed or changed, and every
-   net that the flow's detailed router left with a violation, lose their
-   wires
+#. the new and resized cells are legalized with every unchanged cell locked.
+   A new cell that lands where fill stood lies under wires routed over the
+   fill, and its pins can then be reached only through them, so each new
+   cell under a Metal1 or Metal2 wire is moved to free sites: blockages
+   cover the sites under such wires in a window round it, 10 um at first and
+   twice as wide in each pass, and the cells are legalized again, in up to
+   eight passes. A resized cell stays where it is, unless a clock wire lies
+   over it. The nets of every instance that is new, removed or changed, and
+   every net that the flow's detailed router left with a violation, lose
+   their wires
 #. ``flow/eco_route.sh`` routes those nets alone, as release 1.2's change
    was routed: in a session of its own from the DEF, every other net becomes
    a special net with its wires as special shapes, so that the routers keep
@@ -780,7 +786,22 @@ The steps:
    detail, and their wiring is spliced back into the database. With the
    trunk's wires kept in the database instead, the incremental detailed
    route ripped up and rerouted eight non-default-rule trunk and zone feed
-   nets without joining them again (run 019)
+   nets without joining them again (run 019). A few other nets are routed
+   again with the changed ones, clock nets never: those with Metal1 or Via1
+   over a resized or moved cell, and those with a shape within one Metal2
+   pitch (0.48 um) of a changed pin. Cells more than 20 um from every
+   routed net's guide leave the session, which cut the router's pin access
+   from 7 to 3 minutes. Diodes go in on the global routes, and again after
+   detailed routing on a net still over an antenna ratio. The router stops
+   after its fourth pass, since the stubborn-tile pass that follows took 20
+   minutes in a trial
+#. the spliced database is checked whole (``drt::check_drc`` and
+   ``check_antennas``). A fault that names a changed net or cell fails the
+   round. The held nets that it names are routed again in the next round,
+   and where it names a clock or supply net, a blockage keeps the new wiring
+   off that place. Up to three rounds run, and faults left after the third
+   stop the flow. Faults of held nets alone, such as the spacing of the
+   trunk's wide wires, which the design-rule decks pass, are listed
 #. plain fill cells go back, and the result is written as ``6_1_fill.odb`` in
    ``build/slss_eco``, where the flow's final report and GDS steps run. It is
    the sign-off database.

@@ -160,9 +160,6 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-source $::env(FASTROUTE_TCL)
-source flow/global_route.tcl
-global_route -start_incremental
 
 # The hold round (ECO_HOLD_ONLY) repairs hold alone on the first round's database, against
 # that database's sign-off extraction.
@@ -259,13 +256,13 @@ proc check_clock_nets { block touched } {
   }
   dict for {name pins} $::clock_pins {
     set net [$block findNet $name]
-    if { $net eq "NULL" || [net_pins $net] ne $pins } {
+    if { $net eq "NULL" || [net_pins $net] ne $pins || ([llength $pins] > 1 && [$net getWire] eq "NULL") } {
       lappend changes $name
     }
   }
   set changes [lsort -unique $changes]
   if { [llength $changes] > 0 } {
-    error "eco: the repair changed [llength $changes] clock nets: [lrange $changes 0 9]"
+    error "eco: [llength $changes] clock nets changed or lost their wiring: [lrange $changes 0 9]"
   }
 }
 
@@ -294,17 +291,12 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 check_clock_nets $block $touched
-puts "eco: [llength [lsort -unique $touched]] nets changed, [clear_wires $block $touched] routed nets cleared"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Diodes go in on the global routes, since a diode placed after routing would need a site
-# among routed Metal1. The antenna check draws the global routes of the unrouted nets as
-# wires and leaves them, so they are cleared again with the nets of the diodes.
-repair_antennas -ratio_margin 30
-lappend touched {*}[changed_nets $block $before]
 set touched [lsort -unique $touched]
-check_clock_nets $block $touched
-puts "eco: [clear_wires $block $touched] wires drawn from global routes cleared"
+puts "eco: [llength $touched] nets changed, [clear_wires $block $touched] routed nets cleared"
+
+# Global routing stays out of this session. Its incremental end cleared the wiring of
+# untouched nets beside the new cells, a clock leaf among them, and the antenna repair
+# then drew global routes in their place.
 
 # Shapes on Metal1 and Metal2, and vias from them, as {xMin yMin xMax yMax}
 proc low_shapes { wire } {
@@ -333,45 +325,137 @@ proc low_shapes { wire } {
   return $boxes
 }
 
-# new cells under clock wires moved
-# A cell placed where fill stood can lie under a clock wire that was routed over the fill,
-# and its pins can then be reached only through that wire, which stays. Each such cell is
-# moved off a placement blockage drawn over it, until none is left under a clock wire.
-set blockages {}
-for { set pass 1 } { $pass <= 6 } { incr pass } {
-  set cells [placed_changes $block $before]
-  set under {}
-  foreach name [dict keys $clock_nets] {
-    set wire [[$block findNet $name] getWire]
-    if { $wire eq "NULL" } {
-      continue
-    }
-    foreach box [low_shapes $wire] {
-      lassign $box x1 y1 x2 y2
-      foreach cell [dict keys $cells] {
-        set bbox [[$block findInst $cell] getBBox]
-        if { $x2 > [$bbox xMin] && $x1 < [$bbox xMax] && $y2 > [$bbox yMin] && $y1 < [$bbox yMax] } {
-          dict set under $cell $name
+# Boxes of the binned shapes that overlap x1 to x2 (widened by margin) and y1 to y2
+proc shapes_over { bins x1 y1 x2 y2 margin } {
+  set bin $::low_bin
+  set found {}
+  for { set x [expr { ($x1 - $margin) / $bin }] } { $x <= ($x2 + $margin) / $bin } { incr x } {
+    for { set y [expr { $y1 / $bin }] } { $y <= $y2 / $bin } { incr y } {
+      if { ![dict exists $bins $x,$y] } {
+        continue
+      }
+      foreach box [dict get $bins $x,$y] {
+        lassign $box bx1 by1 bx2 by2
+        if { $bx2 > $x1 - $margin && $bx1 < $x2 + $margin && $by2 > $y1 && $by1 < $y2 } {
+          lappend found $box
         }
       }
     }
   }
-  if { [dict size $under] == 0 } {
+  return [lsort -unique $found]
+}
+
+# new cells off every wire
+# A new cell placed where fill stood lies under the wires that were routed over the fill,
+# its pins can be reached only through them, and every net over it would have to be routed
+# again round it. Each such cell is moved to free sites by blockages over the sites that
+# low wires cover in a window round it, 10 um at first and twice as wide in each pass.
+# Resized cells stay, unless a clock wire lies over one: in a trial a resized nand2_2 had
+# its new pin under a clock leaf's Metal2, and neither a blockage nor a new route of its
+# net took the short away. Such a cell is moved as a new cell is.
+set start [clock seconds]
+set dbu [$block getDbUnitsPerMicron]
+set low_bin [expr { 10 * $dbu }]
+set low_bins {}
+set clock_bins {}
+set low_count 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net isSpecial] || $wire eq "NULL" } {
+    continue
+  }
+  set clock [dict exists $clock_nets [$net getName]]
+  foreach box [low_shapes $wire] {
+    lassign $box x1 y1 x2 y2
+    for { set x [expr { $x1 / $low_bin }] } { $x <= $x2 / $low_bin } { incr x } {
+      for { set y [expr { $y1 / $low_bin }] } { $y <= $y2 / $low_bin } { incr y } {
+        dict lappend low_bins $x,$y $box
+        if { $clock } {
+          dict lappend clock_bins $x,$y $box
+        }
+      }
+    }
+    incr low_count
+  }
+}
+puts "eco: $low_count Metal1 and Metal2 shapes read in [expr { [clock seconds] - $start }] s"
+
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set rows [$box yMin] [$box yMax]
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] && ![[$inst getMaster] isFiller] } {
+    lappend new_cells $inst
+  }
+}
+# Metal1 spacing is 0.18 um, so a wire that ends closer than 0.2 um beside a cell counts.
+set side [expr { $dbu / 5 }]
+dict for {name -} [placed_changes $block $before] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  if { [dict exists $before $name] && [llength [shapes_over $clock_bins [$box xMin] [$box yMin] [$box xMax] [$box yMax] $side]] > 0 } {
+    puts "eco: $name, resized or moved, lies under a clock wire and is moved"
+    lappend new_cells $inst
+  }
+}
+
+set blockages {}
+for { set pass 1 } { $pass <= 8 } { incr pass } {
+  set covered {}
+  foreach inst $new_cells {
+    set box [$inst getBBox]
+    set over [shapes_over $low_bins [$box xMin] [$box yMin] [$box xMax] [$box yMax] $side]
+    if { [llength $over] > 0 } {
+      dict set covered [$inst getName] [llength $over]
+    }
+  }
+  if { [dict size $covered] == 0 } {
     break
   }
-  puts "eco: pass $pass, [dict size $under] new or moved cells under clock wires: $under"
-  if { $pass == 6 } {
-    error "eco: [dict size $under] cells remain under clock wires"
+  puts "eco: pass $pass, [dict size $covered] of [llength $new_cells] new cells under wires: $covered"
+  if { $pass == 8 } {
+    error "eco: [dict size $covered] new cells remain under wires"
   }
-  dict for {cell -} $under {
-    set bbox [[$block findInst $cell] getBBox]
-    lappend blockages [odb::dbBlockage_create $block [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+  set reach [expr { 10 * (1 << ($pass - 1)) * $dbu }]
+  dict for {name -} $covered {
+    set box [[$block findInst $name] getBBox]
+    set wx1 [expr { [$box xMin] - $reach }]
+    set wx2 [expr { [$box xMax] + $reach }]
+    set wy1 [expr { [$box yMin] - $reach / 2 }]
+    set wy2 [expr { [$box yMax] + $reach / 2 }]
+    dict for {ry1 ry2} $rows {
+      if { $ry2 <= $wy1 || $ry1 >= $wy2 } {
+        continue
+      }
+      set spans {}
+      foreach shape [shapes_over $low_bins $wx1 $ry1 $wx2 $ry2 $side] {
+        lassign $shape sx1 - sx2 -
+        lappend spans [list [expr { max($sx1 - $side, $wx1) }] [expr { min($sx2 + $side, $wx2) }]]
+      }
+      set merged {}
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span sx1 sx2
+        if { [llength $merged] > 0 && $sx1 <= [lindex $merged end 1] } {
+          lset merged end 1 [expr { max($sx2, [lindex $merged end 1]) }]
+        } else {
+          lappend merged $span
+        }
+      }
+      foreach span $merged {
+        lassign $span sx1 sx2
+        lappend blockages [odb::dbBlockage_create $block $sx1 $ry1 $sx2 $ry2]
+      }
+    }
   }
-  legalize $block $under
+  legalize $block $covered
 }
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
+puts "eco: new cells clear of wires after [expr { $pass - 1 }] passes, [llength $blockages] blockages, [expr { [clock seconds] - $start }] s"
 check_placement -verbose
 lappend touched {*}[changed_nets $block $before]
 set touched [lsort -unique $touched]
@@ -379,15 +463,34 @@ check_clock_nets $block $touched
 clear_wires $block $touched
 
 # changed cells for flow/held_route.py and flow/splice_faults.py: new, resized or moved
-# (placed), or with a pin on another net (pins)
+# (placed), or with pins on other nets (pins, with the names of those pins)
 set placed [placed_changes $block $before]
 set cells [open $eco_work/changed_cells.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    if { ![[$inst getMaster] isFiller] } {
+      puts $cells "$name new"
+    }
+    continue
+  }
+  set old [dict get $before $name]
   if { [dict exists $placed $name] } {
     puts $cells "$name placed"
-  } elseif { [dict exists $before $name] && [dict get $before $name] ne [instance_state $inst] } {
-    puts $cells "$name pins"
+  } elseif { $old ne [instance_state $inst] } {
+    set old_pins [dict create {*}[lrange $old 4 end]]
+    set pins {}
+    foreach {pin net} [lrange [instance_state $inst] 4 end] {
+      if { ![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net } {
+        lappend pins $pin
+      }
+    }
+    dict for {pin net} $old_pins {
+      if { [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL" } {
+        lappend pins $pin
+      }
+    }
+    puts $cells "$name pins [join [lsort -unique $pins]]"
   }
 }
 close $cells
@@ -398,15 +501,18 @@ foreach name $touched {
   }
 }
 close $file
+set file [open $eco_work/fill_cells.txt w]
+puts $file $::env(FILL_CELLS)
+close $file
 set file [open $eco_work/clock_nets.txt w]
 puts $file [join [lsort [dict keys $clock_nets]] "\n"]
 close $file
 puts "eco: [llength $touched] nets to route, [dict size $placed] cells placed"
 
 # global_connect skips a cell marked do not touch, and run 018's zone roots were left
-# without supplies that way, so those cells are freed for it.
+# without supplies that way, so those cells are freed for it. Plain fill goes in after
+# the splice, so that the routing session can place diodes.
 source flow/rail_trim.tcl
-filler_placement $::env(FILL_CELLS)
 set kept {}
 foreach inst [$block getInsts] {
   if { [$inst isDoNotTouch] } {

@@ -15,13 +15,17 @@ for file in edited.odb edited.def edited.sdc touched.txt changed_cells.txt clock
 done
 export ECO_WORK ECO_RESULTS ECO_LEFS ECO_THREADS
 python="openroad -python -exit -no_init -threads $ECO_THREADS"
-rm -f "$ECO_WORK/blockages.json"
+rm -f "$ECO_WORK/blockages.json" "$ECO_WORK/released.txt"
 
 for round in 1 2 3; do
+  export ECO_ROUND=$round
+  SECONDS=0
   log=$ECO_LOGS/7_2_held_route_$round.log
   $python flow/held_route.py > "$log" 2>&1 || { tail -20 "$log"; fail "routing, round $round"; }
   grep "^held_route:" "$log"
+  echo "eco_route: round $round, routing took $((SECONDS / 60)) min"
 
+  SECONDS=0
   log=$ECO_LOGS/7_3_splice_$round.log
   $python flow/splice.py > "$log" 2>&1 || { tail -20 "$log"; fail "splice, round $round"; }
   grep "^splice:" "$log"
@@ -29,10 +33,15 @@ for round in 1 2 3; do
   log=$ECO_LOGS/7_4_splice_check_$round.log
   ECO_CHECK_DB=$ECO_RESULTS/6_1_fill.odb openroad -exit -no_init -threads "$ECO_THREADS" flow/splice_check.tcl \
     > "$log" 2>&1 || { tail -20 "$log"; fail "check, round $round"; }
-  if python3 flow/splice_faults.py "$ECO_WORK" | tee "$ECO_LOGS/7_5_splice_faults_$round.log"; then
+  python3 flow/splice_faults.py "$ECO_WORK" > "$ECO_LOGS/7_5_splice_faults_$round.log"
+  status=$?
+  cat "$ECO_LOGS/7_5_splice_faults_$round.log"
+  echo "eco_route: round $round, splice and check took $((SECONDS / 60)) min"
+  if [ $status -eq 0 ]; then
     echo "eco_route: round $round is clean"
     exit 0
   fi
+  [ $status -eq 1 ] || fail "the check of round $round could not be read"
 done
 rm -f "$ECO_RESULTS/6_1_fill.odb"
 fail "faults remain after round 3"

@@ -51,40 +51,74 @@ def wire_shape(shape):
     return layer, layer.getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
 
 
-# changed cells on a grid of 10 um bins
-# A cell that the round placed or connected anew lies under wires that were routed with
-# the old cells, and its pins can be reached only through them: held, they left shorts at
-# the pins of the new cells. Every other net with a Metal1 or Metal2 shape over such a cell
-# is routed again, unless it carries a clock (flow/eco.tcl moves new cells off clock wires).
+# boxes round the changed cells on a grid of 10 um bins
+# A net with a shape in such a box is routed again with the changed nets, unless it carries
+# a clock. A new cell counts every Metal1 and Metal2 shape over it and within 0.2 um beside
+# it (flow/eco.tcl places new cells clear of them, so none should be left). A resized or
+# moved cell counts Metal1 and Via1 over its footprint, whose wires it may now short, and
+# shapes within one Metal2 pitch of its pins, which can block their access. A cell that
+# only has pins on other nets counts shapes within that pitch of those pins.
 dbu = block.getDbUnitsPerMicron()
 bin_size = 10 * dbu
-margin = dbu // 4
+side = dbu // 5
+pitch = round(0.48 * dbu)
 bins = {}
+
+
+def add_box(kind, layers, x1, y1, x2, y2):
+    for x in range(x1 // bin_size, x2 // bin_size + 1):
+        for y in range(y1 // bin_size, y2 // bin_size + 1):
+            bins.setdefault((x, y), []).append((kind, layers, x1, y1, x2, y2))
+
+
 for line in open(os.path.join(work, "changed_cells.txt")):
-    if not line.strip():
+    fields = line.split()
+    if not fields:
         continue
-    cell = block.findInst(line.split()[0])
+    cell = block.findInst(fields[0])
     if cell is None:
-        fail(f"changed cell {line.split()[0]} is not in the DEF")
+        fail(f"changed cell {fields[0]} is not in the DEF")
     box = cell.getBBox()
-    area = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
-    for x in range(area[0] // bin_size, area[2] // bin_size + 1):
-        for y in range(area[1] // bin_size, area[3] // bin_size + 1):
-            bins.setdefault((x, y), []).append(area)
+    if fields[1] == "new":
+        add_box("new", ("Metal1", "Metal2"), box.xMin() - side, box.yMin(), box.xMax() + side, box.yMax())
+        continue
+    if fields[1] == "placed":
+        add_box("placed", ("Metal1",), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        pins = [term for term in cell.getITerms() if term.getNet() is not None and not term.getNet().isSpecial()]
+    else:
+        pins = [cell.findITerm(name) for name in fields[2:]]
+    for term in pins:
+        if term is None:
+            fail(f"a pin of {fields[0]} is not in the DEF")
+        pin_box = term.getBBox()
+        add_box(fields[1], ("Metal1", "Metal2"), pin_box.xMin() - pitch, pin_box.yMin() - pitch,
+                pin_box.xMax() + pitch, pin_box.yMax() + pitch)
 clock_nets = {line.strip() for line in open(os.path.join(work, "clock_nets.txt")) if line.strip()}
 
 
-def over_changed_cell(piece):
+def changed_cell_under(piece):
     _, bottom, x_min, y_min, x_max, y_max = piece
-    if bottom not in ("Metal1", "Metal2"):
-        return False
     for x in range(x_min // bin_size, x_max // bin_size + 1):
         for y in range(y_min // bin_size, y_max // bin_size + 1):
-            for x1, y1, x2, y2 in bins.get((x, y), ()):
-                if x_max > x1 and x_min < x2 and y_max > y1 and y_min < y2:
-                    return True
-    return False
+            for kind, layers, x1, y1, x2, y2 in bins.get((x, y), ()):
+                if bottom in layers and x_max > x1 and x_min < x2 and y_max > y1 and y_min < y2:
+                    return kind
+    return None
 
+
+# held nets named in the faults of earlier rounds, routed again
+released = set()
+released_file = os.path.join(work, "released.txt")
+if os.path.exists(released_file):
+    released = {line.strip() for line in open(released_file) if line.strip()}
+    for name in released:
+        if block.findNet(name) is None or name in clock_nets:
+            fail(f"released net {name} is not a non-clock net of the DEF")
+
+
+# supply nets, which flow/splice_faults.py blocks as it blocks clock nets
+with open(os.path.join(work, "supply_nets.txt"), "w") as out:
+    out.write("".join(net.getName() + "\n" for net in block.getNets() if net.isSpecial()))
 
 # every other net held as special shapes
 # Patches are not returned by the path iterator, so they are read from the wire's own
@@ -94,11 +128,14 @@ held = 0
 shapes = 0
 patches = 0
 neighbours = []
+reasons = {}
 for held_net in block.getNets():
     if held_net.isSpecial() or held_net.getName() in names:
         continue
     wire = held_net.getWire()
     if wire is None:
+        if held_net.getITermCount() + held_net.getBTermCount() > 1:
+            fail(f"{held_net.getName()} is neither routed nor changed")
         continue
     pieces = []
     paths = odb.dbWirePathItr()
@@ -108,9 +145,13 @@ for held_net in block.getNets():
     while paths.getNextPath(path):
         while paths.getNextShape(piece):
             pieces.append(wire_shape(piece.shape))
-    if held_net.getName() not in clock_nets and any(over_changed_cell(shape) for shape in pieces):
+    reason = "released" if held_net.getName() in released else None
+    if reason is None and held_net.getName() not in clock_nets:
+        reason = next((kind for kind in map(changed_cell_under, pieces) if kind), None)
+    if reason:
         odb.dbWire_destroy(wire)
         neighbours.append(held_net.getName())
+        reasons[reason] = reasons.get(reason, 0) + 1
         continue
     special = odb.dbSWire_create(held_net, "ROUTED")
     for shape, bottom, x_min, y_min, x_max, y_max in pieces:
@@ -145,7 +186,9 @@ names.update(neighbours)
 with open(os.path.join(work, "neighbours.txt"), "w") as out:
     out.write("".join(name + "\n" for name in sorted(neighbours)))
 print(f"held_route: {held} nets held as {shapes} special shapes ({patches} patches) in {time.time() - start:.0f} s, "
-      f"{len(neighbours)} nets over changed cells routed again")
+      f"{len(neighbours)} held nets routed again ({reasons.get('new', 0)} over new cells, "
+      f"{reasons.get('placed', 0)} over resized or moved cells, {reasons.get('pins', 0)} at pins on other nets, "
+      f"{reasons.get('released', 0)} released by earlier faults)")
 
 # blockages from earlier rounds
 # A fault that flow/splice_check.tcl found in the spliced database, and that the held
@@ -166,15 +209,72 @@ design.evalTclString("set_global_routing_layer_adjustment Metal3 0.5")
 design.evalTclString("set_global_routing_layer_adjustment Metal4-Metal5 0.15")
 design.evalTclString(f"global_route -congestion_report_file {work}/congestion.rpt -verbose")
 
-# A diode would need a site among placed cells and routed Metal1, so a net over an antenna
-# ratio gets layer jumpers in its global route instead.
-design.evalTclString("repair_antennas -jumper_only -ratio_margin 50")
+# Antennas are repaired on the global routes, by layer jumpers and then diodes, with a margin
+# of 50%. Diodes added after detailed routing needed a second detailed_route, which took
+# the router's faults from 49 to 95 and ran a stubborn-tile pass. The plain fill goes in
+# after the splice, so the rows have room for the diodes.
+# Every other cell is locked for the diodes' legalization, which otherwise stopped on a
+# trunk buffer that it could not place (DPL-0017).
+cells_before = {cell.getName() for cell in block.getInsts()}
+locked = [cell for cell in block.getInsts() if cell.getPlacementStatus() == "PLACED"]
+for cell in locked:
+    cell.setPlacementStatus("LOCKED")
+design.evalTclString("repair_antennas -ratio_margin 50")
+for cell in locked:
+    cell.setPlacementStatus("PLACED")
 
-# The faults against held shapes below stop falling after about six passes, so the
-# router stops after 8, not 64.
-design.evalTclString(f"detailed_route -output_drc {work}/route_drc.rpt -or_seed 1 -verbose 1 -droute_end_iter 8")
+# Cells more than 20 um from every guide of the routed nets are left out of this session,
+# because pin access of every cell took 7 minutes of each detailed_route call. The wiring
+# alone goes back, so the database keeps them.
+reach = 20 * dbu
+near = set()
+for name in names:
+    for guide in block.findNet(name).getGuides():
+        box = guide.getBox()
+        for x in range((box.xMin() - reach) // bin_size, (box.xMax() + reach) // bin_size + 1):
+            for y in range((box.yMin() - reach) // bin_size, (box.yMax() + reach) // bin_size + 1):
+                near.add((x, y))
+cells_total = 0
+far = []
+for cell in block.getInsts():
+    cells_total += 1
+    if any(term.getNet() is not None and term.getNet().getName() in names for term in cell.getITerms()):
+        continue
+    box = cell.getBBox()
+    if not any((x, y) in near for x in range(box.xMin() // bin_size, box.xMax() // bin_size + 1)
+               for y in range(box.yMin() // bin_size, box.yMax() // bin_size + 1)):
+        far.append(cell)
+for cell in far:
+    odb.dbInst_destroy(cell)
+print(f"held_route: {len(far)} of {cells_total} cells far from the guides left out of the session")
+
+# The faults against held shapes stop falling after the fourth pass, and a stubborn-tile
+# pass, which took 20 minutes, follows any pass from the fifth on that does not lower
+# them, so the router stops after the fifth pass, not 64.
+# Each round routes with a seed of its own.
+seed = int(os.environ.get("ECO_ROUND", "1"))
+route_command = f"detailed_route -output_drc {work}/route_drc.rpt -or_seed {seed} -verbose 1 -droute_end_iter 4"
+design.evalTclString(route_command)
+
+# A net still over an antenna ratio gets a diode and a second detailed_route.
+if int(design.evalTclString("check_antennas") or 0) > 0:
+    for cell in block.getInsts():
+        if cell.getPlacementStatus() == "PLACED":
+            cell.setPlacementStatus("LOCKED")
+    design.evalTclString("repair_antennas")
+    design.evalTclString(route_command)
 design.evalTclString(f"check_antennas -report_file {work}/antennas.rpt")
-print(f"held_route: routing took {time.time() - start:.0f} s")
+diodes = []
+for cell in block.getInsts():
+    if cell.getName() in cells_before:
+        continue
+    x, y = cell.getLocation()
+    diodes.append({"name": cell.getName(), "master": cell.getMaster().getName(), "x": x, "y": y,
+                   "orient": cell.getOrient(), "pins": {term.getMTerm().getName(): term.getNet().getName()
+                                                        for term in cell.getITerms() if term.getNet() is not None
+                                                        and not term.getNet().isSpecial()}})
+json.dump(diodes, open(os.path.join(work, "diodes.json"), "w"))
+print(f"held_route: routing took {time.time() - start:.0f} s, {len(diodes)} diodes placed")
 
 # wiring out
 wiring = {}

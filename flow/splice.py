@@ -25,6 +25,18 @@ block = design.getBlock()
 wiring = json.load(open(os.path.join(work, "wiring.json")))
 neighbours = {line.strip() for line in open(os.path.join(work, "neighbours.txt")) if line.strip()}
 
+# diodes of the routing session, placed and connected as there
+for diode in json.load(open(os.path.join(work, "diodes.json"))):
+    master = design.getDb().findMaster(diode["master"])
+    if master is None or block.findInst(diode["name"]) is not None:
+        fail(f"diode {diode['name']} of {diode['master']} cannot be made")
+    cell = odb.dbInst_create(block, master, diode["name"])
+    cell.setOrient(diode["orient"])
+    cell.setLocation(diode["x"], diode["y"])
+    cell.setPlacementStatus("PLACED")
+    for pin, name in diode["pins"].items():
+        cell.findITerm(pin).connect(block.findNet(name))
+
 # wiring of the changed nets and of the nets over changed cells, each read back
 calls_total = 0
 for name, calls in sorted(wiring.items()):
@@ -47,14 +59,17 @@ for name, calls in sorted(wiring.items()):
 print(f"splice: {len(wiring)} nets wired ({len(neighbours)} of them over changed cells) with {calls_total} encoder calls, "
       "each read back unchanged")
 
-# boxes around every spliced net for flow/splice_check.tcl
-margin = 3 * block.getDbUnitsPerMicron()
-with open(os.path.join(work, "boxes.txt"), "w") as boxes:
-    for index, (name, calls) in enumerate(sorted(wiring.items())):
-        xs = [call[1] for call in calls if call[0] in ("point", "point_ext")]
-        ys = [call[2] for call in calls if call[0] in ("point", "point_ext")]
-        if xs:
-            boxes.write(f"{index} {min(xs) - margin} {min(ys) - margin} {max(xs) + margin} {max(ys) + margin}\n")
+# plain fill, and supplies for every new cell
+# global_connect skips a cell marked do not touch, so those cells are freed for it.
+fill_cells = open(os.path.join(work, "fill_cells.txt")).read().split()
+design.evalTclString(f"filler_placement {{{' '.join(fill_cells)}}}")
+kept = [cell for cell in block.getInsts() if cell.isDoNotTouch()]
+for cell in kept:
+    cell.setDoNotTouch(False)
+design.evalTclString("global_connect")
+for cell in kept:
+    cell.setDoNotTouch(True)
+design.evalTclString("check_placement -verbose")
 
 odb.write_db(design.getDb(), os.path.join(results, "6_1_fill.odb"))
 shutil.copyfile(os.path.join(work, "edited.sdc"), os.path.join(results, "6_1_fill.sdc"))

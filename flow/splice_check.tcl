@@ -1,17 +1,9 @@
-# design rules around each spliced net, and antennas, on the spliced database
+# design rules and antennas on the spliced database
+# The whole die is checked at once: one check a spliced net took 1.6 s each, 35 minutes for
+# 1,239 nets, and the whole die takes about 4 minutes.
 read_db $::env(ECO_CHECK_DB)
 set_thread_count $::env(ECO_THREADS)
 set work $::env(ECO_WORK)
-file delete {*}[glob -nocomplain $work/check_drc_*.rpt]
-
-set boxes [open $work/boxes.txt]
-foreach line [split [read $boxes] "\n"] {
-  if { [llength $line] != 5 } {
-    continue
-  }
-  lassign $line index x1 y1 x2 y2
-  drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $work/check_drc_$index.rpt
-}
-close $boxes
-
+file delete $work/check_drc.rpt $work/check_antennas.rpt
+drt::check_drc -output_file $work/check_drc.rpt
 check_antennas -report_file $work/check_antennas.rpt

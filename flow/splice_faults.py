@@ -1,20 +1,26 @@
 # python3 flow/splice_faults.py WORK
-# Reads flow/splice_check.tcl's reports once its session has ended, adds a blockage for
-# each design-rule fault of the round to blockages.json, and exits 1 on any such fault.
-import glob
+# Reads flow/splice_check.tcl's reports once its session has ended and exits 1 on any
+# design-rule fault of the round. The held nets named in such a fault are routed again in
+# the next round (released.txt), and a fault that names a clock or supply net is blocked for
+# the new wiring (blockages.json), since neither is routed again.
 import json
 import os
 import re
 import sys
 
+
+def broken(message):
+    print(f"splice_faults: FAIL: {message}")
+    sys.exit(2)
+
+
 work = sys.argv[1]
-boxes = [line.split() for line in open(os.path.join(work, "boxes.txt")) if line.strip()]
-reports = glob.glob(os.path.join(work, "check_drc_*.rpt"))
-if len(reports) != len(boxes):
-    sys.exit(f"splice_faults: FAIL: {len(reports)} design-rule reports for {len(boxes)} boxes")
+report = os.path.join(work, "check_drc.rpt")
+if not os.path.exists(report):
+    broken("no design-rule report")
 antenna_report = os.path.join(work, "check_antennas.rpt")
 if not os.path.exists(antenna_report):
-    sys.exit("splice_faults: FAIL: no antenna report")
+    broken("no antenna report")
 
 
 def plain(name):
@@ -28,22 +34,35 @@ touched = set()
 for name in ("touched.txt", "neighbours.txt"):
     touched |= {plain(line.strip()) for line in open(os.path.join(work, name)) if line.strip()}
 changed_cells = {plain(line.split()[0]) for line in open(os.path.join(work, "changed_cells.txt")) if line.strip()}
+changed_cells |= {diode["name"] for diode in json.load(open(os.path.join(work, "diodes.json")))}
+clock_nets = {plain(line.strip()) for line in open(os.path.join(work, "clock_nets.txt")) if line.strip()}
+supply_nets = {plain(line.strip()) for line in open(os.path.join(work, "supply_nets.txt")) if line.strip()}
+if not supply_nets:
+    broken("no supply net in supply_nets.txt")
 faults = {}
 others = {}
-for report in reports:
-    lines = open(report).read().splitlines()
-    for number, line in enumerate(lines):
-        if not line.startswith("violation type"):
-            continue
-        sources = lines[number + 1].strip()
-        match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)", lines[number + 2])
-        if match is None:
-            sys.exit(f"splice_faults: FAIL: cannot read the fault after line {number + 1} of {report}")
-        x1, y1, x2, y2 = (round(float(value) * 1000) for value in match.groups()[:4])
-        nets = {plain(name) for name in re.findall(r"net:(\S+)", sources)}
-        cells = {plain(name) for name in re.findall(r"inst:(\S+)", sources)}
-        target = faults if nets & touched or cells & changed_cells else others
-        target[(match.group(5), x1, y1, x2, y2)] = f"{line.split(':')[1].strip()}, {sources}"
+release = set()
+blocked = set()
+lines = open(report).read().splitlines()
+for number, line in enumerate(lines):
+    if not line.startswith("violation type"):
+        continue
+    sources = lines[number + 1].strip()
+    match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)", lines[number + 2])
+    if match is None:
+        broken(f"cannot read the fault after line {number + 1} of {report}")
+    x1, y1, x2, y2 = (round(float(value) * 1000) for value in match.groups()[:4])
+    nets = {plain(name) for name in re.findall(r"net:(\S+)", sources)}
+    cells = {plain(name) for name in re.findall(r"inst:(\S+)", sources)}
+    key = (match.group(5), x1, y1, x2, y2)
+    if nets & touched or cells & changed_cells:
+        faults[key] = f"{line.split(':')[1].strip()}, {sources}"
+        release |= {name for name in re.findall(r"net:(\S+)", sources)
+                    if plain(name) not in touched | clock_nets | supply_nets}
+        if nets & (clock_nets | supply_nets):
+            blocked.add(key)
+    else:
+        others[key] = f"{line.split(':')[1].strip()}, {sources}"
 antennas = [plain(line.split()[1]) for line in open(antenna_report) if line.startswith("Net:")]
 round_antennas = [name for name in antennas if name in touched]
 
@@ -54,12 +73,19 @@ for (layer, x1, y1, x2, y2), what in sorted(others.items()):
 for name in antennas:
     owner = "" if name in touched else ", not the round's"
     print(f"splice_faults: antenna ratio exceeded on {name}{owner}")
-print(f"splice_faults: {len(faults)} design-rule faults around the spliced nets, "
+print(f"splice_faults: {len(faults)} design-rule faults of the round, {len(others)} of held nets alone, "
       f"{len(round_antennas)} changed nets over an antenna ratio")
 if faults:
+    released_file = os.path.join(work, "released.txt")
+    if os.path.exists(released_file):
+        release |= {line.strip() for line in open(released_file) if line.strip()}
+    with open(released_file, "w") as out:
+        out.write("".join(name + "\n" for name in sorted(release)))
     blockage_file = os.path.join(work, "blockages.json")
     blockages = json.load(open(blockage_file)) if os.path.exists(blockage_file) else []
-    for layer, x1, y1, x2, y2 in sorted(faults):
+    for layer, x1, y1, x2, y2 in sorted(blocked):
         blockages.append([layer, x1 - 600, y1 - 600, x2 + 600, y2 + 600])
     json.dump(blockages, open(blockage_file, "w"))
+    print(f"splice_faults: {len(release)} held nets released and {len(blocked)} faults at clock or supply nets blocked "
+          "for the next round")
 sys.exit(1 if faults or round_antennas else 0)
