@@ -685,7 +685,9 @@ is the development probe of release 1.3's tree.
      - The round routes only its own nets with every other wire held, a
        comparison of every clock net's wires before and after it is a step
        of ``make signoff``, and the hold round goes once it passes.
-     - The comparison ``make clock-wires`` (doc/flow.rst, Timing ECO); the
+     - The comparison ``make clock-wires`` (doc/flow.rst, Timing ECO). Run
+       035: the round on release 1.3's routed database ended clean in its
+       third round and the comparison passed on 2,285 clock nets; the
        release run is open.
    * - M3
      - The tree builder leaves second-level clock buffers with 16 loads,

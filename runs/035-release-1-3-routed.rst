@@ -13,7 +13,12 @@ signoff/slss.toml -j 8 -D final=build/slss --only parasitics``, as ``make
 layout-parasitics`` does), and the clock report and the reset report read
 that extraction at the slow corner. A second call with ``--only
 parasitics,slack,clocks,electrical`` gave the timing of the routed database
-before the post-route round. Nothing else of ``make signoff`` ran.
+before the post-route round. The post-route round then ran on it (``make -o
+layout-parasitics eco FLOW_CORES=8`` with the round's scripts as committed in
+ccf27ee but for the supply-net rule, then ``flow/eco_route.sh`` again with
+that rule), followed by ``make clock-wires``, the same sign-off checks on the
+round's database, its clock report and its reset report. Nothing else of
+``make signoff`` ran.
 
 .. image:: 035-routed.png
 
@@ -185,3 +190,78 @@ to 1,119 um of wire for a box about 480 um tall; slew up to 3.43 ns against
 the limit at the typical and fast corners too) and two data pins of the
 demodulator's store, and three outputs over 300 fF. These are the post-route
 round's work.
+
+Post-route round
+================
+
+The repair session held 2,285 clock nets and the 14,609 cells on them,
+changed 148 nets and placed 73 cells (67 of them new). One register that
+capacitance repair had sized up, ``u_demod.store_rd_data[15]``, sits on a
+clock net and got its master back. Five passes of blockages moved the new
+cells clear of every Metal1 and Metal2 wire (59, 34, 15, 4, 2 cells under
+wires). Its own last figures against run 035's extraction were +0.036 ns of
+setup and +0.054 ns of hold.
+
+The routing session held 109,609 nets as 1,499,723 special shapes and routed
+358 nets, the 148 changed ones and 210 neighbours (13 at resized or moved
+cells, 197 at changed pins), in 9 to 11 minutes a round with 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt and round
+     - faults of the round after the splice
+     - what the next round did
+   * - first, round 1
+     - 4
+     - ``_001515_`` and ``VSS`` named for routing again
+   * - first, rounds 2 and 3
+     - 3 each, among them the same Metal2 spacing of ``net29064`` to
+       ``VSS``
+     - nothing more: ``VSS`` is a special net and is never routed again
+   * - second, round 1
+     - 4
+     - the two faults at ``VSS`` blocked, 1 held net routed again
+   * - second, round 2
+     - 3, shorts of ``net29064`` with two other held nets
+     - 3 held nets routed again
+   * - second, round 3
+     - 0
+     -
+
+The first attempt stopped with ``eco_route: FAIL: faults remain after round
+3`` after 47 minutes in all. ``flow/splice_faults.py`` now blocks a fault at a
+supply net as it blocks one at a clock net, and the second attempt ran
+``flow/eco_route.sh`` on the same repair session's output: ``eco_route: round
+3 is clean``, 24 faults of held nets alone listed (trunk and zone feed nets'
+wide wires, as in the flow's own database), and no changed net over an
+antenna ratio. Then::
+
+    clock_wires: PASS: 2285 clock nets with 16898 pins, 31980 wire segments, 37788 vias and 292508 um of wire, the same in build/slss/results/6_final.odb and build/slss_eco/results/6_final.odb
+
+On the round's database, extracted again by the sign-off command::
+
+    PASS  clocks       16 of 16 items passed, 575 s
+    FAIL  slack        41 of 42 items passed, 282 s
+            fail setup/func/slow_1p08V_125C: -0.076412 ns (at least 0), u_decoder.u_trellis.g_acs[56].u_acs.metric[1]$_SDFFCE_PN0P_/Q to u_decoder.u_trellis.g_acs[60].u_acs.metric[7]$_SDFFCE_PN0P_/D; 2 of 23074 endpoints miss, by 0.08796 ns in all
+    FAIL  electrical   17 of 19 items passed, 279 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_demod.store_rd_data[15]$_DFF_P_/Q 328.7 fF (at most 300)
+    figures: period_ns=8.68 setup_slack_ns=-0.076412 hold_slack_ns=0.053927
+
+The clock report reads the same figures as on the routed database: insertion
+2.399 ns, skew 0.386 ns, gate window 62 ps, ``clk_rx`` skew 0.075 ns, no
+clock net over 8 loads, and the core reset's transitions are 0.136 to
+0.233 ns (``reset_report: PASS``). Every slew miss is gone, and two of the
+three capacitance misses.
+
+Open
+====
+
+- Setup: the repair ended at +0.036 ns against the routed database's
+  extraction, short of its own 0.05 ns margin, and the new wiring of the
+  changed nets and the moves off the wires took the same endpoint to
+  -0.076 ns. The repair does not time again after the moves.
+- Capacitance: the register on a clock net that the repair sized up and that
+  then got its master back needs its load split by a buffer instead.
+- The round converged in the third of its three rounds on this database and
+  in the second on release 1.1's (doc/flow.rst, Timing ECO).

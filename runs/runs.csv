@@ -34,4 +34,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 032,probe of release 1.1 (dc02677) and of the same placement with its ungated spare flip-flops cut: insertion 2.633 and 2.570 ns; skew 0.591 and 0.516 ns; 8 and 9 clock nets over 8 loads,0.007,0,,0,,
 033,release 1.3 tree at the probe on run 032's placement (attempt d): insertion 2.555 ns; skew 0.342 ns; no clock net over 8 loads,0.020,0,,0,,
 034,release 1.3 sources with the reset tree and ties and run 033's tree stage (9e57093) at the probe: insertion 2.590 ns; skew 0.456 ns; no clock net over 8 loads; reset transitions 0.135 to 0.275 ns; detailed routing not ended at the record,-0.439,-0.8,,0,,
-035,release 1.3 routed from run 034's global route at 09b6d39 and extracted by the sign-off command (no post-route round): clk_core insertion 2.399 ns; skew 0.386 ns; gate window 62 ps; no clock net over 8 loads; core reset 0.136 to 0.233 ns; 27 slew and 3 capacitance misses,-0.183,-1.212,0.016,0,0,
+035,release 1.3 routed from run 034's global route at 09b6d39 and extracted by the sign-off command: clk_core insertion 2.399 ns; skew 0.386 ns; gate window 62 ps; no clock net over 8 loads; core reset 0.136 to 0.233 ns; then the post-route round with held wires (clean in round 3 of its second attempt; clock-wires PASS on 2285 clock nets) leaving setup -0.076 ns at 2 endpoints and 1 capacitance miss; figures of the round's database,-0.076,-0.088,0.054,0,0,

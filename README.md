@@ -182,11 +182,18 @@ L1 to L4 and M1 to M5):
   should carry over, but the sign-off database has not been built.
 - Run 035's routed database misses setup by 0.183 ns at 16 decoder
   registers and has 27 slew misses (five of them at SRAM pins) and 3
-  capacitance misses at the slow corner, which are the post-route round's
-  work.
+  capacitance misses at the slow corner. The post-route round on it left
+  setup at -0.076 ns on 2 decoder endpoints and one register output at
+  328.7 fF against 300: its repair ended at +0.036 ns and does not time again
+  after moving the new cells off the wires, and a register on a clock net
+  that it sized up gets its master back without a buffer for its load.
 - The post-route round that routes only its own nets with every other wire
-  held is in `flow/eco.tcl` and `flow/eco_route.sh`, and has not yet been
-  seen to finish on a routed database.
+  held (`flow/eco.tcl`, `flow/eco_route.sh`) ended clean in its second round
+  on release 1.1's routed database and in its third on run 035's, and
+  `make clock-wires` passed on both (2,203 and 2,285 clock nets unchanged).
+  On run 035 it needed a second attempt, since a fault at `VSS` could not be
+  cleared until faults at supply nets were blocked. Three rounds are its
+  bound, and it has no margin beyond them yet.
 - The metal revision ties are placed after global placement, not by the
   floorplan script, because before placement neither the AXI pins nor the
   read logic have a place.
