@@ -797,8 +797,9 @@ The steps:
    minutes in a trial
 #. the spliced database is checked whole (``drt::check_drc`` and
    ``check_antennas``). A fault that names a changed net or cell fails the
-   round. The held nets that it names are routed again in the next round,
-   and where it names a clock or supply net, a blockage keeps the new wiring
+   round. The held nets that it names, and every held net with a Metal1 to
+   Metal3 shape within 2 um of it, are routed again in the next round, and
+   where it names a clock or supply net, a blockage keeps the new wiring
    off that place. Up to three rounds run, and faults left after the third
    stop the flow. Faults of held nets alone, such as the spacing of the
    trunk's wide wires, which the design-rule decks pass, are listed

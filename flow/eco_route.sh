@@ -15,7 +15,7 @@ for file in edited.odb edited.def edited.sdc touched.txt changed_cells.txt clock
 done
 export ECO_WORK ECO_RESULTS ECO_LEFS ECO_THREADS
 python="openroad -python -exit -no_init -threads $ECO_THREADS"
-rm -f "$ECO_WORK/blockages.json" "$ECO_WORK/released.txt"
+rm -f "$ECO_WORK/blockages.json" "$ECO_WORK/released.txt" "$ECO_WORK/fault_areas.json"
 
 for round in 1 2 3; do
   export ECO_ROUND=$round

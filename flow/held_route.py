@@ -95,6 +95,15 @@ for line in open(os.path.join(work, "changed_cells.txt")):
                 pin_box.xMax() + pitch, pin_box.yMax() + pitch)
 clock_nets = {line.strip() for line in open(os.path.join(work, "clock_nets.txt")) if line.strip()}
 
+# places of earlier rounds' faults
+# A pin whose access the held wires crowd faulted again with another neighbour in each
+# round (run 035), so every held net with a low shape within 2 um of an earlier fault is
+# routed again too.
+area_file = os.path.join(work, "fault_areas.json")
+if os.path.exists(area_file):
+    for layer, x1, y1, x2, y2 in json.load(open(area_file)):
+        add_box("area", ("Metal1", "Metal2", "Metal3"), x1 - 2 * dbu, y1 - 2 * dbu, x2 + 2 * dbu, y2 + 2 * dbu)
+
 
 def changed_cell_under(piece):
     _, bottom, x_min, y_min, x_max, y_max = piece
@@ -188,7 +197,7 @@ with open(os.path.join(work, "neighbours.txt"), "w") as out:
 print(f"held_route: {held} nets held as {shapes} special shapes ({patches} patches) in {time.time() - start:.0f} s, "
       f"{len(neighbours)} held nets routed again ({reasons.get('new', 0)} over new cells, "
       f"{reasons.get('placed', 0)} over resized or moved cells, {reasons.get('pins', 0)} at pins on other nets, "
-      f"{reasons.get('released', 0)} released by earlier faults)")
+      f"{reasons.get('released', 0)} released by earlier faults, {reasons.get('area', 0)} near them)")
 
 # blockages from earlier rounds
 # A fault that flow/splice_check.tcl found in the spliced database, and that the held

@@ -1,8 +1,9 @@
 # python3 flow/splice_faults.py WORK
 # Reads flow/splice_check.tcl's reports once its session has ended and exits 1 on any
-# design-rule fault of the round. The held nets named in such a fault are routed again in
-# the next round (released.txt), and a fault that names a clock or supply net is blocked for
-# the new wiring (blockages.json), since neither is routed again.
+# design-rule fault of the round. The held nets named in such a fault (released.txt), and
+# those near its place (fault_areas.json), are routed again in the next round, and a fault
+# that names a clock or supply net is blocked for the new wiring (blockages.json), since
+# neither is routed again.
 import json
 import os
 import re
@@ -76,6 +77,10 @@ for name in antennas:
 print(f"splice_faults: {len(faults)} design-rule faults of the round, {len(others)} of held nets alone, "
       f"{len(round_antennas)} changed nets over an antenna ratio")
 if faults:
+    area_file = os.path.join(work, "fault_areas.json")
+    areas = json.load(open(area_file)) if os.path.exists(area_file) else []
+    areas.extend(list(key) for key in sorted(faults))
+    json.dump(areas, open(area_file, "w"))
     released_file = os.path.join(work, "released.txt")
     if os.path.exists(released_file):
         release |= {line.strip() for line in open(released_file) if line.strip()}

@@ -264,4 +264,9 @@ Open
 - Capacitance: the register on a clock net that the repair sized up and that
   then got its master back needs its load split by a buffer instead.
 - The round converged in the third of its three rounds on this database and
-  in the second on release 1.1's (doc/flow.rst, Timing ECO).
+  in the second on release 1.1's (doc/flow.rst, Timing ECO). A third attempt
+  of ``flow/eco_route.sh`` on the same repair session's output, with 6
+  threads, also routed again every held net within 2 um of an earlier fault
+  (19 in round 2). It was clean in round 2 (``eco_route: round 2 is clean``,
+  14 and 16 minutes of routing), and that rule is now part of the round.
+  Neither that database's timing nor its clock wires were read.

@@ -192,8 +192,9 @@ L1 to L4 and M1 to M5):
   on release 1.1's routed database and in its third on run 035's, and
   `make clock-wires` passed on both (2,203 and 2,285 clock nets unchanged).
   On run 035 it needed a second attempt, since a fault at `VSS` could not be
-  cleared until faults at supply nets were blocked. Three rounds are its
-  bound, and it has no margin beyond them yet.
+  cleared until faults at supply nets were blocked. With the held nets near
+  earlier faults also routed again, a third attempt was clean in its second
+  round.
 - The metal revision ties are placed after global placement, not by the
   floorplan script, because before placement neither the AXI pins nor the
   read logic have a place.
