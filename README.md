@@ -253,8 +253,9 @@ CI on commit bc8f5c1 passed in 18 min 8 s, and `make ci` with the patched
 copy's bench in a clean clone of commit c9e6e59 passed in 13 min 42 s
 (beside other runs on the machine; `.ci/run` itself was not run). With release 1.3's placement hooks and the reset and revision cases,
 `make ci` in a clean clone of commit 3cb206a passed in 31 min, beside a
-routing ECO run on 6 threads, over CI's 20-minute aim (`.ci/run` itself was
-not run).
+routing ECO run on 6 threads, and with the bench's `metric_hold` step in a
+clean clone of commit e54e126 in 26 min 45 s with nothing else running, over
+CI's 20-minute aim (`.ci/run` itself was not run).
 
 ## Hand-off views
 
