@@ -368,7 +368,9 @@ Resets
 
 Every reset is asynchronous and active low, asserted at once and released
 through a two-stage ``reset_sync`` on the clock of its own domain, so each
-clock must run for a release to take effect.
+clock must run for a release to take effect. Each reset is held low for at
+least two cycles of every clock that it resets (two ``clk_rx`` cycles for
+``rst_rx_n`` and ``rst_core_n``, two ``clk_axi`` cycles for ``rst_axi_n``).
 
 .. list-table::
    :header-rows: 1
@@ -394,10 +396,12 @@ alone. At power-up the top holds all three low while the clocks start,
 releases them, and waits for the AXI readies before the first access. The
 readies rise on the fifth ``clk_axi`` edge after ``rst_axi_n`` is released,
 and on the third ``clk_axi`` edge after the core side has left reset, which
-itself follows two ``clk_core`` edges after ``rst_core_n`` is released. The
-receive FIFO leaves reset on two edges of each of its clocks. The delay of
-each reset from its pin to its ``reset_sync`` is bounded by 8.68 ns in the
-block, and the top gives it no other timing relation. During scan shift the
+itself follows two ``clk_core`` edges after ``rst_core_n`` is released. A
+``clk_axi`` edge that coincides with the second of those ``clk_core`` edges is
+not counted. The receive FIFO leaves reset on two edges of each of its
+clocks. The delay of each reset from its pin to its ``reset_sync`` is
+bounded by 8.68 ns in the block, and the top gives it no other timing
+relation. During scan shift the
 three resets are held at 1.
 
 Port budgets
@@ -796,8 +800,11 @@ brings the block up in this order:
    ``STATUS`` and every counter.
 #. Write 1 to ``CTRL`` (0x004). The block starts in acquisition.
 #. Take each result as two beats from the ``res_`` stream, or read the last
-   one from ``LAST_HEADER`` and ``LAST_PAYLOAD`` (0x030 to 0x03C), reading
-   ``RESULT_COUNT`` (0x028) before and after to get a consistent copy.
+   one from ``LAST_HEADER`` and ``LAST_PAYLOAD`` (0x030 to 0x03C). For a
+   consistent copy, read ``RESULT_COUNT`` (0x028) and ``STATUS`` (0x020)
+   before and after the four words, and keep the copy only when
+   ``RESULT_COUNT`` and ``STATUS.RESULT_HELD`` read the same both times and
+   neither half of ``RESULT_COUNT`` is 0xFFFF.
 #. Watch ``STATUS`` (0x020) and ``ERROR_COUNT`` (0x02C) for aborted
    subframes and dropped samples.
 

@@ -41,7 +41,8 @@ Ports
      - in
      - 1
      -
-     - sample clock, 15.36 MHz, asynchronous to ``clk_core``
+     - sample clock, 15.36 MHz, running continuously, asynchronous to
+       ``clk_core``
    * - ``clk_scan``
      - in
      - 1
@@ -214,13 +215,13 @@ access is to a whole 32-bit word. Addresses from 0x040 to 0x0FC and from
      - AXI
      - RW
      - 160
-     - [7:0] period of the sync windows in ms
+     - [7:0] period of the sync windows in ms, must not be 0
    * - 0x00C
      - ``WINDOW_LENGTH``
      - AXI
      - RW
      - 3
-     - [3:0] length of a sync window in ms
+     - [3:0] length of a sync window in ms, must not be 0
    * - 0x010
      - ``SEARCH_THRESHOLD``
      - AXI
@@ -304,7 +305,7 @@ access is to a whole 32-bit word. Addresses from 0x040 to 0x0FC and from
      - core
      - RO
      - 0
-     - decimated samples whose window the search evaluated
+     - decimated samples that the search took
    * - 0x108
      - ``SEARCH_CANDIDATES``
      - core
@@ -317,14 +318,15 @@ Registers on the AXI side are reset by ``rst_axi_n``. Registers on the core
 side are reset by ``rst_core_n`` and are read directly by the AXI slave. The
 event counters are 16 bits wide and stop at 0xFFFF. ``SEARCH_CYCLES`` and
 ``SEARCH_SAMPLES`` are 32 bits wide and stop at 0xFFFF_FFFF, and their ratio
-is the search's cycles per evaluated sample. ``SEARCH_CYCLES`` counts from
-the first sample that the search receives after its region opens until the
-region closes, so the start-up of the front end is left out. The last result
-is the
+is the search's cycles per sample. ``SEARCH_CYCLES`` counts from the first
+sample that the search receives after its region opens until the region
+closes, so the start-up of the front end is left out. The last result is the
 last one formed by the block, whether it was sent or dropped, and it changes
 as a whole. Its four words are read separately, so a new result can arrive
 between two reads. Software that needs a consistent copy reads
-``RESULT_COUNT`` before and after.
+``RESULT_COUNT`` and ``STATUS`` before and after the four words. The copy is
+consistent when both reads give the same ``RESULT_COUNT`` and
+``RESULT_HELD`` and neither half of ``RESULT_COUNT`` is 0xFFFF.
 
 ``ID`` [15:8] gives the revision of the block. The all-layer revision in
 [11:8] is a constant of the RTL and is 2 in release 1.3. Each bit of the
@@ -425,7 +427,11 @@ the 4-bit search samples.
      - ``GATES``
      - live
      - enables of the regional clock gates: [12] search, [13] capture,
-       [14] demodulation, [15] decoder
+       [14] demodulation, [15] decoder. [12] and [13] follow ``MODE`` one
+       cycle later and are 1 exactly in the cycles that follow one with
+       ``MODE`` 1 or 3. [14] and [15] close once their unit is idle and read
+       0 from at most 3 cycles ([14]) and 5 cycles ([15]) after ``MODE``
+       leaves 1 or 3, so ``MODE`` 0 can be read with ``GATES`` 0xB
    * - [16]
      - ``CORE_RESET``
      - live
@@ -530,15 +536,22 @@ index
 
 where s is the subframe start reported in the header and P is
 ``WINDOW_PERIOD``. That is 1 ms before the next sync subframe is expected. If
-that sample has already passed, the window opens on the next sample.
+that sample has already passed, the window opens on the next sample. The
+index sets the timer when it realigns. The timer then counts raw samples, and
+a receive reset, which restarts the raw index, leaves its count as it was.
 
 In tracking, a window opens the search and capture regions for
 ``WINDOW_LENGTH`` ms, counted in raw samples from the sample on which it
-opened. The window stays open beyond its length for as long as a subframe is
+opened. When a window opens on raw sample X, the front end and the search
+are flushed in the sixth cycle after X is delivered, and the front end starts
+with the first raw sample delivered after that cycle. The window stays open
+beyond its length for as long as a subframe is
 in progress. The window in which a subframe was found in acquisition closes
 when that subframe is no longer in progress. When no realignment intervenes,
-the next window opens P ms after the last one opened. If a window opens while the previous one is still
-open, the two form one window. Between windows every regional gate is closed,
+the next window opens P ms after the last one opened. If a window opens
+while the previous one is still open, the two form one window. This includes
+an opening on the sample on which the previous window's length runs out.
+Between windows every regional gate is closed,
 samples still arrive and the window timer keeps counting.
 
 A window is empty when no confirmed subframe had its last sample stored while
@@ -585,6 +598,9 @@ A stream break is any of:
 * 120 consecutive ``clk_core`` cycles without a raw sample after a sample,
 * a search overrun, described below.
 
+Gaps in the stream are made with ``rx_valid``. A slower or stopped
+``clk_rx`` is outside this specification.
+
 A break before the last sample of the subframe in progress is stored
 aborts that subframe. The demodulation is dropped, the store is released, the
 front end and the search are flushed, ``ABORTED`` is set and the abort count
@@ -610,10 +626,11 @@ the search less than that after a sample whose window it evaluates is a
 search overrun. None of the first 128 samples after a flush can therefore be
 one, whichever break made the flush. The front end's latency is fixed, so the
 spacing of decimated samples d - 1 and d is that of the deliveries of raw
-samples 8d - 1 and 8d + 7 by the receive FIFO. Raw samples that come at least
-4 cycles apart are delivered with the spacing of their ``clk_rx`` edges to
-within one cycle, and exactly when every edge has the same phase to
-``clk_core``.
+samples 8d - 1 and 8d + 7 by the receive FIFO. A raw sample is delivered
+after the ``clk_rx`` edge that follows the one that took it, so raw samples
+that come at least 4 cycles apart are delivered with the spacing of those
+following edges to within one cycle, and exactly when every edge has the same
+phase to ``clk_core``.
 
 The overrun is a stream break in the cycle in which the early sample reaches
 the search, and ``SEARCH_OVERRUN`` is set in the next cycle. Like the
@@ -696,8 +713,9 @@ AXI4-Lite slave
 ===============
 
 The slave handles one write and one read at a time, independently.
-``awready`` and ``wready`` are high while no write is pending. Address and
-data can come in either order or together. The write is performed on the edge
+``awready`` and ``wready`` are high while no write is pending. Each falls on
+the edge on which its own channel is accepted. Address and data can come in
+either order or together. The write is performed on the edge
 after both have been accepted, and ``bvalid`` rises on that edge. ``awready``
 and ``wready`` rise again on the edge on which the response is accepted.
 ``arready`` is high while no read is pending. The data is registered on the
@@ -732,7 +750,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. No port accepts a transfer while the logic behind it is in
-reset.
+reset. Each reset is held low for at least two cycles of every clock that it
+resets (two ``clk_rx`` cycles for ``rst_rx_n`` and ``rst_core_n``, two
+``clk_axi`` cycles for ``rst_axi_n``).
 
 .. list-table::
    :header-rows: 1
@@ -765,7 +785,8 @@ reset.
 The three readies rise on the fifth ``clk_axi`` edge after ``rst_axi_n`` is
 released, and on the third ``clk_axi`` edge after the core side has left
 reset, which itself is the second ``clk_core`` edge after ``rst_core_n`` is
-released.
+released. A ``clk_axi`` edge that coincides with that ``clk_core`` edge is not
+counted.
 
 ``rst_core_n`` reaches the AXI side on the second ``clk_axi`` edge after its
 assertion, and the readies are low from the third. Transfers can still be

@@ -361,9 +361,10 @@ window within 45 cycles of ``dec_valid``, which leaves at least 15 cycles in
 60 for the jitter of the raw stream. A sample that arrives while the previous
 one is still evaluated is a search overrun and breaks the stream.
 :doc:`units/search` gives the
-cycle-by-cycle schedule. The testbench reads the search region's open cycles
-and evaluated samples from two counters and prints their ratio, which must not
-exceed 60. The bench's workload run (``test=workload``) measures 59.984.
+cycle-by-cycle schedule. For the search, the testbench reads from two
+counters the cycles with its region open and the samples it took, and prints
+their ratio, which must not exceed 60. The bench's workload run
+(``test=workload``) measures 59.984.
 
 Result latency
 --------------

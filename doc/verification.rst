@@ -508,7 +508,7 @@ and every one is evaluated, so the overrun steps use 1.75 times. The steps
 at the limit and around ``CLEAR_STATUS`` place every ``clk_rx`` edge a
 quarter period after a ``clk_core`` edge and a whole number of cycles after
 the one before, so that the receive FIFO delivers the raw samples with
-exactly the spacing of their edges.
+exactly the spacing of the edges that follow them.
 
 Release 1.1 had no overrun status. Its bench held every design assertion off
 (``$assertoff``) during the overflow step, because the search's

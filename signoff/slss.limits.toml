@@ -86,7 +86,7 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# search throughput: core cycles per evaluated 1.92 Msps sample
+# search throughput: core cycles per 1.92 Msps sample that the search takes, while its region is open
 [[goal]]
 figure = "bench_search_cycles_per_sample"
 max = 60.0
