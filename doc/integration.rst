@@ -389,7 +389,9 @@ least two cycles of every clock that it resets (two ``clk_rx`` cycles for
      - the AXI-side registers and any pending AXI transfer
    * - ``rst_rx_n``
      - west
-     - both sides of the receive FIFO, taken by the core as a stream break
+     - the ``clk_rx`` side of the receive FIFO, and through a synchronizer
+       its core side, which stays cleared until the ``clk_rx`` side has left
+       reset. The core takes it as a stream break
 
 The resets may be asserted and released in any order and each may be used
 alone. At power-up the top holds all three low while the clocks start,
@@ -398,8 +400,11 @@ readies rise on the fifth ``clk_axi`` edge after ``rst_axi_n`` is released,
 and on the third ``clk_axi`` edge after the core side has left reset, which
 itself follows two ``clk_core`` edges after ``rst_core_n`` is released. A
 ``clk_axi`` edge that coincides with the second of those ``clk_core`` edges is
-not counted. The receive FIFO leaves reset on two edges of each of its
-clocks. The delay of each reset from its pin to its ``reset_sync`` is
+not counted. The receive FIFO's ``clk_rx`` side leaves reset on the second
+``clk_rx`` edge after ``rst_rx_n`` and ``rst_core_n`` are both high. Its core
+side leaves a core reset on the second ``clk_core`` edge after ``rst_core_n``
+is released, and a receive reset two or three ``clk_core`` edges after the
+``clk_rx`` side. The delay of each reset from its pin to its ``reset_sync`` is
 bounded by 8.68 ns in the block, and the top gives it no other timing
 relation. During scan shift the
 three resets are held at 1.
@@ -814,7 +819,9 @@ takes effect at the next one. In acquisition they are loaded on every cycle
 with no subframe in progress. To stop, software writes 0 to ``CTRL``. The
 block turns off at its next decision point, which in tracking with a window
 open is the close of that window, and ``STATUS.MODE`` and ``STATUS.GATES``
-then read 0.
+then read 0. No window opens while ``ENABLE`` is 0, so the open window closes
+when its length has run out, whatever ``WINDOW_PERIOD`` and
+``WINDOW_LENGTH`` hold.
 
 Known limitations
 =================

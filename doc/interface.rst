@@ -319,8 +319,12 @@ side are reset by ``rst_core_n`` and are read directly by the AXI slave. The
 event counters are 16 bits wide and stop at 0xFFFF. ``SEARCH_CYCLES`` and
 ``SEARCH_SAMPLES`` are 32 bits wide and stop at 0xFFFF_FFFF, and their ratio
 is the search's cycles per sample. ``SEARCH_CYCLES`` counts from the first
-sample that the search receives after its region opens until the region
-closes, so the start-up of the front end is left out. The last result is the
+sample that the search receives after the flush that follows the opening of
+its region until the region closes, so the start-up of the front end is left
+out, and ``SEARCH_SAMPLES`` counts the decimated samples that the search
+takes in the same time. A decimated sample that was still in the front end
+when the region last closed reaches the search before that flush and is
+counted by neither. The last result is the
 last one formed by the block, whether it was sent or dropped, and it changes
 as a whole. Its four words are read separately, so a new result can arrive
 between two reads. Software that needs a consistent copy reads
@@ -551,8 +555,8 @@ when that subframe is no longer in progress. When no realignment intervenes,
 the next window opens P ms after the last one opened. If a window opens
 while the previous one is still open, the two form one window. This includes
 an opening on the sample on which the previous window's length runs out.
-Between windows every regional gate is closed,
-samples still arrive and the window timer keeps counting.
+No window opens while ``ENABLE`` is seen at 0. Between windows every regional
+gate is closed, samples still arrive and the window timer keeps counting.
 
 A window is empty when no confirmed subframe had its last sample stored while
 the window was open. After
@@ -693,7 +697,13 @@ every regional gate closed and forgets its tracking state.
 
 Clearing ``ENABLE`` in the middle of a window therefore lets the window run
 to its end, including the processing of a subframe and its result, and the
-block turns off at the close. In acquisition the block turns off as soon as
+block turns off at the close. While ``ENABLE`` is seen at 0 no window opens,
+so an open window closes once its length has run out and no subframe is in
+progress, for every value of ``WINDOW_PERIOD`` and ``WINDOW_LENGTH``, a
+period of 0 and a length at least the period included. An opening that falls
+due in that time is taken on the first raw sample after ``ENABLE`` is seen at
+1 again, if the window is still open, and the window's length and the next
+period count from that sample. In acquisition the block turns off as soon as
 no subframe is in progress. Setting ``ENABLE`` again starts acquisition.
 
 Commands
@@ -705,7 +715,9 @@ A write with bit 1 set clears the six event counters, ``SEARCH_CYCLES``,
 command's write response sees the effect.
 
 A command acts exactly once. A reset of either domain never issues or repeats
-a command. A command written while the core is in reset, or within the two
+a command. A command acts on every counter and sticky bit that it clears, or
+on none. A command whose write is performed less than two ``clk_core`` cycles
+before ``rst_axi_n`` is asserted can be lost. A command written while the core is in reset, or within the two
 ``clk_axi`` cycles before the core's reset is seen on the AXI side, can be
 lost.
 
@@ -776,9 +788,18 @@ resets (two ``clk_rx`` cycles for ``rst_rx_n`` and ``rst_core_n``, two
      - Returns the AXI-side registers to their reset values and clears any
        pending AXI transfer. The core sees ``ENABLE`` as 0 from the
        assertion on, and stops at its next decision point. Counters,
-       ``STATUS`` and the last result keep their values.
+       ``STATUS`` and the last result keep their values. A window that
+       opens, or an acquisition cycle that loads the copies, in the
+       ``clk_core`` cycle of the assertion can take each bit of the copies of
+       ``WINDOW_PERIOD``, ``WINDOW_LENGTH``, ``SEARCH_THRESHOLD``,
+       ``SEARCH_SHIFT`` and ``EMPTY_WINDOWS`` from its old or its reset value.
+       Such a copy is used only until the block turns off.
    * - ``rst_rx_n``
-     - Restarts both sides of the receive FIFO, so samples in flight are
+     - Restarts the receive FIFO. Its ``clk_rx`` side is reset at once. Its
+       core side learns of the reset through a synchronizer and is then held
+       cleared until the ``clk_rx`` side has left reset, so a sample or a drop
+       that the core side could already see can still be delivered on the
+       first two ``clk_core`` edges after the assertion. Samples in flight are
        lost and the raw index restarts at 0. The core treats it as a stream
        break.
 
@@ -856,7 +877,9 @@ Requests that meet
      - the subframe is processed and its result sent, then the block turns
        off
    * - a window opening while the previous window is still open
-     - one window, with its length counted from the later opening
+     - one window, with its length counted from the later opening. While
+       ``ENABLE`` is seen at 0 the opening is not taken and the open window
+       closes when its length runs out
 
 Clocks, gates and modes
 =======================

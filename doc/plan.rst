@@ -135,13 +135,17 @@ rx_fifo
 The write side registers ``rx_data`` and ``rx_valid`` on ``clk_rx`` and
 writes every valid sample into the FIFO, or drops it when the FIFO is full.
 Each drop toggles a flag that crosses to ``clk_core`` through a synchronizer,
-so every drop gives one ``sample_dropped`` pulse. Both sides are held in
-reset while either ``rst_rx_n`` or ``rst_core_n`` is low. The reset asserts
-asynchronously and is released through a ``reset_sync`` on each side's
-clock, so the pointers restart together at zero. Samples in the FIFO or in
-the input registers at a reset are lost and give no ``sample_dropped``
-pulse. ``rx_in_reset`` is high while the read side is held by ``rst_rx_n``,
-and the sequencer takes its rise as a stream break, which aborts a subframe
+so every drop gives one ``sample_dropped`` pulse. The write side is held in
+reset while either ``rst_rx_n`` or ``rst_core_n`` is low, and the read side
+only by ``rst_core_n``. Each reset asserts asynchronously and is released
+through a ``reset_sync`` on its side's clock. The read side learns of
+``rst_rx_n`` through a synchronizer and is then held cleared, and the write
+pointer and the drop toggle cross with one stage more than that indication,
+so the pointers restart together at zero and the read side never takes the
+cleared pointer for a sample. Samples in the FIFO or in the input registers
+at a reset are lost and give no ``sample_dropped`` pulse. ``rx_in_reset`` is
+high from the assertion of ``rst_rx_n`` until the write side has left that
+reset, holds the read side cleared, and the sequencer takes its rise as a stream break, which aborts a subframe
 whose last sample is not yet stored. The read side reads at most one sample
 every 4 cycles and counts the raw index from 0 after each release.
 

@@ -15,6 +15,7 @@ module rx_fifo (
 
   logic             reset_source_n;
   logic             rx_side_rst_n;
+  logic             rx_port_rst_n;
   logic             core_side_rst_n;
 
   logic             input_valid;
@@ -30,15 +31,17 @@ module rx_fifo (
   logic [3:0]       read_binary;
   logic [3:0]       read_gray;
   logic [3:0]       read_binary_next;
+  logic [3:0]       write_gray_sync;
   logic [3:0]       write_gray_core;
   logic             empty;
   logic [1:0]       cooldown;
   logic             read_enable;
+  logic             drop_toggle_sync;
   logic             drop_toggle_core;
   logic             drop_seen;
   logic [23:0]      read_word;
 
-  // either reset holds both sides, and each side leaves reset on its own clock
+  // either reset holds the write side, and only rst_core_n resets the read side
   assign reset_source_n = rst_rx_n & rst_core_n;
 
   reset_sync u_rx_reset (
@@ -47,9 +50,15 @@ module rx_fifo (
     .sync_rst_n  (rx_side_rst_n)
   );
 
+  reset_sync u_rx_port_reset (
+    .clk         (clk_rx),
+    .async_rst_n (rst_rx_n),
+    .sync_rst_n  (rx_port_rst_n)
+  );
+
   reset_sync u_core_reset (
     .clk         (clk_core),
-    .async_rst_n (reset_source_n),
+    .async_rst_n (rst_core_n),
     .sync_rst_n  (core_side_rst_n)
   );
 
@@ -96,7 +105,7 @@ module rx_fifo (
       .clk      (clk_core),
       .rst_n    (core_side_rst_n),
       .data_in  (write_gray[position]),
-      .data_out (write_gray_core[position])
+      .data_out (write_gray_sync[position])
     );
 
     sync_cell u_read_pointer (
@@ -111,21 +120,34 @@ module rx_fifo (
     .clk      (clk_core),
     .rst_n    (core_side_rst_n),
     .data_in  (drop_toggle),
-    .data_out (drop_toggle_core)
+    .data_out (drop_toggle_sync)
   );
 
-  // the read side is itself held while rst_rx_n is low, so this flag is
-  // cleared by rst_core_n alone
+  // the write pointer and the drop toggle take one stage more than rx_in_reset,
+  // so after a receive reset the read side is held before it can see a pointer
+  // captured in mid-change
+  always_ff @(posedge clk_core or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      write_gray_core  <= '0;
+      drop_toggle_core <= 1'b0;
+    end else begin
+      write_gray_core  <= write_gray_sync;
+      drop_toggle_core <= drop_toggle_sync;
+    end
+  end
+
+  // the flag follows the write side's own release of rst_rx_n, so it also
+  // catches a pulse shorter than a clk_core cycle
   sync_cell u_rx_in_reset (
     .clk      (clk_core),
     .rst_n    (rst_core_n),
-    .data_in  (~rst_rx_n),
+    .data_in  (~rx_port_rst_n),
     .data_out (rx_in_reset)
   );
 
-  // read side, one sample at most every 4 cycles
+  // read side, one sample at most every 4 cycles, held cleared while rx_in_reset is high
   assign empty            = read_gray == write_gray_core;
-  assign read_enable      = ~empty & (cooldown == 2'd0);
+  assign read_enable      = ~rx_in_reset & ~empty & (cooldown == 2'd0);
   assign read_binary_next = read_binary + 4'd1;
 
   always_ff @(posedge clk_core or negedge core_side_rst_n) begin
@@ -137,6 +159,14 @@ module rx_fifo (
       // all ones, so that the first sample after a reset gets index 0
       sample_index   <= '1;
       drop_seen      <= 1'b0;
+      sample_dropped <= 1'b0;
+    end else if (rx_in_reset) begin
+      read_binary    <= '0;
+      read_gray      <= '0;
+      cooldown       <= '0;
+      sample_valid   <= 1'b0;
+      sample_index   <= '1;
+      drop_seen      <= drop_toggle_core;
       sample_dropped <= 1'b0;
     end else begin
       sample_valid   <= read_enable;

@@ -160,21 +160,23 @@ module sequencer (
   end
 
   // commands
-  logic [2:0] command_settle;
+  logic [1:0] command_settle;
   logic       commands_armed;
   logic       clear_status;
   logic       clear_counters;
 
-  // edges are looked for only once the toggle copies have settled after a release
+  // edges are looked for only once the toggle copies have settled after a release,
+  // and the arm is one flop, so a clear that meets an assertion of rst_axi_n
+  // reaches every counter and sticky bit or none of them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_settle <= '0;
+      commands_armed <= 1'b0;
     end else begin
-      command_settle <= {command_settle[1:0], axi_ready};
+      command_settle <= {command_settle[0], axi_ready};
+      commands_armed <= command_settle[1] & axi_ready;
     end
   end
-
-  assign commands_armed = command_settle[2] & axi_ready;
 
   sequencer_command u_clear_status (
     .clk    (clk),
@@ -420,8 +422,9 @@ module sequencer (
   logic [26:0] realign_distance;
   logic [21:0] realign_count;
 
+  // with the enable seen at 0 no window opens, so an open window runs out and closes
   assign tracking = (mode == MODE_WAIT) | (mode == MODE_WINDOW);
-  assign open_due = sample_stage_a & tracking & ~realign_pending & (open_count == '0);
+  assign open_due = sample_stage_a & tracking & enable_seen & ~realign_pending & (open_count == '0);
   assign close_due = sample_stage_a & (mode == MODE_WINDOW) & ~window_expired & (close_count == '0);
   assign close_now = (mode == MODE_WINDOW) & window_expired & ~in_progress & ~accept & ~open_due;
 
@@ -690,16 +693,27 @@ module sequencer (
 
   assign candidate_count[31:16] = accepted_metric;
 
-  // search throughput, counted from the first sample after the region opens
+  // search throughput, from the first sample after the flush that follows the
+  // opening, so a decimated sample left in the front end at the last close is not
+  // counted
+  logic search_flushed;
   logic search_counting;
+  logic search_taken;
   logic search_busy;
 
-  assign search_busy = region_clocked[SEARCH] & (search_counting | search_sample);
+  assign search_taken = region_clocked[SEARCH] & search_flushed & search_sample;
+  assign search_busy = region_clocked[SEARCH] & (search_counting | search_taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      search_flushed <= 1'b0;
       search_counting <= 1'b0;
     end else begin
+      if (!region_clocked[SEARCH]) begin
+        search_flushed <= 1'b0;
+      end else if (flush) begin
+        search_flushed <= 1'b1;
+      end
       search_counting <= search_busy;
     end
   end
@@ -720,7 +734,7 @@ module sequencer (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (clear_counters),
-    .increment (region_clocked[SEARCH] & search_sample),
+    .increment (search_taken),
     .count     (search_samples)
   );
 

@@ -54,16 +54,42 @@ reason = "the block answers OKAY (00) or SLVERR (10) only, never EXOKAY or DECER
 # crossings between clk_rx and clk_core; clk_axi is generated from clk_core and timed with it
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_axi_n", "rst_rx_n"]
+from = ["rst_core_n"]
+to = ["u_reset_core.*", "u_rx_fifo.u_core_reset.*", "u_rx_fifo.u_rx_reset.*", "u_rx_fifo.u_rx_in_reset.*"]
 modes = ["func"]
-reason = "asynchronous resets, each released through a reset_sync in its own domain and in the receive FIFO's other domain"
+reason = "the core reset is asserted asynchronously and released by its reset_sync on clk_core, by the receive FIFO's read-side reset_sync on clk_core and write-side reset_sync on clk_rx, and as the clear of the rx_in_reset synchronizer, whose second stage retimes a release that meets a clk_core edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axi_n"]
+to = ["u_reset_axi.*", "u_reset_axi_core.*"]
+modes = ["func"]
+reason = "the register reset is asserted asynchronously and released by its reset_sync on clk_axi and by the reset_sync on clk_core that gives the sequencer axi_ready"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n"]
+to = ["u_rx_fifo.u_rx_reset.*", "u_rx_fifo.u_rx_port_reset.*"]
+modes = ["func"]
+reason = "the receive reset is asserted asynchronously and released only on clk_rx, by the write side's reset_sync and by the reset_sync whose output tells the core; no clk_core register is cleared by it"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_rx_fifo.drop_toggle"]
-reason = "Gray-coded FIFO pointers and the drop toggle cross through two-flop sync_cell chains"
+from = ["u_rx_fifo.u_rx_port_reset.stage2"]
+reason = "the write side's own release of rst_rx_n reaches clk_core only through the two-flop rx_in_reset sync_cell, which holds the read side cleared"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.drop_toggle"]
+stages = 3
+reason = "the Gray-coded write pointer and the drop toggle cross through a two-flop sync_cell and one more register, so a receive reset that clears them reaches the read side only after rx_in_reset holds it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.read_gray"]
+reason = "the Gray-coded read pointer crosses to clk_rx through two-flop sync_cell chains"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_rx_fifo.storage"]
-reason = "FIFO words are read on the core side only behind the synchronized write pointer, so a word is stable for at least two clk_core cycles before it is read"
+reason = "FIFO words are read on the core side only behind the synchronized write pointer, so a word is stable for at least three clk_core cycles before it is read"

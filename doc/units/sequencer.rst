@@ -153,21 +153,33 @@ ones.
      - to tracking with its window expired when a subframe's store freezes,
        to off when ``ENABLE`` is 0 and no subframe is in progress
    * - tracking, between
-     - to a window when ``open_count`` reaches zero, to off when ``ENABLE``
-       is 0
+     - to off when ``ENABLE`` is 0, else to a window when ``open_count``
+       reaches zero
    * - tracking, window
      - at the close (length expired, no subframe in progress) to off, to
        between, or back to acquisition after the set number of empty
        windows
 
 A window that opens while another is open restarts the length and keeps the
-window's empty flag.
+window's empty flag. No window opens while the enable is seen at 0
+(``open_due`` needs ``enable_seen``), so an open window always runs out its
+length and closes, whatever the period and length. With the length at least
+the period, or a period of 0, the openings otherwise merge the windows
+without end. An opening that falls due in that time stays due, because
+``open_count`` stays at zero, and is taken on the first sample after the
+enable is seen at 1 again if the window is still open.
 
 The enable is sampled every cycle into one flop, ``enable_seen``, qualified
 by ``axi_ready``. The copies load only while ``axi_ready`` is high. An
 assertion of ``rst_axi_n`` is asynchronous to ``clk_core``, so each of these
 flops can take either value in the cycle of the assertion. Only one flop
 carries the enable into the mode logic, so the decision is never split.
+The register fields themselves return to their reset values at the same
+moment, so a copy loaded in that cycle can hold, bit by bit, the old or the
+reset value of each field, and deciding its load in one flop would not
+change that. Such a copy is used only until the block turns off at its next
+decision point, because the enable is seen at 0 from the next cycle on and
+no window opens again. Acquisition loads the copies again when it starts.
 
 The copies of ``SEARCH_THRESHOLD`` and ``SEARCH_SHIFT`` load one cycle after
 the others. Both settings are registered every cycle, and a single flop
@@ -207,16 +219,34 @@ Commands and counters
 =====================
 
 Each command toggle passes a ``sync_cell`` and an edge detector
-(``sequencer_command``). Edges count only while ``commands_armed`` is high,
-which needs ``axi_ready`` now and for the last three cycles. After a release
-of either reset the toggle copy therefore settles before edges are looked
-for, and at an assertion of ``rst_axi_n`` the arming drops at once, two
-cycles before the cleared toggle reaches the detector.
+(``sequencer_command``). Edges count only while ``commands_armed`` is high.
+It is one flop, loaded with ``axi_ready`` and ``axi_ready`` two cycles
+earlier, so after a release of either reset the toggle copy settles before
+edges are looked for. Both commands take their fire from this flop and from
+flops of their own detectors, so a command reaches every counter and sticky
+bit on one edge, or none of them, even when ``rst_axi_n`` is asserted as it
+fires.
+
+At an assertion of ``rst_axi_n``, let edge n be the first ``clk_core`` edge
+at which the arm flop can see ``axi_ready`` low. The arm is low after edge
+n + 1 at the latest. A toggle that the reset clears at the same moment
+enters its ``sync_cell`` on edge n at the earliest and reaches the detector
+after edge n + 1, when the arm is already low, so its clearing is never
+taken as a command. This needs ``axi_ready`` to fall no later than the
+toggles change. Both come from the same port, and the toggles are cleared
+through ``u_reset_axi`` and its reset tree.
 
 The counters are ``sequencer_counter`` instances that stop at their maximum.
 A clear in the same cycle as an event leaves the counter at one. The sticky
 bits are cleared and set in one expression, so a set wins over a clear in
 the same cycle.
+
+``SEARCH_CYCLES`` and ``SEARCH_SAMPLES`` count from the first search sample
+after the flush that follows the opening of the search region.
+``search_flushed`` is set by that flush and cleared while the region is
+closed. A decimated sample that was in the front end's pipeline when the
+capture region closed comes out on the first gated edges after the next
+opening, before the flush, and is counted by neither.
 
 Verification
 ============
@@ -237,8 +267,11 @@ its failed checks:
        write and a read of one address on one edge, a clear meeting an event
        at every offset from 0 to 11 cycles, ``rst_core_n`` alone at twelve
        phases during back-to-back reads, an odd number of commands with each
-       reset alone, ``rst_axi_n`` alone, and the first access after each
-       release. ``ID`` is read through the four tie cells of its metal
+       reset alone, ``rst_axi_n`` alone, the first access after each
+       release, and ``rst_axi_n`` at every third of a cycle from the write of
+       both commands until after they fire, with the arm and both fires
+       allowed to change only on a ``clk_core`` edge and the counters and
+       sticky bits all cleared or all kept. ``ID`` is read through the four tie cells of its metal
        revision
    * - ``tb_result_out``
      - beat order, back-pressure, a result dropped while held and in the
@@ -253,5 +286,8 @@ its failed checks:
        subframe against the running writes, a gap, a dropped sample and a
        search overrun before the end (the overrun also sets
        ``SEARCH_OVERRUN``), a receive reset after the end, a held result across
-       the next window, two empty windows and the return to acquisition, and
-       the enable cleared in a window
+       the next window, two empty windows and the return to acquisition, the
+       enable cleared in a window, in merged windows with the length over the
+       period and with a period of 0, and the search counters over 16
+       reopenings, with 12 more gated edges of front-end latency so that a
+       decimated sample is left in the front end across some of them

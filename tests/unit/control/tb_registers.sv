@@ -378,9 +378,47 @@ module tb_registers;
     end
   end
 
+  // the command arm and both fires may change only on a rising clk_core edge, outside a
+  // core reset, so that an assertion of rst_axi_n meets every counter and sticky bit in
+  // the same cycle.
+  realtime last_core_rise = 0.0;
+  int      command_signal_changes = 0;
+  int      command_changes_between_edges = 0;
+
+  always @(posedge clk_core) last_core_rise = $realtime;
+
+  always @(u_sequencer.commands_armed or u_sequencer.clear_counters or u_sequencer.clear_status) begin
+    if (rst_core_n && core_rst_n) begin
+      command_signal_changes++;
+      if ($realtime != last_core_rise) begin
+        command_changes_between_edges++;
+        check(1'b0, $sformatf("command arm or fire changed %0.3f ns after a clk_core edge", $realtime - last_core_rise));
+      end
+    end
+  end
+
+  // every fire sampled by the counters, in clk_core cycles after its toggle changed
+  realtime toggle_time = 0.0;
+  int      fire_offsets [$];
+  int      status_fires = 0;
+  int      counter_fires = 0;
+
+  always @(posedge clk_core) begin
+    if (u_sequencer.clear_counters) begin
+      counter_fires++;
+      fire_offsets.push_back(int'(($realtime - toggle_time) / (2.0 * HALF_CORE)));
+    end
+    if (u_sequencer.clear_status) begin
+      status_fires++;
+    end
+  end
+
   initial begin
     logic [31:0] data;
     logic [1:0] response;
+    int kept_count;
+    int fired_trials;
+    int kept_trials;
 
     release_resets();
 
@@ -612,6 +650,59 @@ module tb_registers;
     drop_samples(1);
     repeat (40) @(posedge clk_core);
     expect_read(ADDR_ERROR_COUNT, 32'h0001_0000, OKAY, "ERROR_COUNT counts after the clear");
+
+    // rst_axi_n asserted at every third of a clk_core cycle from the write of both commands
+    // until after they fire: every counter and sticky bit is cleared on one edge or kept
+    fired_trials = 0;
+    kept_trials = 0;
+    for (int trial = 0; trial < 15; trial++) begin
+      drop_samples(2);
+      repeat (4) @(posedge clk_axi);
+      axi_read(ADDR_ERROR_COUNT, data, response);
+      kept_count = int'(data[31:16]);
+      expect_read(ADDR_STATUS, 32'h0000_0008, OKAY, "STATUS before the commands");
+      counter_fires = 0;
+      status_fires = 0;
+      fire_offsets.delete();
+      fork
+        begin
+          axi_write(ADDR_COMMAND, 32'h3, 4'b0001, response);
+        end
+      join_none
+      @(clear_counters_toggle or clear_status_toggle);
+      toggle_time = $realtime;
+      #(0.3 + 2.0 * HALF_CORE * trial / 3.0);
+      rst_axi_n = 1'b0;
+      repeat (6) @(posedge clk_core);
+      disable fork;
+      awvalid <= 1'b0;
+      wvalid <= 1'b0;
+      bready <= 1'b0;
+      #(30.0);
+      rst_axi_n = 1'b1;
+      repeat (12) @(posedge clk_core);
+      axi_read(ADDR_ERROR_COUNT, data, response);
+      check(counter_fires <= 1 && status_fires == counter_fires,
+            $sformatf("trial %0d: CLEAR_COUNTERS fired %0d times and CLEAR_STATUS %0d times", trial, counter_fires,
+                      status_fires));
+      foreach (fire_offsets[index]) begin
+        check(fire_offsets[index] == 3,
+              $sformatf("trial %0d: a clear fired %0d cycles after its toggle changed", trial, fire_offsets[index]));
+      end
+      if (counter_fires == 1) begin
+        fired_trials++;
+        check(data == 32'd0, $sformatf("trial %0d: ERROR_COUNT 0x%08h after the clear", trial, data));
+        expect_read(ADDR_STATUS, 32'h0000_0000, OKAY, "STATUS after the clear before the register reset");
+      end else begin
+        kept_trials++;
+        check(data == {16'(kept_count), 16'd0},
+              $sformatf("trial %0d: ERROR_COUNT 0x%08h, kept 0x%04h", trial, data, kept_count));
+        expect_read(ADDR_STATUS, 32'h0000_0008, OKAY, "STATUS kept by the register reset");
+      end
+    end
+    $display("register reset around both commands: %0d trials cleared, %0d kept, %0d of %0d arm and fire changes between clk_core edges",
+             fired_trials, kept_trials, command_changes_between_edges, command_signal_changes);
+    check(fired_trials > 0 && kept_trials > 0, "the sweep did not reach both outcomes");
 
     if (errors == 0) begin
       $display("PASS tb_registers");

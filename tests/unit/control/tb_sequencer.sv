@@ -47,6 +47,8 @@ module tb_sequencer;
   logic [31:0] sample_index = '0;
   logic        sample_dropped = 1'b0;
   logic        rx_in_reset = 1'b0;
+  logic [7:0]  period_setting = 8'(PERIOD_MS);
+  logic [3:0]  length_setting = 4'(LENGTH_MS);
 
   logic        dut_rst_n;
   logic        dut_enable;
@@ -55,6 +57,8 @@ module tb_sequencer;
   logic [31:0] dut_sample_index;
   logic        dut_sample_dropped;
   logic        dut_rx_in_reset;
+  logic [7:0]  dut_period;
+  logic [3:0]  dut_length;
 
   assign #1 dut_rst_n = rst_core_n;
   assign #1 dut_enable = ctrl_enable;
@@ -63,6 +67,8 @@ module tb_sequencer;
   assign #1 dut_sample_index = sample_index;
   assign #1 dut_sample_dropped = sample_dropped;
   assign #1 dut_rx_in_reset = rx_in_reset;
+  assign #1 dut_period = period_setting;
+  assign #1 dut_length = length_setting;
 
   // regional gates as in the top
   logic [3:0] wake;
@@ -188,7 +194,7 @@ module tb_sequencer;
 
   sequencer u_sequencer (
     .clk (clk_core), .rst_n (dut_rst_n), .axi_ready (1'b1),
-    .ctrl_enable (dut_enable), .window_period (8'(PERIOD_MS)), .window_length (4'(LENGTH_MS)),
+    .ctrl_enable (dut_enable), .window_period (dut_period), .window_length (dut_length),
     .threshold_setting (16'h1234), .shift_setting (4'd2), .empty_windows (4'(EMPTY_LIMIT)),
     .clear_status_toggle (1'b0), .clear_counters_toggle (1'b0),
     .sample_valid (dut_sample_valid), .sample_index (dut_sample_index),
@@ -220,7 +226,10 @@ module tb_sequencer;
     .sf_strobe (sf_strobe)
   );
 
-  // front end stand-in: every eighth raw sample once 32 are held, value derived from the index
+  // front end stand-in: every eighth raw sample once 32 are held, value derived from the index,
+  // with filter_delay more gated edges of latency, which a flush empties
+  localparam int FILTER_STAGES = 16;
+
   logic        front_end_valid;
   logic        search_valid;
   logic        dec_valid;
@@ -228,6 +237,11 @@ module tb_sequencer;
   logic [15:0] dec_i;
   logic [15:0] dec_q;
   int          filter_held;
+  int          filter_delay = 0;
+  logic        filter_valid;
+  logic [23:0] filter_index;
+  logic        pipe_valid [FILTER_STAGES];
+  logic [23:0] pipe_index [FILTER_STAGES];
 
   assign front_end_valid = dut_sample_valid & ~flush;
   assign search_valid = dec_valid & ~flush;
@@ -235,9 +249,9 @@ module tb_sequencer;
   always_ff @(posedge clk_capture or negedge dut_rst_n) begin
     if (!dut_rst_n) begin
       filter_held <= 0;
-      dec_valid <= 1'b0;
+      filter_valid <= 1'b0;
     end else begin
-      dec_valid <= 1'b0;
+      filter_valid <= 1'b0;
       if (flush) begin
         filter_held <= 0;
       end else if (front_end_valid) begin
@@ -245,14 +259,32 @@ module tb_sequencer;
           filter_held <= filter_held + 1;
         end
         if (filter_held >= 31 && dut_sample_index[2:0] == 3'd7) begin
-          dec_valid <= 1'b1;
-          dec_index <= dut_sample_index[26:3];
-          dec_i <= dut_sample_index[18:3];
-          dec_q <= ~dut_sample_index[18:3];
+          filter_valid <= 1'b1;
+          filter_index <= dut_sample_index[26:3];
         end
       end
     end
   end
+
+  always_ff @(posedge clk_capture or negedge dut_rst_n) begin
+    if (!dut_rst_n) begin
+      for (int stage = 0; stage < FILTER_STAGES; stage++) begin
+        pipe_valid[stage] <= 1'b0;
+      end
+    end else begin
+      pipe_valid[0] <= filter_valid & ~flush;
+      pipe_index[0] <= filter_index;
+      for (int stage = 1; stage < FILTER_STAGES; stage++) begin
+        pipe_valid[stage] <= pipe_valid[stage - 1] & ~flush;
+        pipe_index[stage] <= pipe_index[stage - 1];
+      end
+    end
+  end
+
+  assign dec_valid = (filter_delay == 0) ? filter_valid : pipe_valid[filter_delay - 1];
+  assign dec_index = (filter_delay == 0) ? filter_index : pipe_index[filter_delay - 1];
+  assign dec_i = dec_index[15:0];
+  assign dec_q = ~dec_index[15:0];
 
   capture u_capture (
     .clk (clk_capture), .rst_n (dut_rst_n), .region_en (gate_enable[CAPTURE]),
@@ -610,6 +642,40 @@ module tb_sequencer;
     end
   endtask
 
+  task automatic wait_off(input int limit_cycles);
+    int waited = 0;
+    while (status[9:8] != 2'd0 && waited < limit_cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+  endtask
+
+  // SEARCH_CYCLES and SEARCH_SAMPLES must hold from a reopening until the first search
+  // sample after the flush that follows it
+  bit watch_reopening = 1'b0;
+  bit flushed_since_reopening = 1'b0;
+  int stale_samples = 0;
+  int reopen_cycles;
+  int reopen_samples;
+
+  always @(posedge clk_core) begin
+    if (watch_reopening) begin
+      if (search_cycles != reopen_cycles || search_samples != reopen_samples) begin
+        check(1'b0, $sformatf("search counters moved from %0d and %0d to %0d and %0d before the first sample after the flush",
+                              reopen_cycles, reopen_samples, search_cycles, search_samples));
+        watch_reopening = 1'b0;
+      end else if (flush) begin
+        flushed_since_reopening = 1'b1;
+      end else if (search_valid && u_sequencer.region_clocked[SEARCH]) begin
+        if (flushed_since_reopening) begin
+          watch_reopening = 1'b0;
+        end else begin
+          stale_samples++;
+        end
+      end
+    end
+  end
+
   function automatic int realign_target(input int start);
     return 8 * start + (PERIOD_MS - 1) * SAMPLES_PER_MS;
   endfunction
@@ -633,6 +699,9 @@ module tb_sequencer;
     int open_w5;
     int open_w6;
     int open_w7;
+    int open_w8;
+    int start_m;
+    int start_n;
     int reference;
     int results_before;
     real cycles_per_sample;
@@ -817,6 +886,79 @@ module tb_sequencer;
     check(confirm_count == {16'd1, 16'd10}, $sformatf("final confirm counts 0x%08h", confirm_count));
     check(result_count == {16'd1, 16'd6}, $sformatf("final result counts 0x%08h", result_count));
 
+    // with the window length at least the period the windows merge, and a cleared enable
+    // still turns the block off once the open window's length has run out
+    ctrl_enable = 1'b0;
+    wait_off(8 * SAMPLES_PER_MS * SAMPLE_SPACING);
+    check(status[9:8] == 2'd0, "not off before the merged windows");
+    // the receive reset restarted the raw index, so the earlier subframes would come again
+    script.delete();
+    length_setting = 4'(PERIOD_MS + 1);
+    ctrl_enable = 1'b1;
+    start_m = int'(sample_index) / 8 + 300;
+    schedule(start_m, 0, 9'd91);
+    results_before = results.size();
+    wait_raw(8 * (start_m + 1919) + 8 * 300);
+    wait_results(results_before + 1, 40000);
+    check_result(results_before, start_m);
+    open_w8 = realign_target(start_m);
+    wait_raw(open_w8 + PERIOD_MS * SAMPLES_PER_MS + SAMPLES_PER_MS / 2);
+    check(status[9:8] == 2'd3 && window_opens[window_opens.size() - 1] == open_w8,
+          "windows with the length over the period did not merge");
+    ctrl_enable = 1'b0;
+    wait_raw(open_w8 + PERIOD_MS * SAMPLES_PER_MS + (PERIOD_MS + 1) * SAMPLES_PER_MS + 200);
+    check(status[9:8] == 2'd0 && wake == 4'd0 && status[15:12] == 4'd0,
+          $sformatf("MODE %0d and GATES 0x%h after the merged window ran out with the enable cleared",
+                    status[9:8], status[15:12]));
+
+    // a period of 0 opens on every sample, and the cleared enable still ends the window
+    wait_off(8 * SAMPLES_PER_MS * SAMPLE_SPACING);
+    period_setting = 8'd0;
+    length_setting = 4'd1;
+    ctrl_enable = 1'b1;
+    start_n = int'(sample_index) / 8 + 300;
+    schedule(start_n, 0, 9'd92);
+    results_before = results.size();
+    wait_raw(8 * (start_n + 1919) + 8 * 300);
+    wait_results(results_before + 1, 40000);
+    check_result(results_before, start_n);
+    repeat (2000) @(posedge clk_core);
+    check(status[9:8] == 2'd3, "no window open with a period of 0");
+    ctrl_enable = 1'b0;
+    reference = int'(sample_index);
+    wait_raw(reference + SAMPLES_PER_MS + 200);
+    check(status[9:8] == 2'd0 && wake == 4'd0 && status[15:12] == 4'd0,
+          $sformatf("MODE %0d and GATES 0x%h a window length after the enable was cleared with a period of 0",
+                    status[9:8], status[15:12]));
+    period_setting = 8'(PERIOD_MS);
+    length_setting = 4'(LENGTH_MS);
+
+    // a decimated sample still in the front end when acquisition turns off comes out on the
+    // first gated edges after the next start, before the flush. The search counters start
+    // with the first sample after that flush.
+    wait_off(8 * SAMPLES_PER_MS * SAMPLE_SPACING);
+    filter_delay = 12;
+    ctrl_enable = 1'b1;
+    for (int phase = 0; phase < 16; phase++) begin
+      wait_raw(int'(sample_index) + 200);
+      while (!(dut_sample_valid && dut_sample_index[2:0] == 3'd7)) @(posedge clk_core);
+      repeat (phase) @(posedge clk_core);
+      ctrl_enable = 1'b0;
+      repeat (60) @(posedge clk_core);
+      check(status[9:8] == 2'd0 && wake == 4'd0, "acquisition did not turn off");
+      reopen_cycles = int'(search_cycles);
+      reopen_samples = int'(search_samples);
+      flushed_since_reopening = 1'b0;
+      watch_reopening = 1'b1;
+      ctrl_enable = 1'b1;
+      repeat (400) @(posedge clk_core);
+      check(!watch_reopening, "no search sample after the flush that follows the reopening");
+      watch_reopening = 1'b0;
+    end
+    $display("%0d decimated samples left in the front end reached the search before the flush", stale_samples);
+    check(stale_samples > 0, "no sample was left in the front end across a reopening");
+    filter_delay = 0;
+
     if (errors == 0) begin
       $display("PASS tb_sequencer");
     end else begin
@@ -826,7 +968,7 @@ module tb_sequencer;
   end
 
   initial begin
-    #(40ms);
+    #(60ms);
     $display("FAIL tb_sequencer timed out");
     $finish;
   end

@@ -72,10 +72,21 @@ module rx_fifo_tb;
   bit awaiting_first = 1'b1;
   int expected_index = 0;
   int cycles_since_valid = 100;
-  int core_rx_low = 0;
-  int core_rx_high = 0;
   int core_core_high = 0;
   int resets = 0;
+  longint rx_edge_time [MAX_SAMPLES];
+  longint latency_min = 0;
+  longint latency_max = 0;
+  bit measure_latency = 1'b0;
+  int output_changes = 0;
+  int changes_between_edges = 0;
+
+  // the write side's own release of rst_rx_n, on the second clk_rx edge with the port high
+  bit rx_port_held = 1'b1;
+  int rx_port_edges = 0;
+  int core_held_edges = 0;
+  int core_free_edges = 0;
+  bit hold_before_edge = 1'b0;
 
   task automatic fail(input string message);
     if (failed < 20) begin
@@ -84,14 +95,27 @@ module rx_fifo_tb;
     failed++;
   endtask
 
+  task automatic restart_expectations();
+    awaiting_first = 1'b1;
+    expected_index = 0;
+  endtask
+
   // a reset of either side clears the write side, which then takes samples
   // from the third rising clk_rx edge after both resets are high
   always @(negedge rst_rx_n or negedge rst_core_n) begin
     rx_quiet_edges = 0;
-    awaiting_first = 1'b1;
     first_after_reset = -1;
-    expected_index = 0;
     resets++;
+  end
+
+  // a core reset clears the read side at once
+  always @(negedge rst_core_n) begin
+    restart_expectations();
+  end
+
+  always @(negedge rst_rx_n) begin
+    rx_port_held = 1'b1;
+    rx_port_edges = 0;
   end
 
   always @(negedge clk_rx) begin
@@ -100,7 +124,12 @@ module rx_fifo_tb;
   end
 
   always @(posedge clk_rx) begin
+    if (rst_rx_n && rx_port_edges < 2) begin
+      rx_port_edges++;
+      rx_port_held = rx_port_edges < 2;
+    end
     if (rx_valid) begin
+      rx_edge_time[sent] = $time;
       if (rx_quiet_edges >= 2 && rst_rx_n && rst_core_n) begin
         accepted[sent] = 1'b1;
         accepted_count++;
@@ -117,10 +146,48 @@ module rx_fifo_tb;
     end
   end
 
+  // samples read before the core has seen rx_in_reset still belong to the old
+  // stream, and from the first edge that sees it the read side is held.
   always @(posedge clk_core) begin
-    core_rx_low = rst_rx_n ? 0 : core_rx_low + 1;
-    core_rx_high = rst_rx_n ? core_rx_high + 1 : 0;
+    core_held_edges = rx_port_held ? core_held_edges + 1 : 0;
+    core_free_edges = rx_port_held ? 0 : core_free_edges + 1;
     core_core_high = rst_core_n ? core_core_high + 1 : 0;
+    if (rx_in_reset && !hold_before_edge) begin
+      restart_expectations();
+    end
+    hold_before_edge = rx_in_reset;
+  end
+
+  // a receive reset moves the write pointer back to 0, which no write does except from
+  // 4'b1000. The jump must reach the read side at least one cycle after rx_in_reset,
+  // because on silicon the pointer's first stages can resolve an edge earlier than
+  // the indication's.
+  logic [3:0] pointer_before = '0;
+  logic       indication_before = 1'b0;
+  int         reset_jumps = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && core_core_high > 2) begin
+      if (dut.write_gray_core == 4'd0 && pointer_before != 4'd0 && pointer_before != 4'b1000) begin
+        reset_jumps++;
+        if (!(rx_in_reset && indication_before)) begin
+          fail("write pointer cleared by a receive reset reached the read side less than a cycle after rx_in_reset");
+        end
+      end
+    end
+    pointer_before = dut.write_gray_core;
+    indication_before = rx_in_reset;
+  end
+
+  // core-side outputs change only on a rising clk_core edge, except at a core reset
+  always @(sample_valid or sample_index or sample_dropped or sample_i or sample_q) begin
+    if (rst_core_n && core_core_high > 0) begin
+      output_changes++;
+      if ($time % (2 * CORE_HALF) != CORE_HALF) begin
+        changes_between_edges++;
+        fail($sformatf("core-side output changed %0d ps after a clk_core edge", ($time + CORE_HALF) % (2 * CORE_HALF)));
+      end
+    end
   end
 
   // outputs are looked at in the middle of each core cycle
@@ -128,16 +195,19 @@ module rx_fifo_tb;
     int number;
     cycles_since_valid++;
 
-    if (!(rst_rx_n && rst_core_n) && (sample_valid || sample_dropped)) begin
-      fail("output pulse while in reset");
+    if (!rst_core_n && (sample_valid || sample_dropped)) begin
+      fail("output pulse during a core reset");
+    end
+    if (hold_before_edge && (sample_valid || sample_dropped)) begin
+      fail("output pulse after rx_in_reset was seen");
     end
 
     if (!rst_core_n && rx_in_reset) begin
       fail("rx_in_reset high during a core reset");
-    end else if (rst_core_n && core_core_high >= 2 && core_rx_low >= 2 && !rx_in_reset) begin
-      fail("rx_in_reset low while rst_rx_n is held");
-    end else if (rst_core_n && core_core_high >= 2 && core_rx_high >= 2 && rx_in_reset) begin
-      fail("rx_in_reset high after rst_rx_n was released");
+    end else if (rst_core_n && core_core_high >= 2 && core_held_edges >= 2 && !rx_in_reset) begin
+      fail("rx_in_reset low while the write side is held by rst_rx_n");
+    end else if (rst_core_n && core_core_high >= 2 && core_free_edges >= 2 && rx_in_reset) begin
+      fail("rx_in_reset high after the write side left reset");
     end
 
     if (sample_dropped) begin
@@ -160,6 +230,11 @@ module rx_fifo_tb;
         fail($sformatf("sample %0d has index %0d, expected %0d", number, sample_index, expected_index));
       end else begin
         passed++;
+        if (measure_latency) begin
+          latency_min = (latency_min == 0 || $time - rx_edge_time[number] < latency_min) ? $time - rx_edge_time[number]
+                                                                                         : latency_min;
+          latency_max = ($time - rx_edge_time[number] > latency_max) ? $time - rx_edge_time[number] : latency_max;
+        end
       end
       awaiting_first = 1'b0;
       if (number > last_delivered) begin
@@ -209,6 +284,7 @@ module rx_fifo_tb;
 
     // nominal rate with resets of either side in mid-traffic
     sending = 1'b1;
+    measure_latency = 1'b1;
     for (int burst = 0; burst < 40; burst++) begin
       valid_percent = (burst % 3 == 0) ? 100 : $urandom_range(100, 60);
       #($urandom_range(20000000, 2000000));
@@ -220,7 +296,21 @@ module rx_fifo_tb;
         rst_rx_n = 1'b1;
       end
     end
+
+    // rst_rx_n asserted at phases across the clk_core cycle, the last 50 ps before an edge
+    for (int phase = 0; phase < 18; phase++) begin
+      valid_percent = 100;
+      #($urandom_range(5000000, 2000000));
+      @(posedge clk_core);
+      #((phase < 17) ? 50 + phase * (2 * CORE_HALF - 100) / 16 : 2 * CORE_HALF - 50);
+      rst_rx_n = 1'b0;
+      #((phase % 2 == 0) ? $urandom_range(3000, 1) : $urandom_range(3000000, 10000));
+      rst_rx_n = 1'b1;
+    end
+    measure_latency = 1'b0;
     drain();
+    $display("delivery %0.2f to %0.2f clk_core cycles after the clk_rx edge that registers the sample",
+             real'(latency_min - CORE_HALF) / real'(2 * CORE_HALF), real'(latency_max - CORE_HALF) / real'(2 * CORE_HALF));
     if (dropped_count != 0) begin
       fail($sformatf("%0d drops at the nominal rate", dropped_count));
     end
@@ -256,6 +346,8 @@ module rx_fifo_tb;
 
     $display("%0d samples sent, %0d accepted, %0d delivered, %0d dropped, %0d resets",
              sent, accepted_count, delivered_count, dropped_count, resets);
+    $display("%0d core-side output changes, %0d of them between clk_core edges", output_changes, changes_between_edges);
+    $display("%0d write pointer jumps to 0 by a receive reset", reset_jumps);
     $display("rx_fifo_tb: %0d passed, %0d failed", passed, failed);
     $finish;
   end
