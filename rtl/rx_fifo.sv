@@ -3,6 +3,7 @@ module rx_fifo (
   input  logic        rst_rx_n,        // raw port
   input  logic        clk_core,
   input  logic        rst_core_n,      // raw port
+  input  logic        core_rst_n,      // clk_core, the core's reset_sync
   input  logic [23:0] rx_data,         // {I[11:0], Q[11:0]}
   input  logic        rx_valid,
   output logic        sample_valid,    // clk_core, pulse
@@ -56,11 +57,8 @@ module rx_fifo (
     .sync_rst_n  (rx_port_rst_n)
   );
 
-  reset_sync u_core_reset (
-    .clk         (clk_core),
-    .async_rst_n (rst_core_n),
-    .sync_rst_n  (core_side_rst_n)
-  );
+  // the read side shares the core's reset_sync, whose twin here synthesis would merge
+  assign core_side_rst_n = core_rst_n;
 
   // write side
   always_ff @(posedge clk_rx or negedge rx_side_rst_n) begin

@@ -160,6 +160,7 @@ module slss #(
     .rst_rx_n       (rst_rx_n),
     .clk_core       (core_clock),
     .rst_core_n     (rst_core_n),
+    .core_rst_n     (core_rst_n),
     .rx_data        (rx_data),
     .rx_valid       (rx_valid),
     .sample_valid   (sample_valid),

@@ -55,9 +55,9 @@ reason = "the block answers OKAY (00) or SLVERR (10) only, never EXOKAY or DECER
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_reset_core.*", "u_rx_fifo.u_core_reset.*", "u_rx_fifo.u_rx_reset.*", "u_rx_fifo.u_rx_in_reset.*"]
+to = ["u_reset_core.*", "u_rx_fifo.u_rx_reset.*", "u_rx_fifo.u_rx_in_reset.*"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released by its reset_sync on clk_core, by the receive FIFO's read-side reset_sync on clk_core and write-side reset_sync on clk_rx, and as the clear of the rx_in_reset synchronizer, whose second stage retimes a release that meets a clk_core edge"
+reason = "the core reset is asserted asynchronously and released by its reset_sync on clk_core, which also resets the receive FIFO's read side, by the FIFO's write-side reset_sync on clk_rx, and as the clear of the rx_in_reset synchronizer, whose second stage retimes a release that meets a clk_core edge"
 
 [[crossing]]
 scheme = "reset"
@@ -75,7 +75,7 @@ reason = "the receive reset is asserted asynchronously and released only on clk_
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.u_rx_port_reset.stage2"]
+from = ["u_rx_fifo.u_rx_port_reset.sync_rst_n"]
 reason = "the write side's own release of rst_rx_n reaches clk_core only through the two-flop rx_in_reset sync_cell, which holds the read side cleared"
 
 [[crossing]]

@@ -30,6 +30,11 @@ Ports
      - in
      - 
      - core clock and its raw reset port
+   * - ``core_rst_n``
+     - in
+     - ``clk_core``
+     - the core reset after the top's ``reset_sync`` (``u_reset_core``),
+       which resets the read side
    * - ``rx_data``
      - in
      - ``clk_rx``
@@ -102,8 +107,9 @@ drop flag (toggle)          rx to core       ``sync_cell`` and a register, edge
 storage words               rx to core       qualified by the write pointer
 ``rst_rx_n``                rx               ``reset_sync`` of the write side and
                                              ``u_rx_port_reset``
-``rst_core_n``              both             ``reset_sync`` of each side, clear of
-                                             ``u_rx_in_reset``
+``rst_core_n``              both             ``u_reset_core`` for the read side,
+                                             the write side's ``reset_sync``,
+                                             clear of ``u_rx_in_reset``
 ==========================  ===============  ======================================
 
 The storage words are flip-flops on ``clk_rx`` that are read into
@@ -118,8 +124,10 @@ Resets
 Either reset port asserts the reset of the write side asynchronously, and
 the write side leaves reset on the second rising ``clk_rx`` edge after both
 ports are high. The read side is reset asynchronously by ``rst_core_n``
-alone and leaves reset on the second rising ``clk_core`` edge after it. No
-``clk_core`` register is cleared by ``rst_rx_n``.
+alone, through the core's own ``reset_sync`` (``core_rst_n``), and leaves
+reset on the second rising ``clk_core`` edge after it. A second
+``reset_sync`` of ``rst_core_n`` inside the FIFO would be merged with the
+core's by synthesis. No ``clk_core`` register is cleared by ``rst_rx_n``.
 
 A second ``reset_sync`` on ``clk_rx`` (``u_rx_port_reset``) is cleared by
 ``rst_rx_n`` alone, and its output, inverted, crosses to ``clk_core``

@@ -29,11 +29,21 @@ module rx_fifo_tb;
 
   always #(CORE_HALF) clk_core = ~clk_core;
 
+  // the core's reset_sync, as the top gives it
+  logic core_rst_n;
+
+  reset_sync core_reset (
+    .clk         (clk_core),
+    .async_rst_n (rst_core_n),
+    .sync_rst_n  (core_rst_n)
+  );
+
   rx_fifo dut (
     .clk_rx         (clk_rx),
     .rst_rx_n       (rst_rx_n),
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
+    .core_rst_n     (core_rst_n),
     .rx_data        (rx_data),
     .rx_valid       (rx_valid),
     .sample_valid   (sample_valid),
