@@ -41,6 +41,7 @@
     "rtl/search_correlator.sv",
     "rtl/search_divider.sv",
     "rtl/search_lane_pair.sv",
+    "rtl/search_lane_pair_split.sv",
     "rtl/search_level.sv",
     "rtl/search_multiples.sv",
     "rtl/search_power.sv",

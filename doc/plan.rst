@@ -81,7 +81,8 @@ passes it to ``result_out``.
    * - ``search``
      - search region
      - 128-sample window, one segment correlator per root, ``BIN_LANES``
-       bin lanes, normalization, candidate selection, repeat check
+       bin lanes, normalization, candidate selection, repeat check,
+       confirmation hold
    * - ``demod``
      - demodulation region
      - fine timing and offset, rotator, 128-point FFT, secondary detection,
@@ -234,9 +235,12 @@ search
 
 The search evaluates the window of the 128 newest 4-bit samples once for each
 decimated sample, within 60 cycles. Lane ``l`` tests the offset
-``(l - (BIN_LANES-1)/2) x 7.5 kHz``. The exact arithmetic of the segment sums,
-lane rotation, energy, normalized metric, candidate selection and repeat
-check is given in :doc:`units/search` and by ``model/search.py``.
+``(l - (BIN_LANES-1)/2) x 7.5 kHz``. The exact arithmetic of the half-segment
+sums, lane rotation, energy, normalized metric, candidate selection, repeat
+check and confirmation hold is given in :doc:`units/search` and by
+``model/search.py``. Aliases of the primary symbols under other lane
+hypotheses also repeat one symbol later, so a confirmed candidate is held for
+256 windows and the one with the largest score in that time is sent.
 ``confirm_index`` is the decimated index of the first sample of the window in
 which the candidate peaked, which is the estimate of the start of PSSS symbol
 1's useful part (``s + 147``). A sample that comes while the previous one is
@@ -558,8 +562,12 @@ buffering) gave these counts. They are recorded with the run in ``runs/``.
 
 Each pair of lanes costs about 800 cells, so no value comes near the planned
 32,000 cells. The block is about 2.2 times the planned size at every value.
+These counts do not include the confirmation hold, which adds about 1,500
+cells to the search at every value, or the half-segment rotation of the lane
+pairs from 30 kHz (one pair at 9 lanes, three at 13), which adds about 1,500
+cells to each. :doc:`units/search` (Size and timing) gives the unit's counts.
 The largest units are the decoder's 64 add-compare-select units (about 17,600
-cells), the search (15,700 cells at 5 lanes, half of it the window and
+cells), the search (17,400 cells at 5 lanes, half of it the window and
 other flip-flops) and the demodulation region (about 25,000 cells with its
 shared multipliers and eight detection lanes). ``BIN_LANES`` is set to 5, the
 value nearest 32,000, which gives an offset range of plus or minus 15 kHz.

@@ -25,6 +25,9 @@ TIMING_TOLERANCE = 3
 HELD_STATE = 1
 HELD_BIT = 13
 
+# 300 LSB RMS of signal against 10 LSB RMS of noise per raw sample
+ALIAS_SNR_DB = 10 * math.log10(30 ** 2 * transmitter.RAW_RATE / transmitter.OCCUPIED_BANDWIDTH)
+
 
 @dataclass
 class Case:
@@ -43,6 +46,7 @@ class Case:
     threshold: int = receiver.THRESHOLD
     search_shift: int = receiver.SEARCH_SHIFT
     sensitive: tuple = ()
+    payloads: tuple = ()
     remarks: list = field(default_factory=list)
 
 
@@ -93,6 +97,11 @@ CASES = [
          remarks=["a strong signal that saturates the search samples at SEARCH_SHIFT 0",
                   "0x9F27 is the highest threshold that confirms it at SEARCH_SHIFT 2, "
                   "and at SEARCH_SHIFT 0 or 1 it gives no confirmation"]),
+    Case("offset_alias", 112, (296,), (4800.0,), ALIAS_SNR_DB, 6543.0, 300 / transmitter.LEVEL,
+         search_shift=6, payloads=(0x6E9299E6E864,),
+         remarks=["300 LSB RMS against 10 LSB RMS of noise per raw sample",
+                  "in lane 1, one subcarrier below the offset, the primary symbols of root 37 correlate "
+                  "with themselves shifted by 74 samples, and this alias also repeats one symbol later"]),
 ]
 
 
@@ -106,9 +115,10 @@ def case_length(case):
 def stimulus(case):
     rng = np.random.default_rng(case.seed)
     length = case_length(case)
-    payloads = []
-    for _ in case.n_ids:
-        payloads.append(int(rng.integers(1, 1 << sidelink.PAYLOAD_BITS)))
+    payloads = list(case.payloads)
+    if not payloads:
+        for _ in case.n_ids:
+            payloads.append(int(rng.integers(1, 1 << sidelink.PAYLOAD_BITS)))
 
     if not case.n_ids:
         power = transmitter.noise_power(case.snr_db)

@@ -17,13 +17,13 @@ def entry(root_index, segment):
     samples = range(segment * search.SEGMENT, (segment + 1) * search.SEGMENT)
     re_negative = sum(1 << bit for bit, n in enumerate(samples) if tap_re[n] < 0)
     im_negative = sum(1 << bit for bit, n in enumerate(samples) if tap_im[n] < 0)
-    re_count = bin(re_negative).count("1")
-    im_count = bin(im_negative).count("1")
-    difference = (re_count - im_count) & 0x3F
-    return (
-        f"{{16'h{re_negative:04x}, 16'h{im_negative:04x}, "
-        f"7'd{re_count + im_count}, 6'h{difference:02x}}}"
-    )
+    fields = [f"16'h{re_negative:04x}", f"16'h{im_negative:04x}"]
+    for half in (0, 1):
+        re_count = bin((re_negative >> (search.HALF * half)) & 0xFF).count("1")
+        im_count = bin((im_negative >> (search.HALF * half)) & 0xFF).count("1")
+        fields.append(f"6'd{re_count + im_count}")
+        fields.append(f"5'h{(re_count - im_count) & 0x1F:02x}")
+    return "{" + ", ".join(fields) + "}"
 
 
 def main():
@@ -38,16 +38,19 @@ def main():
         "  input  logic [3:0]        select,",
         "  output logic [15:0]       re_negative,",
         "  output logic [15:0]       im_negative,",
-        "  output logic signed [6:0] negative_sum,",
-        "  output logic signed [5:0] negative_difference",
+        "  output logic signed [5:0] low_sum,",
+        "  output logic signed [4:0] low_difference,",
+        "  output logic signed [5:0] high_sum,",
+        "  output logic signed [4:0] high_difference",
         ");",
         "",
-        "  // select is {root, segment}, and bit k is sample 16 m + k",
+        "  // select is {root, segment}, bit k is sample 16 m + k, and low counts samples 0 to 7",
         "  always_comb begin",
         "    case (select)",
     ]
     for select, row in enumerate(rows):
-        lines.append(f"      4'd{select}: {{re_negative, im_negative, negative_sum, negative_difference}} = {row};")
+        lines.append(f"      4'd{select}: {{re_negative, im_negative, low_sum, low_difference, high_sum, high_difference}} = "
+                     f"{row};")
     lines += [
         "    endcase",
         "  end",

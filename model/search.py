@@ -15,21 +15,28 @@ except ImportError:
 WINDOW = 128
 SEGMENT = 16
 SEGMENTS = WINDOW // SEGMENT
+HALF = SEGMENT // 2
+HALVES = WINDOW // HALF
 ROOTS = (26, 37)
 INDEX_MASK = (1 << 24) - 1
 
-# round(127 cos(2 pi k / 16)) and round(127 sin(2 pi k / 16))
-COSINE = (127, 117, 90, 49, 0, -49, -90, -117, -127, -117, -90, -49, 0, 49, 90, 117)
-SINE = (0, 49, 90, 117, 127, 117, 90, 49, 0, -49, -90, -117, -127, -117, -90, -49)
+# round(127 cos(2 pi k / 32)) and round(127 sin(2 pi k / 32))
+COSINE = (127, 125, 117, 106, 90, 71, 49, 25, 0, -25, -49, -71, -90, -106, -117, -125,
+          -127, -125, -117, -106, -90, -71, -49, -25, 0, 25, 49, 71, 90, 106, 117, 125)
+SINE = COSINE[24:] + COSINE[:24]
 
 CORRELATION_SHIFT = 8
 METRIC_SHIFT = 10
 METRIC_MAX = 0xFFFF
 
+# lanes with |h| from SPLIT_OFFSET rotate each half segment, the others whole segments
+SPLIT_OFFSET = 4
+
 PEAK_SPAN = 64
 REPEAT_OFFSETS = (136, 137, 138)
 BLOCKER_DEPTH = 8
 PENDING_DEPTH = 2
+HOLD_SPAN = 256
 
 # the pulses of an evaluation come 36 + (BIN_LANES + 1) / 2 cycles after its sample
 PULSE_BASE = 36
@@ -88,18 +95,21 @@ def first_overrun(samples, bin_lanes):
 
 
 def rotation_tables(bin_lanes):
-    """COSINE and SINE entries of each lane (rows) for each segment (columns)."""
-    k = np.outer(lane_offsets(bin_lanes), np.arange(SEGMENTS)) % 16
+    """COSINE and SINE entries of each lane (rows) for each half segment (columns)."""
+    offsets = lane_offsets(bin_lanes)
+    halves = np.arange(HALVES)
+    split = np.abs(offsets)[:, None] >= SPLIT_OFFSET
+    k = np.where(split, np.outer(offsets, halves), np.outer(offsets, halves - halves % 2)) % len(COSINE)
     return np.array(COSINE, dtype=np.int64)[k], np.array(SINE, dtype=np.int64)[k]
 
 
-def segment_sums(window_i, window_q, root_index):
-    """S[m] as (re, im), shape (windows, 8), from windows of shape (windows, 128)."""
+def half_sums(window_i, window_q, root_index):
+    """H[j] as (re, im), shape (windows, 16), from windows of shape (windows, 128)."""
     tap_re, tap_im = TAPS[root_index]
-    a = window_i.reshape(-1, SEGMENTS, SEGMENT)
-    b = window_q.reshape(-1, SEGMENTS, SEGMENT)
-    s = tap_re.reshape(SEGMENTS, SEGMENT)
-    t = tap_im.reshape(SEGMENTS, SEGMENT)
+    a = window_i.reshape(-1, HALVES, HALF)
+    b = window_q.reshape(-1, HALVES, HALF)
+    s = tap_re.reshape(HALVES, HALF)
+    t = tap_im.reshape(HALVES, HALF)
     real = np.sum(a * s + b * t, axis=2)
     imag = np.sum(b * s - a * t, axis=2)
     return real, imag
@@ -111,7 +121,7 @@ def lane_sums(window_i, window_q, bin_lanes):
     real = []
     imag = []
     for root_index in range(len(ROOTS)):
-        s_re, s_im = segment_sums(window_i, window_q, root_index)
+        s_re, s_im = half_sums(window_i, window_q, root_index)
         real.append(s_re @ cosine.T + s_im @ sine.T)
         imag.append(s_im @ cosine.T - s_re @ sine.T)
     return np.stack(real, axis=1), np.stack(imag, axis=1)
@@ -152,7 +162,7 @@ class Evaluation:
 
 
 class Selection:
-    """Candidate selection and repeat check, from one flush to the next."""
+    """Candidate selection, repeat check and confirmation hold, from one flush to the next."""
 
     def __init__(self, bin_lanes):
         self.bin_lanes = bin_lanes
@@ -160,25 +170,40 @@ class Selection:
         self.blockers = []
         self.tentative = None
         self.pending = []
+        self.held = None
 
     def step(self, evaluation, threshold):
         """Take one evaluated window; return (candidate, confirmation)."""
-        confirmation = self.repeat_check(evaluation, threshold)
+        confirmation = self.hold(self.repeat_check(evaluation, threshold))
         candidate = self.select(evaluation, threshold)
         self.position += 1
         return candidate, confirmation
 
+    def hold(self, checked):
+        """Keep the checked candidate of largest score and emit it HOLD_SPAN windows after the first."""
+        if checked is not None:
+            if self.held is None:
+                self.held = dict(checked, held=self.position)
+            elif checked["score"] > self.held["score"]:
+                self.held = dict(checked, held=self.held["held"])
+        if self.held is not None and self.position - self.held["held"] == HOLD_SPAN:
+            emitted = self.held
+            self.held = None
+            return emitted
+        return None
+
     def repeat_check(self, evaluation, threshold):
+        """The oldest candidate if its repeat is seen in this window, with its score."""
         if not self.pending:
             return None
         head = self.pending[0]
         distance = self.position - head["position"]
         if distance in REPEAT_OFFSETS:
-            first = max(0, head["lane"] - 1)
-            last = min(self.bin_lanes - 1, head["lane"] + 1)
-            for lane in range(first, last + 1):
-                if evaluation.lane_metric(head["root"], lane) >= threshold:
-                    return self.pending.pop(0)
+            lanes = range(max(0, head["lane"] - 1), min(self.bin_lanes - 1, head["lane"] + 1) + 1)
+            repeat = max(evaluation.lane_metric(head["root"], lane) for lane in lanes)
+            if repeat >= threshold:
+                self.pending.pop(0)
+                return dict(head, score=head["metric"] + repeat)
         if distance >= REPEAT_OFFSETS[-1]:
             self.pending.pop(0)
         return None

@@ -22,6 +22,9 @@ module search #(
   localparam int UNIT_A = (BIN_LANES + 1) / 2;
   localparam int UNIT_B = BIN_LANES - UNIT_A;
 
+  // lane pairs from this offset rotate each half segment
+  localparam int SPLIT_OFFSET = 4;
+
   // window and energy
   logic         window_ready;
   logic [14:0]  energy;
@@ -100,11 +103,15 @@ module search #(
     .level     (level)
   );
 
-  // segment sums, root 26 then root 37
+  // segment and half-segment sums, root 26 then root 37
   logic              sum_valid;
   logic [3:0]        sum_tag;
   logic signed [9:0] sum_re;
   logic signed [9:0] sum_im;
+  logic signed [8:0] low_re;
+  logic signed [8:0] low_im;
+  logic signed [8:0] high_re;
+  logic signed [8:0] high_im;
 
   search_correlator u_correlator (
     .clk             (clk),
@@ -116,7 +123,11 @@ module search #(
     .sum_valid       (sum_valid),
     .sum_tag         (sum_tag),
     .sum_re          (sum_re),
-    .sum_im          (sum_im)
+    .sum_im          (sum_im),
+    .low_re          (low_re),
+    .low_im          (low_im),
+    .high_re         (high_re),
+    .high_im         (high_im)
   );
 
   // multiples shared by every lane
@@ -130,6 +141,10 @@ module search #(
   logic signed [15:0] im_by_90;
   logic signed [15:0] im_by_117;
   logic signed [15:0] im_by_127;
+  logic [63:0]        low_re_by;
+  logic [63:0]        low_im_by;
+  logic [127:0]       high_re_by;
+  logic [127:0]       high_im_by;
 
   search_multiples u_multiples (
     .clk            (clk),
@@ -139,6 +154,10 @@ module search #(
     .sum_tag        (sum_tag),
     .sum_re         (sum_re),
     .sum_im         (sum_im),
+    .low_re         (low_re),
+    .low_im         (low_im),
+    .high_re        (high_re),
+    .high_im        (high_im),
     .multiple_valid (multiple_valid),
     .multiple_tag   (multiple_tag),
     .re_by_49       (re_by_49),
@@ -148,7 +167,11 @@ module search #(
     .im_by_49       (im_by_49),
     .im_by_90       (im_by_90),
     .im_by_117      (im_by_117),
-    .im_by_127      (im_by_127)
+    .im_by_127      (im_by_127),
+    .low_re_by      (low_re_by),
+    .low_im_by      (low_im_by),
+    .high_re_by     (high_re_by),
+    .high_im_by     (high_im_by)
   );
 
   // bin lanes
@@ -189,27 +212,47 @@ module search #(
     logic signed [11:0] hold_re_down;
     logic signed [11:0] hold_im_down;
 
-    search_lane_pair #(
-      .OFFSET (p)
-    ) u_pair (
-      .clk          (clk),
-      .sum_segment  (sum_tag[2:0]),
-      .accumulate   (accumulate),
-      .first        (first),
-      .re_by_49     (re_by_49),
-      .re_by_90     (re_by_90),
-      .re_by_117    (re_by_117),
-      .re_by_127    (re_by_127),
-      .im_by_49     (im_by_49),
-      .im_by_90     (im_by_90),
-      .im_by_117    (im_by_117),
-      .im_by_127    (im_by_127),
-      .hold_load    (hold_load),
-      .hold_re_up   (hold_re[HALF + p]),
-      .hold_im_up   (hold_im[HALF + p]),
-      .hold_re_down (hold_re_down),
-      .hold_im_down (hold_im_down)
-    );
+    if (p < SPLIT_OFFSET) begin : g_whole
+      search_lane_pair #(
+        .OFFSET (p)
+      ) u_pair (
+        .clk          (clk),
+        .sum_segment  (sum_tag[2:0]),
+        .accumulate   (accumulate),
+        .first        (first),
+        .re_by_49     (re_by_49),
+        .re_by_90     (re_by_90),
+        .re_by_117    (re_by_117),
+        .re_by_127    (re_by_127),
+        .im_by_49     (im_by_49),
+        .im_by_90     (im_by_90),
+        .im_by_117    (im_by_117),
+        .im_by_127    (im_by_127),
+        .hold_load    (hold_load),
+        .hold_re_up   (hold_re[HALF + p]),
+        .hold_im_up   (hold_im[HALF + p]),
+        .hold_re_down (hold_re_down),
+        .hold_im_down (hold_im_down)
+      );
+    end else begin : g_split
+      search_lane_pair_split #(
+        .OFFSET (p)
+      ) u_pair (
+        .clk          (clk),
+        .sum_segment  (sum_tag[2:0]),
+        .accumulate   (accumulate),
+        .first        (first),
+        .low_re_by    (low_re_by),
+        .low_im_by    (low_im_by),
+        .high_re_by   (high_re_by),
+        .high_im_by   (high_im_by),
+        .hold_load    (hold_load),
+        .hold_re_up   (hold_re[HALF + p]),
+        .hold_im_up   (hold_im[HALF + p]),
+        .hold_re_down (hold_re_down),
+        .hold_im_down (hold_im_down)
+      );
+    end
 
     if (p > 0) begin : g_down
       assign hold_re[HALF - p] = hold_re_down;
@@ -269,6 +312,8 @@ module search #(
   logic [3:0]  best_lane_b;
   logic        check_pass_a;
   logic        check_pass_b;
+  logic [21:0] repeat_power_a;
+  logic [21:0] repeat_power_b;
 
   // an empty window has the metric 0, which passes only a zero threshold
   assign check_enable = check_active && (energy != '0 || threshold_value == '0);
@@ -295,7 +340,8 @@ module search #(
     .best_power   (best_power_a),
     .best_root    (best_root_a),
     .best_lane    (best_lane_a),
-    .check_pass   (check_pass_a)
+    .check_pass   (check_pass_a),
+    .repeat_power (repeat_power_a)
   );
 
   search_power #(
@@ -320,7 +366,8 @@ module search #(
     .best_power   (best_power_b),
     .best_root    (best_root_b),
     .best_lane    (best_lane_b),
-    .check_pass   (check_pass_b)
+    .check_pass   (check_pass_b),
+    .repeat_power (repeat_power_b)
   );
 
   // best of both units, a tie going to root 26 and then to the lower lane
@@ -330,6 +377,7 @@ module search #(
   logic        best_root;
   logic [3:0]  best_lane;
   logic        check_pass;
+  logic [21:0] repeat_power;
 
   assign take_b = best_power_b > best_power_a || (best_power_b == best_power_a && best_root_a && !best_root_b);
 
@@ -347,6 +395,7 @@ module search #(
       best_root <= take_b ? best_root_b : best_root_a;
       best_lane <= take_b ? best_lane_b : best_lane_a;
       check_pass <= check_pass_a || check_pass_b;
+      repeat_power <= repeat_power_b > repeat_power_a ? repeat_power_b : repeat_power_a;
     end
   end
 
@@ -364,6 +413,20 @@ module search #(
     .metric (metric)
   );
 
+  // metric of the strongest repeat lane, for the confirmation hold
+  logic [15:0] repeat_metric;
+
+  search_divider u_repeat_divider (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .flush  (flush),
+    .start  (best_valid),
+    .power  (repeat_power),
+    .energy (energy),
+    .done   (),
+    .metric (repeat_metric)
+  );
+
   // candidate selection and repeat check
   search_select u_select (
     .clk             (clk),
@@ -376,6 +439,7 @@ module search #(
     .start_index     (start_index),
     .threshold       (threshold_value),
     .check_pass      (check_pass),
+    .repeat_metric   (repeat_metric),
     .check_active    (check_active),
     .check_root      (check_root),
     .check_lane      (check_lane),

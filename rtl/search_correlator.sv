@@ -8,29 +8,39 @@ module search_correlator (
   output logic              sum_valid,
   output logic [3:0]        sum_tag,
   output logic signed [9:0] sum_re,
-  output logic signed [9:0] sum_im
+  output logic signed [9:0] sum_im,
+  output logic signed [8:0] low_re,
+  output logic signed [8:0] low_im,
+  output logic signed [8:0] high_re,
+  output logic signed [8:0] high_im
 );
 
   // taps are looked up while the window loads the segment register
   logic [15:0]       tap_re_negative;
   logic [15:0]       tap_im_negative;
-  logic signed [6:0] tap_negative_sum;
-  logic signed [5:0] tap_negative_difference;
+  logic signed [5:0] tap_low_sum;
+  logic signed [4:0] tap_low_difference;
+  logic signed [5:0] tap_high_sum;
+  logic signed [4:0] tap_high_difference;
 
   search_taps u_taps (
-    .select              (load_tag),
-    .re_negative         (tap_re_negative),
-    .im_negative         (tap_im_negative),
-    .negative_sum        (tap_negative_sum),
-    .negative_difference (tap_negative_difference)
+    .select          (load_tag),
+    .re_negative     (tap_re_negative),
+    .im_negative     (tap_im_negative),
+    .low_sum         (tap_low_sum),
+    .low_difference  (tap_low_difference),
+    .high_sum        (tap_high_sum),
+    .high_difference (tap_high_difference)
   );
 
   logic              segment_valid;
   logic [3:0]        segment_tag;
   logic [15:0]       re_negative;
   logic [15:0]       im_negative;
-  logic signed [6:0] negative_sum;
-  logic signed [5:0] negative_difference;
+  logic signed [5:0] low_sum;
+  logic signed [4:0] low_difference;
+  logic signed [5:0] high_sum;
+  logic signed [4:0] high_difference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -45,8 +55,10 @@ module search_correlator (
       segment_tag <= load_tag;
       re_negative <= tap_re_negative;
       im_negative <= tap_im_negative;
-      negative_sum <= tap_negative_sum;
-      negative_difference <= tap_negative_difference;
+      low_sum <= tap_low_sum;
+      low_difference <= tap_low_difference;
+      high_sum <= tap_high_sum;
+      high_difference <= tap_high_difference;
     end
   end
 
@@ -93,8 +105,10 @@ module search_correlator (
   logic signed [6:0]        q_by_re_high;
   logic signed [6:0]        i_by_im_low;
   logic signed [6:0]        i_by_im_high;
-  logic signed [6:0]        half_negative_sum;
-  logic signed [5:0]        half_negative_difference;
+  logic signed [5:0]        half_low_sum;
+  logic signed [4:0]        half_low_difference;
+  logic signed [5:0]        half_high_sum;
+  logic signed [4:0]        half_high_difference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,11 +128,13 @@ module search_correlator (
     q_by_re_high <= sum_of_eight(q_by_re[63:32]);
     i_by_im_low <= sum_of_eight(i_by_im[31:0]);
     i_by_im_high <= sum_of_eight(i_by_im[63:32]);
-    half_negative_sum <= negative_sum;
-    half_negative_difference <= negative_difference;
+    half_low_sum <= low_sum;
+    half_low_difference <= low_difference;
+    half_high_sum <= high_sum;
+    half_high_difference <= high_difference;
   end
 
-  // stage 2: S = sum of x conj(tap)
+  // stage 2: S = sum of x conj(tap) over the segment, and H over each half
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
@@ -130,9 +146,13 @@ module search_correlator (
   always_ff @(posedge clk) begin
     sum_tag <= half_tag;
     sum_re <= 10'(i_by_re_low) + 10'(i_by_re_high) + 10'(q_by_im_low) + 10'(q_by_im_high)
-      + 10'(half_negative_sum);
+      + 10'(half_low_sum) + 10'(half_high_sum);
     sum_im <= 10'(q_by_re_low) + 10'(q_by_re_high) - 10'(i_by_im_low) - 10'(i_by_im_high)
-      + 10'(half_negative_difference);
+      + 10'(half_low_difference) + 10'(half_high_difference);
+    low_re <= 9'(i_by_re_low) + 9'(q_by_im_low) + 9'(half_low_sum);
+    low_im <= 9'(q_by_re_low) - 9'(i_by_im_low) + 9'(half_low_difference);
+    high_re <= 9'(i_by_re_high) + 9'(q_by_im_high) + 9'(half_high_sum);
+    high_im <= 9'(q_by_re_high) - 9'(i_by_im_high) + 9'(half_high_difference);
   end
 
 endmodule

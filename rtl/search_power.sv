@@ -20,7 +20,8 @@ module search_power #(
   output logic [21:0]           best_power,
   output logic                  best_root,
   output logic [3:0]            best_lane,
-  output logic                  check_pass
+  output logic                  check_pass,
+  output logic [21:0]           repeat_power
 );
 
   function automatic logic [10:0] magnitude(logic signed [11:0] value);
@@ -105,10 +106,12 @@ module search_power #(
     square_im <= square(select_im);
   end
 
-  // stage 3: running maximum and repeat check
+  // stage 3: running maxima and repeat check
   logic [21:0] power;
   logic [22:0] margin;
   logic        greater;
+  logic [22:0] repeat_margin;
+  logic        repeat_greater;
   logic        passes;
 
   assign power = 22'(square_re) + 22'(square_im);
@@ -116,6 +119,8 @@ module search_power #(
   // power - best_power - 1 in one sum, so the comparison needs no second carry chain
   assign margin = 23'(square_re) + 23'(square_im) + ~23'(best_power);
   assign greater = !margin[22];
+  assign repeat_margin = 23'(square_re) + 23'(square_im) + ~23'(repeat_power);
+  assign repeat_greater = !repeat_margin[22];
   assign passes = square_valid && check_enable && square_neighbour && {power, 10'b0} >= 32'(level);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,6 +146,15 @@ module search_power #(
       best_power <= power;
       best_root <= square_root;
       best_lane <= square_lane;
+    end
+  end
+
+  // largest power of the lanes that the repeat check reads
+  always_ff @(posedge clk) begin
+    if (square_valid && square_first) begin
+      repeat_power <= square_neighbour ? power : '0;
+    end else if (square_valid && square_neighbour && repeat_greater) begin
+      repeat_power <= power;
     end
   end
 

@@ -9,6 +9,7 @@ module search_select (
   input  logic [23:0] start_index,
   input  logic [15:0] threshold,
   input  logic        check_pass,
+  input  logic [15:0] repeat_metric,
   output logic        check_active,
   output logic        check_root,
   output logic [3:0]  check_lane,
@@ -47,11 +48,21 @@ module search_select (
   logic [23:0] pending_index [2];
   logic [7:0]  pending_position [2];
 
+  // confirmed candidate of largest score, emitted 256 windows after the first
+  logic        held_valid;
+  logic [16:0] held_score;
+  logic [15:0] held_metric;
+  logic        held_root;
+  logic [3:0]  held_lane;
+  logic [23:0] held_index;
+  logic [7:0]  held_position;
+
   // state flags, registered because decisions are at least 56 cycles apart
   logic [7:0] head_distance;
   logic       head_last;
   logic       expire;
   logic       tentative_due;
+  logic       held_due;
 
   assign head_distance = position - pending_position[0];
 
@@ -61,11 +72,13 @@ module search_select (
       head_last <= 1'b0;
       expire <= 1'b0;
       tentative_due <= 1'b0;
+      held_due <= 1'b0;
     end else begin
       check_active <= pending_valid[0] && head_distance >= 8'd136 && head_distance <= 8'd138;
       head_last <= pending_valid[0] && head_distance == 8'd138;
       expire <= blocker_valid[0] && 8'(position - blocker_position[0]) > 8'(SPAN);
       tentative_due <= tentative_valid && 8'(position - tentative_position) == 8'(SPAN);
+      held_due <= held_valid && position == held_position;
     end
   end
 
@@ -77,6 +90,36 @@ module search_select (
   assign check_lane = pending_lane[0];
   assign confirm = check_active && check_pass;
   assign retire = confirm || head_last;
+
+  // confirmation hold; the position wraps back to the held one 256 windows later
+  logic [16:0] score;
+  logic        take;
+
+  assign score = 17'(pending_metric[0]) + 17'(repeat_metric);
+  assign take = confirm && (!held_valid || score > held_score);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (flush) begin
+      held_valid <= 1'b0;
+    end else if (decide) begin
+      held_valid <= !held_due && (held_valid || take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide && take) begin
+      held_score <= score;
+      held_metric <= pending_metric[0];
+      held_root <= pending_root[0];
+      held_lane <= pending_lane[0];
+      held_index <= pending_index[0];
+    end
+    if (decide && confirm && !held_valid) begin
+      held_position <= position;
+    end
+  end
 
   // blockers after the oldest has left
   logic        shifted_valid [BLOCKERS];
@@ -261,12 +304,12 @@ module search_select (
       confirm_metric <= '0;
     end else begin
       candidate_valid <= decide && emit && !flush;
-      confirm_valid <= decide && confirm && !flush;
-      if (decide && confirm && !flush) begin
-        confirm_root <= pending_root[0];
-        confirm_lane <= pending_lane[0];
-        confirm_index <= pending_index[0];
-        confirm_metric <= pending_metric[0];
+      confirm_valid <= decide && held_due && !flush;
+      if (decide && held_due && !flush) begin
+        confirm_root <= take ? pending_root[0] : held_root;
+        confirm_lane <= take ? pending_lane[0] : held_lane;
+        confirm_index <= take ? pending_index[0] : held_index;
+        confirm_metric <= take ? pending_metric[0] : held_metric;
       end
     end
   end

@@ -3,29 +3,31 @@ module search_taps (
   input  logic [3:0]        select,
   output logic [15:0]       re_negative,
   output logic [15:0]       im_negative,
-  output logic signed [6:0] negative_sum,
-  output logic signed [5:0] negative_difference
+  output logic signed [5:0] low_sum,
+  output logic signed [4:0] low_difference,
+  output logic signed [5:0] high_sum,
+  output logic signed [4:0] high_difference
 );
 
-  // select is {root, segment}, and bit k is sample 16 m + k
+  // select is {root, segment}, bit k is sample 16 m + k, and low counts samples 0 to 7
   always_comb begin
     case (select)
-      4'd0: {re_negative, im_negative, negative_sum, negative_difference} = {16'hff03, 16'he701, 7'd17, 6'h03};
-      4'd1: {re_negative, im_negative, negative_sum, negative_difference} = {16'h80c1, 16'h7e18, 7'd12, 6'h3c};
-      4'd2: {re_negative, im_negative, negative_sum, negative_difference} = {16'h1c01, 16'hf380, 7'd11, 6'h3d};
-      4'd3: {re_negative, im_negative, negative_sum, negative_difference} = {16'h3f19, 16'h00e1, 7'd13, 6'h05};
-      4'd4: {re_negative, im_negative, negative_sum, negative_difference} = {16'hce06, 16'hf1fe, 7'd19, 6'h3b};
-      4'd5: {re_negative, im_negative, negative_sum, negative_difference} = {16'hff8e, 16'hfc60, 7'd20, 6'h04};
-      4'd6: {re_negative, im_negative, negative_sum, negative_difference} = {16'hf9fc, 16'hcf03, 7'd20, 6'h04};
-      4'd7: {re_negative, im_negative, negative_sum, negative_difference} = {16'h7e00, 16'hfe31, 7'd16, 6'h3c};
-      4'd8: {re_negative, im_negative, negative_sum, negative_difference} = {16'hff03, 16'h18fe, 7'd19, 6'h01};
-      4'd9: {re_negative, im_negative, negative_sum, negative_difference} = {16'h80c1, 16'h81e7, 7'd12, 6'h3c};
-      4'd10: {re_negative, im_negative, negative_sum, negative_difference} = {16'h1c01, 16'h0c7f, 7'd13, 6'h3b};
-      4'd11: {re_negative, im_negative, negative_sum, negative_difference} = {16'h3f19, 16'hff1e, 7'd21, 6'h3d};
-      4'd12: {re_negative, im_negative, negative_sum, negative_difference} = {16'hce06, 16'h0e00, 7'd10, 6'h04};
-      4'd13: {re_negative, im_negative, negative_sum, negative_difference} = {16'hff8e, 16'h039f, 7'd20, 6'h04};
-      4'd14: {re_negative, im_negative, negative_sum, negative_difference} = {16'hf9fc, 16'h30fc, 7'd20, 6'h04};
-      4'd15: {re_negative, im_negative, negative_sum, negative_difference} = {16'h7e00, 16'h01ce, 7'd12, 6'h00};
+      4'd0: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'hff03, 16'he701, 6'd3, 5'h01, 6'd14, 5'h02};
+      4'd1: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'h80c1, 16'h7e18, 6'd5, 5'h01, 6'd7, 5'h1b};
+      4'd2: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'h1c01, 16'hf380, 6'd2, 5'h00, 6'd9, 5'h1d};
+      4'd3: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'h3f19, 16'h00e1, 6'd7, 5'h1f, 6'd6, 5'h06};
+      4'd4: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'hce06, 16'hf1fe, 6'd9, 5'h1b, 6'd10, 5'h00};
+      4'd5: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'hff8e, 16'hfc60, 6'd6, 5'h02, 6'd14, 5'h02};
+      4'd6: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'hf9fc, 16'hcf03, 6'd8, 5'h04, 6'd12, 5'h00};
+      4'd7: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'h7e00, 16'hfe31, 6'd3, 5'h1d, 6'd13, 5'h1f};
+      4'd8: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'hff03, 16'h18fe, 6'd9, 5'h1b, 6'd10, 5'h06};
+      4'd9: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'h80c1, 16'h81e7, 6'd9, 5'h1d, 6'd3, 5'h1f};
+      4'd10: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'h1c01, 16'h0c7f, 6'd8, 5'h1a, 6'd5, 5'h01};
+      4'd11: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'h3f19, 16'hff1e, 6'd7, 5'h1f, 6'd14, 5'h1e};
+      4'd12: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'hce06, 16'h0e00, 6'd2, 5'h02, 6'd8, 5'h02};
+      4'd13: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'hff8e, 16'h039f, 6'd10, 5'h1e, 6'd10, 5'h06};
+      4'd14: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'hf9fc, 16'h30fc, 6'd12, 5'h00, 6'd8, 5'h04};
+      4'd15: {re_negative, im_negative, low_sum, low_difference, high_sum, high_difference} = {16'h7e00, 16'h01ce, 6'd5, 5'h1b, 6'd7, 5'h05};
     endcase
   end
 

@@ -9,8 +9,10 @@ replicas of both primary roots, under ``BIN_LANES`` frequency hypotheses
 7.5 kHz apart, and normalizes the best correlation by the window energy. The
 largest normalized value within 64 samples either side becomes a candidate,
 and a candidate that is seen again one symbol later (137 samples, within one
-sample and one lane) is confirmed. ``confirm_index`` then estimates the first
-sample of the useful part of PSSS symbol 1 (``s + 147``).
+sample and one lane) is confirmed. Confirmed candidates are held for 256
+windows, and the one with the largest score leaves as the confirmation.
+``confirm_index`` then estimates the first sample of the useful part of PSSS
+symbol 1 (``s + 147``).
 
 The unit runs in the search region. It uses no SRAM. Its arithmetic is
 defined below and by the bit-exact model ``model/search.py``, which the RTL
@@ -59,7 +61,7 @@ Ports
    * - ``confirm_valid``
      - out
      - 1
-     - pulse for a confirmed candidate
+     - pulse for the confirmed candidate of largest score in a hold
    * - ``confirm_root``
      - out
      - 1
@@ -127,28 +129,33 @@ removed. The tap is ``t_u[n] = sgn(Re r_u[n]) + j sgn(Im r_u[n])`` with
 sgn(0) = +1. Sample 64 is exactly zero for both roots, so its tap is 1 + j.
 ``model/gen_search_taps.py`` writes the signs into ``rtl/search_taps.sv``.
 
-Segment sums
-------------
+Half-segment sums
+-----------------
 
-For segment ``m`` = 0..7 of 16 samples,
+For half segment ``j`` = 0..15 of 8 samples,
 
-  S_u[m] = sum over i = 0..15 of x[16 m + i] conj(t_u[16 m + i]).
+  H_u[j] = sum over i = 0..7 of x[8 j + i] conj(t_u[8 j + i]).
 
-Each component lies in -256..256 (10 bits). With taps of plus or minus one
+Each component lies in -128..128 (9 bits). With taps of plus or minus one
 this needs only additions. The RTL inverts a sample where the tap is
-negative and adds the count of negative taps of the segment, which is stored
-with the signs.
+negative and adds the count of negative taps of the half segment, which is
+stored with the signs.
 
 Bin lanes
 ---------
 
-Lane ``l`` rotates segment ``m`` by ``exp(-j 2 pi h m / 16)``, which removes
-the phase that an offset of ``h`` x 7.5 kHz adds from one segment to the
-next. With ``k = (h m) mod 16`` and the tables
+Lane ``l`` rotates half segment ``j`` by ``exp(-j 2 pi h j' / 32)``, which
+removes the phase that an offset of ``h`` x 7.5 kHz adds from one half
+segment to the next. In the outer lanes (``|h|`` at least 4, which is 30 kHz
+and beyond) ``j' = j``, so each half turns on its own. In the others
+``j' = j - (j mod 2)``, so both halves of a segment take the rotation of its
+first sample. With ``k = (h j') mod 32``, the tables
+
+  COS[k] = round(127 cos(2 pi k / 32)),  SIN[k] = COS[(k - 8) mod 32],
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 8 8 8 8 8 8 8 8 8 8 8 8 8 8 8
+   :widths: 19 9 9 9 9 9 9 9 9 9
 
    * - k
      - 0
@@ -160,55 +167,32 @@ next. With ``k = (h m) mod 16`` and the tables
      - 6
      - 7
      - 8
-     - 9
-     - 10
-     - 11
-     - 12
-     - 13
-     - 14
-     - 15
    * - COS[k]
      - 127
+     - 125
      - 117
+     - 106
      - 90
+     - 71
      - 49
+     - 25
      - 0
-     - -49
-     - -90
-     - -117
-     - -127
-     - -117
-     - -90
-     - -49
-     - 0
-     - 49
-     - 90
-     - 117
-   * - SIN[k]
-     - 0
-     - 49
-     - 90
-     - 117
-     - 127
-     - 117
-     - 90
-     - 49
-     - 0
-     - -49
-     - -90
-     - -117
-     - -127
-     - -117
-     - -90
-     - -49
 
-(127 cos and 127 sin of ``2 pi k / 16``, rounded to nearest) the lane sum is
+with COS[16 - k] = -COS[k] and COS[32 - k] = COS[k], give the lane sum
 
-  C_re = sum over m of (S_re[m] COS[k] + S_im[m] SIN[k]),
-  C_im = sum over m of (S_im[m] COS[k] - S_re[m] SIN[k]),
+  C_re = sum over j of (H_re[j] COS[k] + H_im[j] SIN[k]),
+  C_im = sum over j of (H_im[j] COS[k] - H_re[j] SIN[k]),
 
-formed exactly for both roots. Each term is at most 256 x (117 + 49) or
-256 x (90 + 90) = 46,080 in magnitude, so C fits 20 bits (368,640 at most).
+formed exactly for both roots. Each term is at most 128 x (90 + 90) = 23,040
+in magnitude, so C fits 20 bits (368,640 at most).
+
+The phase still turns inside each rotated piece. In the lane of 45 kHz it
+turns by 135 degrees over a segment, which costs 2.1 dB of correlation when
+the whole segment takes one rotation and 0.5 dB when each half takes its own
+(0.9 and 0.2 dB in the lane of 30 kHz). With whole segments, an alias of the
+primary symbol in a lane nearer 0 Hz (Confirmation hold) can outgrow the true
+peak near the edges of a range of 13 lanes. Up to 22.5 kHz (``|h|`` = 3) a
+whole segment loses at most 0.5 dB, so those lanes keep it.
 
 Power and metric
 ----------------
@@ -274,16 +258,44 @@ Each candidate waits for its repeat check in a queue of two entries, since
 candidates are always more than 64 windows apart and a check ends 138
 windows after its candidate. The oldest entry, from window ``n`` with root
 ``r`` and lane ``l``, is checked at windows ``n + 136``, ``n + 137`` and
-``n + 138``. It is confirmed at the first of them in which one of the lanes
-``l - 1``, ``l`` and ``l + 1`` (those that exist) of root ``r`` has a metric
-at or above that window's threshold. ``confirm_valid`` then pulses with the
-candidate's root, lane, start index and metric, and the entry leaves. An
-entry that is not confirmed by window ``n + 138`` is dropped. Candidates that
-arrive while a check is waiting are queued, so every candidate gets its
-check. Within one window the repeat check comes before candidate selection,
-so both pulses can come together. The search confirms regardless of the
-state of the block. The sequencer drops a confirmation that arrives while a
-subframe is being processed.
+``n + 138``. Its repeat metric R in such a window is the largest metric of
+the lanes ``l - 1``, ``l`` and ``l + 1`` (those that exist) of root ``r``.
+The candidate is confirmed at the first of these windows in which R is at or
+above that window's threshold, with the score M + R (17 bits), and the entry
+leaves. An entry that is not confirmed by window ``n + 138`` is dropped.
+Candidates that arrive while a check is waiting are queued, so every
+candidate gets its check. Within one window the repeat check and the hold
+come before candidate selection, so both pulses can come together.
+
+Confirmation hold
+-----------------
+
+A confirmed candidate is held before it is sent. The first one after a flush
+or after the last ``confirm_valid`` starts the hold, in window ``p``. A later
+confirmed candidate replaces the held one when its score is larger, and is
+dropped otherwise, so a tie keeps the held one. With the evaluation of window
+``p + 256``, after that window's own repeat check, ``confirm_valid`` pulses
+with the root, lane, start index and M of the held candidate, and the hold
+is empty again.
+
+The hold is needed because the primary symbols have aliases that pass the
+repeat check. Under a lane hypothesis ``q`` subcarriers (``2 q`` lanes) away
+from the true offset, a Zadoff-Chu symbol of root ``u`` correlates with
+itself cyclically shifted by about ``q u 128 / 63`` samples (modulo 128, in
+either direction), and that alias repeats 137 samples later exactly as the
+true peak does. At root 37 and one subcarrier the alias comes 74 windows
+before the true peak, outside its 64-window span, so both become candidates.
+A broadcast-channel symbol before the primary symbols can also reach the
+threshold while its repeat window falls on primary symbol 1, up to about 230
+windows before the true peak. The confirmation of the true peak falls within
+the hold of such a candidate, and it wins by its score, since its repeat lies
+wholly on primary symbol 2.
+
+The search confirms regardless of the state of the block. The sequencer
+drops a confirmation that arrives while a subframe is being processed.
+``confirm_valid`` comes at most 256 + 138 windows after the window of the
+candidate it carries, with the sample ``confirm_index`` + 521 at the latest,
+well before the last stored sample ``confirm_index`` + 1,772.
 
 Window numbers count samples, so these offsets equal index differences as
 long as ``dec_index`` advances by one with every sample, which holds between
@@ -293,7 +305,7 @@ Flush and reset
 ---------------
 
 ``flush`` and ``rst_n`` empty the window, clear E, the tentative candidate,
-the blocker list and the queue, and abandon a window being evaluated, whose
+the blocker list, the queue and the hold, and abandon a window being evaluated, whose
 pulses then never appear. A sample in the cycle of a flush is not taken. The
 next candidate needs 128 new samples for the first window and 64 more to be
 decided. The search assumes that it sees every sample between flushes, so it
@@ -319,18 +331,19 @@ An evaluation starts with the ``dec_valid`` that completes a window (cycle
    * - 2 to 9
      - threshold x E, two bits a cycle
    * - 2 to 21
-     - half-segment sums, segment sums, multiples, lane terms and
-       accumulation, one stage each
+     - eight-sample sums, segment and half-segment sums, multiples, lane
+       terms and accumulation, one stage each
    * - 14 and 22
      - ``C >> 8`` of each lane held for root 26, then for root 37
    * - 15 to 24 + A
      - lanes streamed into two power units, A lanes each (A =
-       (``BIN_LANES`` + 1) / 2): magnitude, square, running maximum and
-       repeat test
+       (``BIN_LANES`` + 1) / 2): magnitude, square, running maxima of all
+       lanes and of the repeat lanes, and repeat test
    * - 25 + A
      - best of the two units
    * - 26 + A to 35 + A
-     - metric by radix-4 division, then selection and the queue
+     - M and R by two radix-4 dividers side by side, then selection, the
+       queue and the hold
    * - 36 + A
      - ``candidate_valid``, ``confirm_valid``
 
@@ -369,28 +382,37 @@ one 16-sample segment through an 8-to-1 multiplexer whose select is a
 counter register. Its outputs and the tap signs, looked up in the same
 cycle, feed one correlator, which works on root 26 in the first eight cycles
 and root 37 in the next eight. The correlator forms four 16-term sums of
-inverted or plain samples (i by Re t, q by Im t, q by Re t, i by Im t), as
-two 8-term halves in one stage and the combination in the next.
+inverted or plain samples (i by Re t, q by Im t, q by Re t, i by Im t) as
+8-term sums of each half in one stage, and in the next the half sums H[2 m]
+(low) and H[2 m + 1] (high) and their total, the segment sum S.
 
-Only five rotation magnitudes occur (0, 49, 90, 117, 127), so the products
-of S by 49, 90, 117 and 127 are formed once by shifts and adds and shared by
-every lane. Lanes +h and -h use the same magnitudes of COS and SIN, because
-COS is even and SIN odd. Each ``search_lane_pair`` therefore selects S x COS
-and S x SIN of the segment from the shared products and registers them
-itself, with a negative factor stored inverted and its carry kept beside it.
-The selection is a constant of the pair and the segment number, so no shared
-code register drives the selects of several pairs. The lane terms add the
-stored values with their carries, and a subtracted term uses the complement
-of the stored value and of its carry. Each lane then has a 20-bit
-accumulator per component, and holds ``C >> 8`` for the power units while
-the next root accumulates.
+The inner lanes rotate S, and the outer lanes rotate both halves. The inner
+lanes and the low halves meet only the even angles ``k = 2 h m``, whose
+magnitudes are 0, 49, 90, 117 and 127. The products of S and of the low half
+by 49, 90, 117 and 127, and of the high half by 25, 49, 71, 90, 106, 117, 125
+and 127, are formed once by shifts and adds and shared by every lane. Lanes
++h and -h use the same magnitudes of COS and SIN, because COS is even and SIN
+odd. Each ``search_lane_pair`` therefore selects S x COS and S x SIN of the
+segment, and each ``search_lane_pair_split`` H x COS and H x SIN of both
+halves, from the shared products and registers them itself, with a negative
+factor stored inverted and its carry kept beside it. The selection is a
+constant of the pair and the segment number, so no shared code register
+drives the selects of several pairs. A lane term adds the stored values of
+its component (two in an inner lane, four in an outer one) with their
+carries, and a subtracted term uses the complement of the stored value and
+of its carry. Each lane then has a 20-bit accumulator per component, and
+holds ``C >> 8`` for the power units while the next root accumulates. With 5
+lanes no pair is split, and synthesis removes the half sums and their
+products.
 
 The two power units square with folded partial products, so the largest
 multiplier is 11 x 11 bits in one stage. The running maximum compares
 ``P - best - 1`` formed in one sum, so no second carry chain follows the
-squares. The divider forms two quotient bits a cycle by comparing against
-one, two and three times E side by side, and applies the limits with the last
-digit so that M leaves from flip-flops. The threshold product is formed two
+squares. A second running maximum of the same form keeps the largest P of
+the lanes that the repeat check reads. Two dividers, one for the best P and
+one for that repeat P, form two quotient bits a cycle by comparing against
+one, two and three times E side by side, and apply the limits with the last
+digit so that M and R leave from flip-flops. The threshold product is formed two
 bits a cycle during the correlation. The repeat-check queue takes each
 decision of the selection one cycle later, which is safe because decisions
 are as far apart as the samples that start them, which is at least the
@@ -410,19 +432,23 @@ the queue has taken it.
    * - ``search_taps``
      - tap signs and counts, written by ``model/gen_search_taps.py``
    * - ``search_correlator``
-     - segment sums
+     - segment and half-segment sums
    * - ``search_multiples``
-     - S x 49, 90, 117, 127
+     - S and low half x 49, 90, 117, 127, high half x 25, 49, 71, 90, 106,
+       117, 125, 127
    * - ``search_lane_pair``
-     - lanes +h and -h (h = 0 is the single middle lane)
+     - lanes +h and -h for h up to 3, whole segments (h = 0 is the single
+       middle lane)
+   * - ``search_lane_pair_split``
+     - lanes +h and -h for h from 4, half segments
    * - ``search_power``
-     - P, running maximum, repeat test
+     - P, running maxima, repeat test
    * - ``search_level``
      - threshold x E
    * - ``search_divider``
-     - M
+     - M, and R in a second instance
    * - ``search_select``
-     - tentative candidate, blocker list, queue, outputs
+     - tentative candidate, blocker list, queue, hold, outputs
 
 Size and timing
 ---------------
@@ -440,31 +466,33 @@ Synthesis of the unit alone (Yosys 0.69 with ``read_slang``,
      - 9
      - 13
    * - cells
-     - 15,894
-     - 18,994
-     - 22,120
+     - 17,392
+     - 21,592
+     - 27,767
    * - of which flip-flops
-     - 2,837
-     - 3,385
-     - 3,916
+     - 3,043
+     - 3,690
+     - 4,361
    * - cell area (um2)
-     - 279,290
-     - 332,432
-     - 384,507
+     - 300,053
+     - 372,441
+     - 462,845
 
-A lane pair adds about 1,550 cells and 26,600 um2. The window and segment
-register alone are about 2,500 cells, and flip-flops are about half of the
-area.
+A lane pair of whole segments adds about 1,600 cells and 27,000 um2, and a
+split pair about 3,100 cells and 45,000 um2. The hold, the repeat maxima and
+the second divider take about 1,500 cells at every value. The window and
+segment register alone are about 2,500 cells, and flip-flops are about half
+of the area.
 
-An earlier estimate of timing, with placement, ``repair_design`` and
-``repair_timing`` in OpenROAD and an ideal clock at 8.68 ns with 0.261 ns
-uncertainty, met setup at ``BIN_LANES`` 9 and 13 before each pair registered
-its own products. Before ``repair_timing`` its worst paths (-0.1 ns at 9,
--2.2 ns at 13) were in the lane term stage, because synthesis merged the
-equal factor-code registers of different lane pairs and the merged register
-drove the multiplexers of several pairs. The per-pair product registers
-remove that structure. The estimate has no clock tree, routing or scan, and
-it has not been repeated.
+Each pair registers its own products, because synthesis otherwise merges the
+equal factor-code registers of different pairs, and the merged register then
+drives the multiplexers of several pairs in the lane term stage. An estimate
+of timing at 13 lanes, with global placement, ``repair_design`` and
+``repair_timing`` in OpenROAD, an ideal clock at 8.68 ns with 0.261 ns
+uncertainty and 0.5 ns of delay at every port, meets setup after
+``repair_timing``. Before it the worst slack is -2.8 ns, on the paths into
+the start index and the repeat check's state. The estimate has no clock
+tree, routing or scan.
 
 Verification
 ============
@@ -497,7 +525,14 @@ and reports how many there were. The stream holds, in order:
 * an early 128th sample after a flush, which overruns nothing, and an early
   129th sample, which overruns and is followed by a reset,
 * a sample one cycle early right after a sample whose evaluation gives a
-  candidate, whose pulse is then not defined, followed by a flush and noise.
+  candidate, whose pulse is then not defined, followed by a flush and noise,
+* subframes through the model's transmitter and front end (``SEARCH_SHIFT``
+  6, 300 LSB RMS against 10 LSB RMS of noise per raw sample) in which a
+  candidate before the true peak also passes its repeat check: an alias 74
+  windows early at +6,543 Hz (5 lanes), a broadcast-channel symbol at
+  -15 kHz (9 lanes), an alias 23 windows early at +42,394.5 Hz and a
+  broadcast-channel symbol 169 windows early at -7,015 Hz (13 lanes).
 
 For the subframes the script also checks that the model confirms the true
-root, lane and start of PSSS symbol 1.
+root, lane and start of PSSS symbol 1, and for the last group that no other
+confirmation comes first.

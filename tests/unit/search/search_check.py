@@ -2,6 +2,7 @@
 """Stimulus, expected port events and the comparison for the search testbench."""
 
 import argparse
+import cmath
 import json
 import math
 import pathlib
@@ -12,7 +13,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
-from model import search, transmitter  # noqa: E402
+from model import front_end, search, sidelink, transmitter  # noqa: E402
 
 RATE = 1.92e6
 LANE_SPACING = 7500.0
@@ -33,6 +34,34 @@ def four_bit(samples, rms):
     in_phase = np.clip(np.floor(samples.real * scale + 0.5), -8, 7).astype(np.int64)
     quadrature = np.clip(np.floor(samples.imag * scale + 0.5), -8, 7).astype(np.int64)
     return in_phase, quadrature
+
+
+def decimated_subframe(n_id, payload, offset_hz, phase, seed, level, search_shift=6):
+    """Decimated index of the first sample, and the 4-bit samples of one subframe through the front end.
+
+    The subframe starts at decimated index 600 at level LSB RMS, with 10 LSB
+    RMS of noise per raw sample.
+    """
+    rng = np.random.default_rng(seed)
+    length = 8 * 2700
+    samples = transmitter.subframe(n_id, payload, length, 8 * 600)
+    samples = transmitter.apply_channel(samples, offset_hz, level * cmath.exp(1j * phase))
+    samples = samples + transmitter.noise(length, 100.0, rng)
+    in_phase, quadrature = transmitter.quantize(samples, level=1.0)
+    outputs = front_end.process(list(zip(in_phase.tolist(), quadrature.tolist())), 0, search_shift)
+    search_i = np.array([output[3] for output in outputs], dtype=np.int64)
+    search_q = np.array([output[4] for output in outputs], dtype=np.int64)
+    return outputs[0][0], search_i, search_q
+
+
+# subframes whose primary symbols have a confirmed alias or a broadcast-channel
+# symbol before them: BIN_LANES, N_ID_SL, payload, offset, phase, noise seed, level
+ALIASED = (
+    (5, 296, 0x6E9299E6E864, 6543.0, 0.0, 2, 300.0),
+    (9, 67, 0x42C42AB4892B, -15000.0, 4.421521280306601, 125262543, 300.0),
+    (13, 171, 0x4D93887AD104, 42394.5, 1.7493997150940617, 772526012, 300.0),
+    (13, 47, 0xE906CCDB69DF, -7015.0, 3.860931180978389, 1049194266, 300.0),
+)
 
 
 def received(rng, length, start, n_id, offset_hz, snr_db):
@@ -63,9 +92,13 @@ class Stimulus:
             self.lines.append((SAMPLE_KIND, int(gap) - 1, int(sample_i), int(sample_q), self.index, threshold))
             self.index = (self.index + 1) & search.INDEX_MASK
 
-    def expect(self, start, root, lane):
-        """A confirmation that must appear: PSSS useful part at start, root and lane."""
-        self.truth.append([(self.index + start + 147) & search.INDEX_MASK, root, lane])
+    def expect(self, start, root, lane, first_of=0):
+        """A confirmation that must appear: PSSS useful part at start, root and lane.
+
+        With first_of, it must also be the first confirmation of the next
+        first_of samples.
+        """
+        self.truth.append([(self.index + start + 147) & search.INDEX_MASK, root, lane, self.index, first_of])
 
 
 def best_metrics(in_phase, quadrature, bin_lanes):
@@ -216,6 +249,19 @@ def build(bin_lanes, seed):
     stimulus.flush(1)
     in_phase, quadrature = four_bit(transmitter.noise(400, 1.0, rng), 2.5)
     stimulus.samples(in_phase, quadrature, 0x0800, np.full(400, 60))
+
+    # aliases and broadcast-channel symbols that repeat, each alone after a flush
+    for lanes, n_id, payload, offset, phase, seed, level in ALIASED:
+        if lanes != bin_lanes:
+            continue
+        stimulus.flush(80)
+        first, in_phase, quadrature = decimated_subframe(n_id, payload, offset, phase, seed, level)
+        lane = round(offset / LANE_SPACING) + half
+        root = search.ROOTS.index(sidelink.root_of(n_id))
+
+        # the front end's filter delays the subframe by one decimated sample
+        stimulus.expect(601 - first, root, lane, first_of=len(in_phase))
+        stimulus.samples(in_phase, quadrature, 0x2000, np.full(len(in_phase), 60))
     return stimulus
 
 
@@ -298,9 +344,15 @@ def compare(arguments):
         failures.append(f"overrun latencies {sorted(overrun_latencies)}, expected 0")
 
     confirmations = [event for event in expected if event[0] == "confirm"]
-    for start, root, lane in reference["truth"]:
+    for start, root, lane, first_index, first_of in reference["truth"]:
         if not any(event[4] == start and event[2] == root and event[3] == lane for event in confirmations):
             failures.append(f"no confirmation at index {start}, root {root}, lane {lane}")
+        if first_of:
+            inside = [event for event in confirmations
+                      if (event[1] - first_index) & search.INDEX_MASK < first_of]
+            if inside and list(inside[0][2:5]) != [root, lane, start]:
+                failures.append(f"first confirmation at index {inside[0][4]}, root {inside[0][2]}, lane "
+                                f"{inside[0][3]} before the one at {start}")
 
     candidates = sum(1 for event in expected if event[0] == "candidate")
     overruns = sum(1 for event in expected if event[0] == "overrun")
