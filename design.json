@@ -118,16 +118,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=no_signal",
+      "+test=no_signal,search_count",
       "+test=registers",
-      "+test=offset_high",
+      "+test=offset_high,offset_alias",
       "+test=offset_low",
       "+test=crc_fail",
       "+test=payload2",
       "+test=adjacent",
       "+test=backpressure",
       "+test=stream_break",
-      "+test=mid_period",
+      "+test=mid_period,stop_merged",
       "+test=resets"
     ]
   },

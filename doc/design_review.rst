@@ -716,3 +716,65 @@ is the development probe of release 1.3's tree.
      - ``slss_eco``, ``eco/`` and its patch bench leave ``make ci`` and
        ``make signoff``.
      - CI of the landing that removes them.
+
+Release 1.3 defects
+===================
+
+Five faults of release 1.3's sources, each shown by a failing case, are
+D1 to D5. Each mend changes the architecture of one unit, so each stands here
+with the test that fails without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A clean subframe at +6,543 Hz, root 37, 5 lanes, is confirmed on an
+       alias of its primary symbols 74 windows early and returns a wrong
+       identity with ``crc_ok`` 0. At 13 lanes an alias in a lane nearer
+       0 Hz outgrows a true peak near the edges of the range.
+     - serious
+     - The search holds a confirmed candidate for 256 windows and sends the
+       one of largest score, and the lanes from 30 kHz rotate each half
+       segment (doc/units/search.rst, Confirmation hold).
+     - ``tests/unit/search`` at 5, 9 and 13 lanes with the failing inputs,
+       the bench step ``test=offset_alias``, and a model sweep across the
+       range at every accepted lane count with no subframe lost.
+   * - D2
+     - ``rst_rx_n`` asserted within a setup time of a ``clk_core`` edge while
+       a sample is delivered clears the receive FIFO's core-side outputs
+       asynchronously, so the window timer's 22 flip-flops can each take
+       their old or new value.
+     - serious
+     - ``rst_rx_n`` reaches ``clk_core`` only through the ``rx_in_reset``
+       synchronizer, which holds the read side cleared, and the write
+       pointer crosses with one stage more (doc/units/rx_fifo.rst, Resets).
+     - ``tests/unit/rx_fifo``: no core-side output changes between
+       ``clk_core`` edges at 18 assertion phases. ``crossings`` with one
+       entry for each reset.
+   * - D3
+     - ``rst_axi_n`` asserted as a clear command fires can clear some of
+       the counters and sticky bits and keep others, because the arm is
+       combinational on the asynchronously cleared ``axi_ready``.
+     - minor
+     - ``commands_armed`` is one flip-flop.
+     - ``tb_registers``: ``rst_axi_n`` at every third of a cycle around a
+       command, all cleared or all kept.
+   * - D4
+     - With ``WINDOW_LENGTH`` at least ``WINDOW_PERIOD``, ``CTRL`` 0 never
+       turns the block off, because each opening restarts the open window.
+     - serious
+     - No window opens while ``ENABLE`` is seen at 0.
+     - ``tb_sequencer`` and the bench step ``test=stop_merged``.
+   * - D5
+     - ``SEARCH_CYCLES`` grows by 4,015 in 4,008 open cycles after a
+       reopening, because a decimated sample left in the front end starts
+       the count before the flush.
+     - minor
+     - Both search counters start with the first sample after the flush.
+     - ``tb_sequencer`` and the bench step ``test=search_count``.

@@ -11,7 +11,9 @@ design's own assertions, so the wake-latency, SRAM-select, search-overrun,
 column-skip and path-metric assertions are live in every run. Each run is
 one entry ``+test=NAME``, and a run passes when its last line is
 ``BENCH PASS``. The bench is held to twelve runs, so later
-checks are added to the run whose subject they share.
+checks are added to the run whose subject they share. An entry can name
+several tests separated by commas (``+test=mid_period,stop_merged``), and
+each of them starts from a fresh power-on.
 
 Testbench
 =========
@@ -70,8 +72,8 @@ fails on one longer than a cycle.
 Every run compares each result whole with ``expected.hex``, reads the six
 event counters, ``STATUS``, the last result and, where the run has one clean
 pass of a case, ``SEARCH_CANDIDATES``, and compares each with the value that
-the run must leave. A watchdog ends a run after 8 ms of simulated time, or
-24 ms in the stream-break run.
+the run must leave. A watchdog ends a run after 8 ms of simulated time for
+each test that it names, or 24 ms for the stream-break test.
 
 Runs
 ====
@@ -196,6 +198,41 @@ Runs
        access and a sample in the first cycle after its release. Listed
        below.
      - resets, R8, R14, S3
+   * - ``test=stop_merged``, in the entry of ``test=mid_period``
+     - ``stream_break`` from line 5,120
+     - ``WINDOW_PERIOD`` 2, ``WINDOW_LENGTH`` 3 and ``SEARCH_SHIFT`` 6, so
+       that every opening comes while the window before it is open. The
+       subframe found in acquisition must decode exactly and the block must
+       track with the window open. ``CTRL`` is written 0 2,000 cycles after
+       the result and ``STATUS`` is read every 500 cycles. The window must
+       stay open until its 3 ms from the opening at 8 s + 15,360 have run
+       out, ``MODE`` and ``GATES`` must read 0 no later than 8 raw samples
+       after that end (4 for the receive FIFO and 4 for an opening on the
+       next sample), and they must stay 0 past the opening that the period
+       would give next.
+     - ``ENABLE`` at the close of merged windows
+   * - ``test=search_count``, in the entry of ``test=no_signal``
+     - ``no_signal``
+     - ``SEARCH_SHIFT`` 2 and samples paced at exactly 60 cycles a decimated
+       sample. ``CTRL`` is written 0 at 15 offsets from the arrival of raw
+       sample 8d + 1 at the pins (0 to 7 cycles, then every 8 cycles to 56),
+       with ``SEARCH_CYCLES`` registered on the edge that performs the
+       write, and 1 again 60 cycles later. ``STATUS`` must read off, ``SEARCH_CYCLES`` must stop, and
+       4,000 cycles after the reopening it must have grown by 3,676 to
+       3,758, because the first sample of the new run needs 32 new raw
+       samples with the last at phase 7 and the front end's 10 cycles.
+       ``SEARCH_SAMPLES`` may grow by at most 63 after the reopening, one
+       sample every 60 cycles from the earliest first sample, and by at most
+       1 across the clear.
+     - ``SEARCH_CYCLES``, ``SEARCH_SAMPLES``
+   * - ``test=offset_alias``, in the entry of ``test=offset_high``
+     - ``offset_alias``
+     - The registers that ``case.txt`` lists (``SEARCH_SHIFT`` 6), then a
+       subframe of N_ID_SL 296 at +6,543 Hz, whose primary symbols alias
+       under a wrong lane 74 windows before the true peak, must decode
+       exactly as ``expected.hex`` gives it, with ``crc_ok`` 1 and one
+       accepted confirmation. ``SEARCH_CANDIDATES`` is not compared.
+     - offset range, R4
 
 The resets run gives one command of each kind before it starts, so both
 command toggles stand at 1 through every reset.

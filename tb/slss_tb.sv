@@ -1081,6 +1081,7 @@ module slss_tb;
       "search_settings": return {16'd41324, 16'd2};
       "adjacent": return {16'd21034, 16'd4};
       "mid_period": return {16'd37465, 16'd3};
+      "offset_alias": return {16'd45487, 16'd3};
       default: return 32'd0;
     endcase
   endfunction
@@ -2212,36 +2213,408 @@ module slss_tb;
     expect_register(STATUS, HELD, 32'd0, "resets: RESULT_HELD after the cut");
   endtask
 
+  // CTRL 0 while the window is open, with WINDOW_LENGTH above WINDOW_PERIOD, so
+  // that every opening comes while the window before it is still open
+  task automatic run_stop_merged();
+    logic [31:0] status;
+    int unsigned taken;
+    int unsigned opening;
+    int unsigned close;
+    int unsigned next_opening;
+    bit open;
+
+    write_register(SEARCH_SHIFT, 32'd6);
+    first_line = REPLAY_LINE;
+    begin_case("stream_break", 2, 3, 3);
+    wait_results_polling(1, 200000, "stop_merged");
+    check_result(0, 0, "stop_merged");
+    check_strobe(0, expected_beats[0], "stop_merged");
+    wait_core(2000);
+    expect_register(STATUS, LIVE | ACTIVE | HELD, live(MODE_WINDOW, GATE_SEARCH | GATE_CAPTURE),
+                    "stop_merged: tracking with the window open before CTRL 0");
+
+    // The realigned window opens on raw sample 8 s + 15,360, right after the
+    // subframe, or on the next sample if that one has passed, so the window's
+    // end is allowed 4 samples beyond the bench's usual 4 for the FIFO.
+    opening = 8 * int'(expected_beats[0][44:21]) + RAW_PER_MS;
+    close = opening + 3 * RAW_PER_MS;
+    next_opening = opening + 4 * RAW_PER_MS;
+    set_enable(1'b0);
+    $display("stop_merged: CTRL 0 at raw sample %0d, window opened at %0d, due to close at %0d", rx_taken, opening,
+             close);
+
+    // the window runs to its end
+    while (rx_taken + 64 < close) begin
+      wait_core(500);
+      read_status(status);
+      if ((status & (LIVE | ACTIVE | HELD)) != live(MODE_WINDOW, GATE_SEARCH | GATE_CAPTURE))
+        fail($sformatf("stop_merged: STATUS 0x%08h in the window after CTRL 0", status));
+    end
+    open = 1'b1;
+    while (open) begin
+      read_status_taken(status, taken);
+      open = status[9:8] == MODE_WINDOW;
+      if (!open && taken < close)
+        fail($sformatf("stop_merged: window closed at raw sample %0d, before its end at %0d", taken, close));
+      if (open && taken > close + 8) begin
+        fail($sformatf("stop_merged: STATUS 0x%08h at raw sample %0d, still open after its end at %0d", status,
+                       taken, close));
+        break;
+      end
+    end
+    if (open)
+      return;
+    $display("stop_merged: window seen closed at raw sample %0d, due at %0d", taken, close);
+
+    // off, and no later opening
+    while (rx_taken < next_opening + 8) begin
+      if ((status & (LIVE | ACTIVE | HELD)) != live(MODE_OFF, 4'd0)) begin
+        fail($sformatf("stop_merged: STATUS 0x%08h at raw sample %0d after the window's end", status, taken));
+        break;
+      end
+      wait_core(500);
+      read_status_taken(status, taken);
+    end
+    expect_counts(1, 0, 1, 0, 0, 0, "stop_merged");
+    expect_sticky(expected_beats[0][59] ? 7'(1 << RESULT_SENT) : 7'(1 << RESULT_SENT) | 7'(1 << CRC_FAILED),
+                  "stop_merged");
+    check_last(expected_beats[0], expected_beats[1], "stop_merged, last result");
+    if (results != 1 || strobes != 1)
+      fail($sformatf("stop_merged: %0d results and %0d strobes, expected one of each", results, strobes));
+  endtask
+
+  // The first decimated sample after a reopening needs 32 raw samples of the
+  // new run with the last at phase 7. Their first comes after the write that
+  // reopens, and 31 nominal spacings take at least 232 cycles, so with the
+  // front end's 10 cycles the count starts at least 243 cycles after the
+  // write. The latest start allows 20 cycles from the write to the flush, a
+  // first sample 8 cycles later and 38 spacings of 285 cycles to phase 7.
+  localparam int REOPEN_CYCLES = 60;
+  localparam int COUNT_CYCLES = 4000;
+  localparam int STARTUP_MIN = 243;
+  localparam int STARTUP_MAX = 323;
+  localparam int CLEAR_READ_CYCLES = 24;
+  int unsigned axi_parity = 0;
+
+  // ENABLE cleared for 60 cycles in acquisition, with the write performed at
+  // the offset from the arrival of raw sample 8d + 1 at the pins
+  task automatic clear_and_reopen(input int offset);
+    logic [1:0] response;
+    logic [31:0] status;
+    logic [31:0] cycles_before;
+    logic [31:0] cycles_closed;
+    logic [31:0] cycles_after;
+    logic [31:0] samples_before;
+    logic [31:0] samples_closed;
+    logic [31:0] samples_after;
+    int unsigned index;
+    int unsigned due;
+    int unsigned performed;
+    int unsigned reopened;
+    string what;
+
+    // a write is performed only on a clk_axi edge, so one group of 61 cycles
+    // moves the arrivals to the other phase when the offset needs it
+    wait_phase(0);
+    if ((core_cycle + rx_pace[0] + rx_pace[1] + offset) % 2 != axi_parity) begin
+      rx_pace[1] = rx_pace[1] + 1;
+      wait_phase(2);
+      pace_nominal();
+      wait_phase(0);
+    end
+    index = rx_taken + 1;
+    due = core_cycle + rx_pace[0] + rx_pace[1];
+    performed = due + offset;
+    axi_tick();
+    what = $sformatf("search_count, clear %0d cycles after raw sample %0d at the pins", performed - due, index);
+    while (core_cycle + 10 < performed)
+      axi_tick();
+    if (core_cycle + 10 != performed)
+      fail($sformatf("%s: the clear cannot be placed", what));
+
+    // SEARCH_CYCLES is registered on the edge that performs the clear
+    read_register(SEARCH_SAMPLES, samples_before);
+    fork
+      axi_write(CTRL, 32'd0, 4'hF, response);
+      read_register(SEARCH_CYCLES, cycles_before);
+    join
+    while (core_cycle + 4 < performed + CLEAR_READ_CYCLES)
+      axi_tick();
+    expect_register(STATUS, LIVE | ACTIVE | HELD, live(MODE_OFF, 4'd0), {what, ": off after CTRL 0"});
+    read_register(SEARCH_CYCLES, cycles_closed);
+    read_register(SEARCH_SAMPLES, samples_closed);
+    if (arrival[index] != due)
+      fail($sformatf("%s: the sample arrived at cycle %0d, not %0d", what, arrival[index], due));
+
+    reopened = performed + REOPEN_CYCLES;
+    while (core_cycle + 4 < reopened)
+      axi_tick();
+    if (core_cycle + 4 != reopened)
+      fail($sformatf("%s: the reopening cannot be placed", what));
+    write_register(CTRL, 32'd1);
+    while (core_cycle + 4 < reopened + COUNT_CYCLES)
+      axi_tick();
+    read_register(SEARCH_CYCLES, cycles_after);
+    read_register(SEARCH_SAMPLES, samples_after);
+    expect_live(MODE_ACQUISITION, GATE_SEARCH | GATE_CAPTURE, {what, ", after the reopening"});
+
+    $display("%s: SEARCH_CYCLES grew by %0d, %0d of them after the reopening; SEARCH_SAMPLES by %0d and %0d", what,
+             cycles_after - cycles_before, cycles_after - cycles_closed, samples_after - samples_before,
+             samples_after - samples_closed);
+    if (cycles_closed - cycles_before > CLEAR_READ_CYCLES)
+      fail($sformatf("%s: SEARCH_CYCLES grew by %0d between the clear and a read that shows the block off", what,
+                     cycles_closed - cycles_before));
+    if (cycles_after - cycles_closed > COUNT_CYCLES - STARTUP_MIN + 1)
+      fail($sformatf("%s: SEARCH_CYCLES grew by %0d in the %0d cycles after the reopening, at most %0d with the front end's start-up left out",
+                     what, cycles_after - cycles_closed, COUNT_CYCLES, COUNT_CYCLES - STARTUP_MIN + 1));
+    if (cycles_after - cycles_closed < COUNT_CYCLES - STARTUP_MAX - 1)
+      fail($sformatf("%s: SEARCH_CYCLES grew by %0d in the %0d cycles after the reopening, at least %0d expected",
+                     what, cycles_after - cycles_closed, COUNT_CYCLES, COUNT_CYCLES - STARTUP_MAX - 1));
+
+    // one sample at most every 60 cycles from the earliest first sample
+    if (samples_after - samples_closed > (COUNT_CYCLES - STARTUP_MIN) / 60 + 1)
+      fail($sformatf("%s: SEARCH_SAMPLES grew by %0d after the reopening, at most %0d samples of the new run",
+                     what, samples_after - samples_closed, (COUNT_CYCLES - STARTUP_MIN) / 60 + 1));
+    if (samples_closed - samples_before > 1)
+      fail($sformatf("%s: SEARCH_SAMPLES grew by %0d around the clear", what, samples_closed - samples_before));
+  endtask
+
+  // every offset up to 7 cycles, where the clear meets the arrival of the
+  // sample, then every 8 cycles through the rest of the decimated period
+  task automatic run_search_count();
+    write_register(SEARCH_SHIFT, 32'd2);
+    pace_nominal();
+    begin_case("no_signal", 160, 3, 3);
+    axi_tick();
+    axi_parity = core_cycle % 2;
+    for (int offset = 0; offset < 60; offset += (offset < 8) ? 1 : 8) begin
+      wait_raw(rx_taken + REFILL_RAW);
+      clear_and_reopen(offset);
+    end
+    expect_counts(0, 0, 0, 0, 0, 0, "search_count");
+    expect_sticky(7'd0, "search_count");
+  endtask
+
+  // register settings from case.txt, which lists them as NAME VALUE pairs
+  // after this prefix
+  task automatic case_settings(input string name, output int period, output int length, output int empty);
+    string prefix;
+    string line;
+    string words [$];
+    string word;
+    int file;
+    int value;
+    bit found;
+    period = 160;
+    length = 3;
+    empty = 3;
+    prefix = "registers at reset values except ";
+    found = 1'b0;
+    file = $fopen($sformatf("tests/cases/%s/case.txt", name), "r");
+    if (file == 0) begin
+      fail($sformatf("case %s has no case.txt", name));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() >= 25 && line.substr(0, 24) == "registers at reset values")
+        found = 1'b1;
+      if (line.len() <= prefix.len() || line.substr(0, prefix.len() - 1) != prefix)
+        continue;
+      word = "";
+      for (int position = prefix.len(); position < line.len(); position++) begin
+        if (line[position] == "," || line[position] == " " || line[position] == "\n") begin
+          if (word.len() > 0)
+            words.push_back(word);
+          word = "";
+        end else begin
+          word = {word, string'(line[position])};
+        end
+      end
+      if (word.len() > 0)
+        words.push_back(word);
+    end
+    $fclose(file);
+    if (!found)
+      fail($sformatf("case %s: case.txt gives no register settings", name));
+    if (words.size() % 2 != 0)
+      fail($sformatf("case %s: a register setting in case.txt has no value", name));
+
+    for (int pair = 0; pair + 1 < words.size(); pair += 2) begin
+      if (words[pair + 1].len() > 2 && words[pair + 1].substr(0, 1) == "0x")
+        value = words[pair + 1].substr(2, words[pair + 1].len() - 1).atohex();
+      else
+        value = words[pair + 1].atoi();
+      $display("case %s: %s %0d", name, words[pair], value);
+      case (words[pair])
+        "WINDOW_PERIOD": period = value;
+        "WINDOW_LENGTH": length = value;
+        "EMPTY_WINDOWS": empty = value;
+        "SEARCH_THRESHOLD": write_register(SEARCH_THRESHOLD, value);
+        "SEARCH_SHIFT": write_register(SEARCH_SHIFT, value);
+        default: fail($sformatf("case %s: case.txt sets %s, which is no register", name, words[pair]));
+      endcase
+    end
+  endtask
+
+  // a subframe inside the offset range whose primary symbols alias under a
+  // wrong lane
+  task automatic run_offset_alias();
+    logic [6:0] sticky;
+    int period;
+    int length;
+    int empty;
+    case_settings("offset_alias", period, length, empty);
+    begin_case("offset_alias", period, length, empty);
+    decode_one("offset_alias", 200000);
+    expect_counts(1, 0, 1, 0, 0, 0, "offset_alias");
+    expect_candidates("offset_alias", "offset_alias");
+    sticky = 7'(1 << RESULT_SENT);
+    if (!expected_beats[0][59])
+      sticky = sticky | 7'(1 << CRC_FAILED);
+    expect_sticky(sticky, "offset_alias");
+    if (results != 1 || strobes != 1)
+      fail($sformatf("offset_alias: %0d results and %0d strobes, expected one of each", results, strobes));
+  endtask
+
   // main
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+  // An entry can name several tests, separated by commas, so that the bench
+  // stays within its twelve runs. Each test starts from a fresh power-on.
+  string tests [$];
+
+  function automatic void split_tests(input string list);
+    int first;
+    first = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list[position] == ",") begin
+        if (position > first)
+          tests.push_back(list.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+  endfunction
+
+  task automatic fresh_start();
+    stream_on = 1'b0;
+    first_line = 0;
+    ready_mode = READY_ALWAYS;
+    rx_pace = '{default: 0};
+    rx_early_group = -1;
+    axi_hold = 0;
+    clear_monitor();
+    repeat (4)
+      @(posedge clk_rx);
+  endtask
+
+  function automatic bit wants(input string name);
+    foreach (tests[index])
+      if (tests[index] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  int tests_started = 0;
+
+  task automatic start_test(input string name);
+    test_name = name;
 
     // the workload takes its samples at exactly 60 core cycles a decimated
     // sample, as the clocks of the modem do, so that the search figure is
     // not skewed by the rounding of the two periods
-    if (test_name == "workload")
-      rx_period_ns = 7.5 * core_period();
-    if (test_name == "stream_break")
-      watchdog_ms = 24.0;
-    $display("test %s, clk_core %0.3f ns", test_name, period_ns);
+    rx_period_ns = (name == "workload") ? 7.5 * core_period() : 65.104;
+    $display("test %s, clk_core %0.3f ns", name, period_ns);
+    if (tests_started > 0)
+      fresh_start();
+    tests_started = tests_started + 1;
     power_on();
     load_noise();
-    case (test_name)
-      "workload": run_workload();
-      "no_signal": run_no_signal();
-      "registers": run_registers();
-      "offset_high": run_offset("offset_high", "low_snr_lane0");
-      "offset_low": run_offset("offset_low", "low_snr_lane6");
-      "crc_fail": run_crc_fail();
-      "payload2": run_payload2();
-      "adjacent": run_adjacent();
-      "backpressure": run_backpressure();
-      "stream_break": run_stream_break();
-      "mid_period": run_mid_period();
-      "resets": run_resets();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+  endtask
+
+  // The tests of an entry run in the order below. Each is called from one
+  // place, because the C++ compile of the bench took many times longer with a
+  // loop around the whole dispatch.
+  initial begin
+    string list;
+    string known [$];
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    split_tests(list);
+    watchdog_ms = 0.0;
+    foreach (tests[index])
+      watchdog_ms = watchdog_ms + (tests[index] == "stream_break" ? 24.0 : 8.0);
+    known = '{"workload", "no_signal", "search_count", "registers", "offset_high", "offset_alias", "offset_low",
+              "crc_fail", "payload2", "adjacent", "backpressure", "stream_break", "mid_period", "stop_merged",
+              "resets"};
+    foreach (tests[index]) begin
+      bit found;
+      found = 1'b0;
+      foreach (known[name])
+        if (known[name] == tests[index])
+          found = 1'b1;
+      if (!found)
+        fail($sformatf("no test named %s", tests[index]));
+    end
+
+    if (wants("workload")) begin
+      start_test("workload");
+      run_workload();
+    end
+    if (wants("no_signal")) begin
+      start_test("no_signal");
+      run_no_signal();
+    end
+    if (wants("search_count")) begin
+      start_test("search_count");
+      run_search_count();
+    end
+    if (wants("registers")) begin
+      start_test("registers");
+      run_registers();
+    end
+    if (wants("offset_high")) begin
+      start_test("offset_high");
+      run_offset("offset_high", "low_snr_lane0");
+    end
+    if (wants("offset_alias")) begin
+      start_test("offset_alias");
+      run_offset_alias();
+    end
+    if (wants("offset_low")) begin
+      start_test("offset_low");
+      run_offset("offset_low", "low_snr_lane6");
+    end
+    if (wants("crc_fail")) begin
+      start_test("crc_fail");
+      run_crc_fail();
+    end
+    if (wants("payload2")) begin
+      start_test("payload2");
+      run_payload2();
+    end
+    if (wants("adjacent")) begin
+      start_test("adjacent");
+      run_adjacent();
+    end
+    if (wants("backpressure")) begin
+      start_test("backpressure");
+      run_backpressure();
+    end
+    if (wants("stream_break")) begin
+      start_test("stream_break");
+      run_stream_break();
+    end
+    if (wants("mid_period")) begin
+      start_test("mid_period");
+      run_mid_period();
+    end
+    if (wants("stop_merged")) begin
+      start_test("stop_merged");
+      run_stop_merged();
+    end
+    if (wants("resets")) begin
+      start_test("resets");
+      run_resets();
+    end
+    test_name = list;
     finish_run();
   end
 
