@@ -180,10 +180,29 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 # repair the two weakest buffers and the delay cells are left out of its choice; hold
 # repair gets the delay cells back.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+
+# Registers, latches and clock gates keep their masters, so that each clock pin stays where
+# its clock wire ends. With their other sizes barred, the repair buffers a register's
+# output instead of sizing the register up, and the slack that it reports holds for the
+# masters that stay. Sized up and given its master back afterwards, a register in run
+# 035's round drove 328.7 fF against 300.
+set sequential_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master isSequential] && ![$master isBlock] } {
+      lappend sequential_masters [$master getName]
+    }
+  }
+}
+set_dont_use $sequential_masters
+
+# The margin covers the difference between the estimate of the new wires and their
+# extraction. In run 035's round the repair ended at +0.036 ns and the extraction after
+# routing read -0.076 ns at the decoder's metric registers.
 if { !$hold_only } {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   source flow/slew_buffers.tcl
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
 }
 unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin 0.05 -verbose
@@ -203,6 +222,9 @@ dict for {name master} $clock_cells {
   }
 }
 puts "eco: $restored cells on clock nets given their masters back"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout
 
 # Cells other than those given are locked, so that only new and resized cells move and
 # the routing of their neighbours stays valid.

@@ -44,6 +44,23 @@ foreach line [split $slew_report "\n"] {
   }
   dict set slew_nets [get_full_name $net] 1
 }
+
+# Nets over a capacitance limit join them. repair_design sees these nets through wire-load
+# estimates (EST-0027), and in a trial it left a register's output at 320 fF against 300.
+with_output_to_variable cap_report { report_check_types -max_capacitance -violators -no_line_splits }
+foreach line [split $cap_report "\n"] {
+  if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line - name] } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net ne "" } {
+    dict set slew_nets [get_full_name $net] 1
+  }
+}
 set slew_count 0
 foreach name [dict keys $slew_nets] {
   set net [[ord::get_db_block] findNet $name]
