@@ -13,20 +13,33 @@ demodulation, decoder) close the regions between the 160 ms sync windows.
 
 ![routed slss_eco, run 031](runs/031-routed-small.png)
 
-**Release 1.3 is in development and not signed off.** It is a new revision
-on every layer. Its sources hold release 1.2's change as ordinary RTL, model,
-bench steps and unit tests, so the two flip-flops of the change are scan
-flip-flops like any other. `ID` gains a metal revision field from four kept
-tie cells and reads 0x534C_0205 (doc/interface.rst). The tree stage splits
-the ungated branch into subtrees by place, splits every clock net over 8
-loads by cloning its driver, and pads every tree root with global-route
-parasitics, and a planned buffer tree distributes the core reset (doc/flow.rst,
-Clock tree). On run 035's routed database, extracted by the sign-off command
-before the post-route round, the `clk_core` skew is 0.386 ns and the
-insertion delay 2.399 ns, against 0.542 and 2.476 ns for release 1.1's
-routed tree (run 032), and the release's own targets are 0.45 and 2.45 ns on
-the sign-off database. No `make signoff` of release 1.3 has run, so every
-figure in the table below is still release 1.2's.
+**Release 1.3 is not signed off.** Its first release run, run 037, a clean
+checkout's `make signoff RUN=037 RECORD=--record` of commit ab509b0, failed
+on two items (runs/037-release-1-3-first.rst), which the flow now mends; the
+release run is to be made again. Release 1.3 is a new revision on every layer. Its sources hold release
+1.2's change as ordinary RTL, model, bench steps and unit tests, so the two
+flip-flops of the change are scan flip-flops like any other. `ID` gains a
+metal revision field from four kept tie cells and reads 0x534C_0205
+(doc/interface.rst). The tree stage splits the ungated branch into subtrees
+by place, splits every clock net over 8 loads by cloning its driver, and pads
+every tree root with global-route parasitics, and a planned buffer tree
+distributes the core reset (doc/flow.rst, Clock tree). The post-route round
+routes only the nets that it changes with every other wire held, and keeps
+every register at its master (run 036).
+
+Release 1.3 also mends five faults of its earlier sources (doc/design_review.rst,
+D1 to D5). The search holds a confirmed candidate for 256 windows and sends
+the one of largest score, and its lanes from 30 kHz rotate each half segment,
+so an alias of the primary symbols under another lane is no longer confirmed
+in place of the true peak (doc/units/search.rst, Confirmation hold). A
+receive reset reaches `clk_core` only through the `rx_in_reset` synchronizer,
+which holds the receive FIFO's read side cleared, so a sample now reaches the
+core one cycle later than before. The arm of the clear commands is one
+flip-flop. No window opens while `ENABLE` is seen at 0, so `CTRL` 0 stops
+the block for every `WINDOW_PERIOD` and `WINDOW_LENGTH`. `SEARCH_CYCLES` and
+`SEARCH_SAMPLES` start with the first sample after the flush that follows an
+opening. The specification was corrected in twelve places where it was false
+or left a reader to guess (commit f5d7b5e), with no change to the design.
 
 **Signed off: release 1.2 is commit b8e86b2, a metal-only change to release
 1.1.** A decimated sample that reaches the search while it still evaluates
@@ -42,8 +55,11 @@ two spare flip-flops took the register names of the patched netlist.
 Via4.** The base layers and the TopMetal1 and TopMetal2 grid are release
 1.1's. That commit's `signoff/slss_eco.toml` signs off the level `slss_eco`
 with the same limits and a `[frozen]` table whose start is release 1.1's
-database. Since release 1.3 the change is part of the sources, and `eco/`
-and `slss_eco` are gone from the tree.
+database. Since release 1.3 the change is part of the sources and
+`slss_eco` is no longer signed off. `eco/` keeps the patches and the stage as
+they stood at commit b8e86b2, where `make signoff` runs them; no target of
+this tree's Makefile or CI reads them, and `flow/` holds the later form of
+their routing scripts.
 
 Run 031, a clean checkout's `make signoff RUN=031 RECORD=--record`
 (runs/031-release-1-2.rst), rebuilt release 1.1 and the change, and gave
@@ -165,52 +181,59 @@ the trunk again, which needs the hold round. K4: the two spare flip-flops that
 release 1.2 uses (`busy` and `SEARCH_OVERRUN`) have no scan input and are in
 no chain.
 
-Open for release 1.3, which has no `make signoff` yet (doc/design_review.rst,
-L1 to L4 and M1 to M5):
+Open for release 1.3 (doc/design_review.rst, L1 to L4, M1 to M5 and D1 to
+D5):
 
-- The release run, one uninterrupted clean-checkout `make signoff` of the
-  release commit (L1), and with it every routed figure: `equiv` of the
-  revision bits, `electrical`, hold at the fast corner, the clock-wire
-  comparison and every own check on the new database.
-- The clock targets on the sign-off database. Run 034's probe of the new
-  tree read an insertion delay of 2.590 ns and a skew of 0.456 ns, with a
-  capture zone last. The same database, routed and extracted by the sign-off
-  command in run 035, reads 2.399 and 0.386 ns (targets 2.45 and 0.45 ns),
-  a gate window of 62 ps, a `clk_rx` skew of 0.075 ns and no clock net over 8
-  loads. The `rx_fifo` paths that missed setup at the probe have 1.07 ns of
-  slack there. The post-route round holds every clock net, so these figures
-  should carry over, but the sign-off database has not been built.
-- Run 035's routed database misses setup by 0.183 ns at 16 decoder
-  registers and has 27 slew misses (five of them at SRAM pins) and 3
-  capacitance misses at the slow corner. The post-route round on it left
-  setup at -0.076 ns on 2 decoder endpoints and one register output at
-  328.7 fF against 300: its repair ended at +0.036 ns and does not time again
-  after moving the new cells off the wires, and a register on a clock net
-  that it sized up gets its master back without a buffer for its load.
-- The post-route round that routes only its own nets with every other wire
-  held (`flow/eco.tcl`, `flow/eco_route.sh`) ended clean in its second round
-  on release 1.1's routed database and in its third on run 035's, and
-  `make clock-wires` passed on both (2,203 and 2,285 clock nets unchanged).
-  On run 035 it needed a second attempt, since a fault at `VSS` could not be
-  cleared until faults at supply nets were blocked. With the held nets near
-  earlier faults also routed again, a third attempt was clean in its second
-  round.
+- The release run (L1). Run 037, a clean checkout's `make signoff` of commit
+  ab509b0, failed on two items: setup at -0.017 ns at one decoder
+  add-compare-select register after the post-route round, whose repair had
+  estimated +0.15 ns, and `clk_scan`, which met the three root clock muxes
+  with no buffer (`electrical`, port buffers). Both are mended in the flow
+  after that commit: a buffer beside the `clk_scan` pin at the placement
+  stage (`flow/scan_clock.tcl`) and a setup margin of 0.25 ns in the round.
+  Neither has run on a routed database, and the release run must be made
+  again from a clean checkout. Every other check of run 037 that ended
+  passed, `equiv`, `crossings`, `lvs`, `gatesim` and `rtl` among them, and
+  every own check passed: insertion delay 2.406 ns and skew 0.442 ns against
+  the targets of 2.45 and 0.45 ns, gate window 46 ps, `clk_rx` skew
+  0.105 ns, core reset transitions 0.132 to 0.202 ns, idle ratio 10.12%.
+- Run 036 rebuilt release 1.3's layout from commit 47a6697, before the D1 to
+  D5 mends, and tested the post-route round that keeps every register at its
+  master. The round was clean in its second routing round, `make
+  clock-wires` passed on 2,285 clock nets, and the sign-off command's
+  `electrical`, `slack` and `clocks` passed on the round's database (setup
+  +0.027 ns, hold +0.054 ns, insertion 2.399 ns, skew 0.386 ns, gate window
+  62 ps, core reset 0.136 to 0.233 ns). The round's repair estimated +0.16 ns,
+  so its 0.15 ns margin is nearly used up. Its rule that buffers a net over a
+  capacitance limit ran first in run 037.
 - The metal revision ties are placed after global placement, not by the
   floorplan script, because before placement neither the AXI pins nor the
   read logic have a place.
-- The resets other than the core reset are reported, not planned:
-  `u_reset_axi` 0.768 ns, the core reset of `rx_fifo` 0.635 ns and the raw
-  `rst_core_n` into its input synchroniser 0.747 ns on run 035's routed
-  database.
-- Four mutants survive (L4). The case `metric_hold` (the settings of
-  `traceback_start` with noise seed 1297, whose parity decodes with errors)
-  now catches the lost path-metric bit in `test=crc_fail`, for 29 of 30 and
-  17 of 20. The two assertions fail on hand-made copies with their faults,
-  but the mutant runs read the RTL without assertions. To make room in the
-  bench's 40 s, the stream-break and resets runs replay their cases from line
-  5,120; that the model gives the same beats from there was run once by hand
-  and is not a check of the generator. The bench's runs took 49 s at a load
-  average of 8 to 10 and have not been timed on an idle machine.
+- The resets other than the core reset are reported, not planned (run 035:
+  `u_reset_axi` 0.768 ns, the raw `rst_core_n` into its input synchroniser
+  0.747 ns).
+- D3's arm holds the rule that the clearing of a toggle by `rst_axi_n` is
+  never taken as a command only while `axi_ready` falls no later than the
+  toggles clear. The circuit orders the two (the toggles clear through
+  `u_reset_axi` and its reset tree), but no timing check bounds it. D2's
+  ordering likewise needs the receive indication to change no later than one
+  `clk_core` period after the write pointer. RTL simulation cannot show
+  either, so the unit tests check only the structure (edges on which the
+  outputs and the arm change).
+- The search's confirmation now comes up to 256 windows later than before, and
+  a stream break or a window close inside the hold drops the held candidate,
+  as a flush drops any candidate. The hold span of 256 rests on the largest
+  alias distance seen (192 windows) and a reasoned bound of about 230.
+  Search statistics over the offset range come from the model alone (a
+  scratch sweep, not a test of the tree): 0 subframes lost at 5, 7, 9, 11
+  and 13 lanes at 300 LSB against 10 LSB of noise, against 3 of 1,220, 1 of
+  2,420, 3 of 1,520 and 49 of 3,620 before.
+- Mutants (L4): `make mutants` on commit e45c0f7 caught 28 of 30 and 17 of
+  20. Five survive, the four of release 1.2 and bit 11 of the repeat power,
+  which only a hold with two confirmations of close score can show.
+- The bench's runs took `rtl_simulation_s` 31.9 s on commit e45c0f7 beside
+  other jobs and have not been timed on an idle machine. Its three new steps
+  ride in existing entries, because the sign-off command allows twelve runs.
 
 ## Using the repository
 
@@ -290,7 +313,8 @@ The RTL (`rtl/`, `design.json`) is frozen at commit 68f5c7b. A later change to
 it needs a reason from a timing or sign-off report, a review finding or a
 failing test, stated in its commit message. Release 1.3 changes it for two
 review findings: release 1.2's overrun break (K3) and the revision field of
-`ID` (L2), and adds two assertions for surviving mutants (L4).
+`ID` (L2), adds two assertions for surviving mutants (L4), and mends the
+five faults D1 to D5, each with a test that fails without the mend.
 
 ## Documents
 
