@@ -120,7 +120,7 @@
       "+test=workload",
       "+test=no_signal,search_count",
       "+test=registers",
-      "+test=offset_high,offset_alias",
+      "+test=offset_high,offset_alias,hold_pair",
       "+test=offset_low",
       "+test=crc_fail",
       "+test=payload2",

@@ -194,6 +194,14 @@ also requires that bit 13 of the final path metric of state 1 is set and
 that the traceback from the best state with that bit cleared gives other
 bits, so that the case shows a metric bit lost while the trellis holds.
 
+A case can also send more subframes than it decodes, and it then names the
+subframes whose results it expects. ``hold_pair`` sends two sync subframes
+123 decimated samples apart, and only the second, whose score wins the
+confirmation hold, is decoded. The generator also requires that the search
+sends another candidate, with another metric, when bit 11 of the repeat lanes'
+largest power is set before R is formed, so that the case shows that bit
+deciding the hold.
+
 Search overrun
 ==============
 

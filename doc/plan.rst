@@ -400,9 +400,9 @@ symbol and the DMRS memory holds the three DMRS symbols.
 
 The cycles that each step takes are measured in the unit tests and given in
 :doc:`units/demod`, :doc:`units/demod_psbch` and :doc:`units/decoder`. The
-bench's workload run (``test=workload``) measures 6,272 cycles from the
+bench's workload run (``test=workload``) measures 6,273 cycles from the
 arrival of the subframe's last raw sample at the pins to the header beat,
-which is 5,248 cycles (46%) inside the limit.
+which is 5,247 cycles (46%) inside the limit.
 
 Memories
 ========

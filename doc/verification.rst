@@ -231,8 +231,18 @@ Runs
        subframe of N_ID_SL 296 at +6,543 Hz, whose primary symbols alias
        under a wrong lane 74 windows before the true peak, must decode
        exactly as ``expected.hex`` gives it, with ``crc_ok`` 1 and one
-       accepted confirmation. ``SEARCH_CANDIDATES`` is not compared.
+       accepted confirmation.
      - offset range, R4
+   * - ``test=hold_pair``, in the entry of ``test=offset_high``
+     - ``hold_pair``
+     - As ``test=offset_alias``, with two sync subframes at equal level 123
+       decimated samples apart (N_ID_SL 117, then 251), both confirmed
+       inside one hold. The second wins with a score of 31,723 against
+       31,020 and must decode exactly. The largest repeat power is 16,516
+       for the first, with bit 11 clear, and 19,940 for the second, with
+       bit 11 set, so a repeat power with that bit stuck at 1 would send
+       the first.
+     - confirmation hold
 
 The resets run gives one command of each kind before it starts, so both
 command toggles stand at 1 through every reset.
@@ -440,6 +450,12 @@ search over each case. None of the cases drops a confirmation.
    * - ``search_settings``
      - 2, and 1 at threshold 0x9F28
      - 41,324
+   * - ``offset_alias``
+     - 3
+     - 45,487
+   * - ``hold_pair``
+     - 3
+     - 20,233
 
 Run time
 ========
@@ -454,12 +470,16 @@ samples or 4.0 ms. The replay of ``search_settings`` at threshold 0x9F28 ends 20
 decimated samples after the subframe's last sample, because a result must
 leave within 192, and no longer runs 200 decimated samples past the end of
 the file. These changes make room for ``metric_hold`` in ``test=crc_fail``.
-The runs then simulate about 10 ms in ``test=stream_break``, about 6 ms
-each in ``test=crc_fail`` and ``test=payload2``, and at most about 4 ms in
-each of the others. On a machine shared with other jobs, at a load average
+The runs then simulate 10.6 ms in ``test=stream_break``, 9.3 ms in
+``test=mid_period,stop_merged``, about 5.8 ms each in ``test=crc_fail`` and
+``test=payload2``, 5.4 ms in ``test=offset_high,offset_alias,hold_pair``
+(1.25 ms of it for ``hold_pair``), and at most about 3.2 ms in each of the
+others. On a machine shared with other jobs, at a load average
 of 8 to 10 on 15 cores, the twelve runs took 49 s together in the sign-off
 tool's bench check, against 56 s for the bench before these changes at a
-similar load. They have not been timed on an idle machine.
+similar load. With ``hold_pair`` added, the same check gave
+``rtl_simulation_s`` 30.1 at a load average of about 4. The runs have not
+been timed on an idle machine.
 
 Not covered
 ===========
@@ -584,6 +604,19 @@ the test that now holds it or the reason why the ports cannot show it.
        assertion ``metric_hold`` in ``decoder.sv`` also holds every metric
        while the trellis neither steps nor clears, and a copy of the RTL with
        the fault failed it in ``test=workload``.
+   * - a repeat power bit set in every window
+     - ``search.sv`` line 392, bit 11 of ``repeat_power`` stuck at 1
+     - The bit changes R only when the repeat lanes' largest power has it
+       clear, and then by 2^21 / E, and R acts only on the choice between
+       two confirmations inside one hold. In the model's search over the
+       other cases only ``offset_alias`` has such a hold, with scores 44,531
+       apart and the bit set in both repeats. The case ``hold_pair`` has
+       two subframes whose scores differ by 703, with the bit clear in the
+       losing repeat (E 1,545, so R rises by 1,357), and the generator
+       requires that the bit decides the hold. It is now caught by
+       ``test=hold_pair``, where the mutated design sent the result of
+       N_ID_SL 117 instead of 251 and ``SEARCH_CANDIDATES`` read metric
+       20,074 for 20,233.
    * - a broadcast-channel column that starts before the store resumed is
        transformed instead of skipped
      - ``demod.sv`` line 219, ``window_skip`` never set
@@ -606,7 +639,7 @@ the test that now holds it or the reason why the ports cannot show it.
      - ``demod_timing.sv`` line 83
      - Its source holds still from the timing start until the angle is taken.
    * - a segment multiple passed on during a search flush
-     - ``search_multiples.sv`` line 50
+     - ``search_multiples.sv`` line 83
      - Accumulation is stopped by the flush one stage later, and the window
        must refill before the next candidate. This holds for the flush of a
        search overrun as for any other.

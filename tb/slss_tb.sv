@@ -1082,6 +1082,7 @@ module slss_tb;
       "adjacent": return {16'd21034, 16'd4};
       "mid_period": return {16'd37465, 16'd3};
       "offset_alias": return {16'd45487, 16'd3};
+      "hold_pair": return {16'd20233, 16'd3};
       default: return 32'd0;
     endcase
   endfunction
@@ -2456,24 +2457,23 @@ module slss_tb;
     end
   endtask
 
-  // a subframe inside the offset range whose primary symbols alias under a
-  // wrong lane
-  task automatic run_offset_alias();
+  // one result of a case under the registers that its case.txt lists
+  task automatic run_listed_settings(input string name);
     logic [6:0] sticky;
     int period;
     int length;
     int empty;
-    case_settings("offset_alias", period, length, empty);
-    begin_case("offset_alias", period, length, empty);
-    decode_one("offset_alias", 200000);
-    expect_counts(1, 0, 1, 0, 0, 0, "offset_alias");
-    expect_candidates("offset_alias", "offset_alias");
+    case_settings(name, period, length, empty);
+    begin_case(name, period, length, empty);
+    decode_one(name, 200000);
+    expect_counts(1, 0, 1, 0, 0, 0, name);
+    expect_candidates(name, name);
     sticky = 7'(1 << RESULT_SENT);
     if (!expected_beats[0][59])
       sticky = sticky | 7'(1 << CRC_FAILED);
-    expect_sticky(sticky, "offset_alias");
+    expect_sticky(sticky, name);
     if (results != 1 || strobes != 1)
-      fail($sformatf("offset_alias: %0d results and %0d strobes, expected one of each", results, strobes));
+      fail($sformatf("%s: %0d results and %0d strobes, expected one of each", name, results, strobes));
   endtask
 
   // main
@@ -2541,9 +2541,9 @@ module slss_tb;
     watchdog_ms = 0.0;
     foreach (tests[index])
       watchdog_ms = watchdog_ms + (tests[index] == "stream_break" ? 24.0 : 8.0);
-    known = '{"workload", "no_signal", "search_count", "registers", "offset_high", "offset_alias", "offset_low",
-              "crc_fail", "payload2", "adjacent", "backpressure", "stream_break", "mid_period", "stop_merged",
-              "resets"};
+    known = '{"workload", "no_signal", "search_count", "registers", "offset_high", "offset_alias", "hold_pair",
+              "offset_low", "crc_fail", "payload2", "adjacent", "backpressure", "stream_break", "mid_period",
+              "stop_merged", "resets"};
     foreach (tests[index]) begin
       bit found;
       found = 1'b0;
@@ -2576,7 +2576,11 @@ module slss_tb;
     end
     if (wants("offset_alias")) begin
       start_test("offset_alias");
-      run_offset_alias();
+      run_listed_settings("offset_alias");
+    end
+    if (wants("hold_pair")) begin
+      start_test("hold_pair");
+      run_listed_settings("hold_pair");
     end
     if (wants("offset_low")) begin
       start_test("offset_low");
