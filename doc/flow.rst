@@ -555,7 +555,10 @@ within 0.6 ns of each other and by 2.7 ns. ``clk_axi`` is balanced to the
 stay below 1.8 ns at its latest register, since the ``rx_`` inputs' 2.0 ns
 minimum delay counts from the pin. In ``shift`` every register runs on
 ``clk_scan`` through the root multiplexers, and the port registers of all
-three trees must arrive within the 1.2 ns port skew limit. The ``clk_rx``
+three trees must arrive within the 1.2 ns port skew limit. ``clk_scan``
+drives the three multiplexers through one sg13g2_buf_8 beside its pin, placed
+with the reset tree (``flow/scan_clock.tcl``), because no repair stage buffers
+a clock port and sign-off wants a buffer at every port. The ``clk_rx``
 tree, which has no trunk, would arrive about 1.7 ns ahead of the ``clk_core``
 mean (run 016), so ``flow/rx_balance.tcl`` pads its root at the tree stage to
 0.9 ns below the ``clk_core`` mean, but no later than 1.6 ns, which serves both
@@ -767,8 +770,13 @@ The steps:
    multiplexer, each routed about 1 mm round an SRAM, at 2.55 to 3.02 ns
    against 2.507. ``flow/slew_buffers.tcl`` then puts an sg13g2_buf_8 beside
    the driver of every net that the extraction shows over 80% of the slew
-   limit (2.006 ns), clock and do-not-touch nets aside
-#. setup repair with a 0.05 ns margin and hold repair with a 0.05 ns margin
+   limit (2.006 ns) or over a capacitance limit, clock and do-not-touch nets
+   aside. Every register, latch and clock gate keeps its master, because its
+   clock pin must stay where its clock wire ends, so their other sizes are
+   barred and the repair buffers a register's output instead
+#. setup repair with a 0.25 ns margin, for the difference between the
+   estimate of the new wires and their extraction (0.13 ns in run 036 and
+   0.17 ns in run 037), and hold repair with a 0.05 ns margin
 #. the new and resized cells are legalized with every unchanged cell locked.
    A new cell that lands where fill stood lies under wires routed over the
    fill, and its pins can then be reached only through them, so each new

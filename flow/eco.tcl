@@ -197,12 +197,12 @@ foreach lib [[ord::get_db] getLibs] {
 set_dont_use $sequential_masters
 
 # The margin covers the difference between the estimate of the new wires and their
-# extraction. In run 035's round the repair ended at +0.036 ns and the extraction after
-# routing read -0.076 ns at the decoder's metric registers.
+# extraction, which was 0.13 ns in run 036's round (+0.16 against +0.027 ns) and 0.17 ns
+# in run 037's (+0.15 against -0.017 ns at a decoder metric register).
 if { !$hold_only } {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   source flow/slew_buffers.tcl
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0.25 -repair_tns 100 -verbose
 }
 unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin 0.05 -verbose
