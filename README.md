@@ -229,11 +229,17 @@ D5):
   and 13 lanes at 300 LSB against 10 LSB of noise, against 3 of 1,220, 1 of
   2,420, 3 of 1,520 and 49 of 3,620 before.
 - Mutants (L4): `make mutants` on commit e45c0f7 caught 28 of 30 and 17 of
-  20. Five survive, the four of release 1.2 and bit 11 of the repeat power,
-  which only a hold with two confirmations of close score can show.
+  20, with bit 11 of the search's repeat power surviving beside the four of
+  release 1.2. The case `hold_pair` (commit 292fef2), two subframes whose
+  confirmations meet in one hold, catches it, and the mutation run on a
+  worktree with that case caught 29 of 30 and 17 of 20. Its margin is
+  narrow (scores 703 apart), and the generator stops with an error when a
+  change of the search loses it.
 - The bench's runs took `rtl_simulation_s` 31.9 s on commit e45c0f7 beside
-  other jobs and have not been timed on an idle machine. Its three new steps
+  other jobs and have not been timed on an idle machine. Its four new steps
   ride in existing entries, because the sign-off command allows twelve runs.
+- `make ci` has not been timed since these changes (26 min 45 s at commit
+  e54e126, over CI's 20-minute aim).
 
 ## Using the repository
 
