@@ -65,8 +65,10 @@ Every other check that had ended when this record was written passed:
 ``parasitics``, ``grid``, ``corners``, ``crossings`` (11 of 11, with the
 entries split by reset), ``coverage``, ``constrained``, ``exceptions``,
 ``clocks`` (16 of 16), ``sdc``, ``routing``, ``macros``, ``power``, ``lvs``
-(13 of 13), ``ir`` and ``gatesim`` (24 of 24). ``mutants``, ``rtl``, ``drc``
-and the checks after them were still running.
+(13 of 13), ``ir``, ``gatesim`` (24 of 24), ``rtl`` (6 of 6) and ``mutants``
+(2 of 2, with the four survivors of release 1.2 and bit 11 of the repeat
+power). ``drc`` and the checks after it were still running when this record
+was written.
 
 Own checks and views
 ====================
