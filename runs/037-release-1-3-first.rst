@@ -68,7 +68,11 @@ entries split by reset), ``coverage``, ``constrained``, ``exceptions``,
 (13 of 13), ``ir``, ``gatesim`` (24 of 24), ``rtl`` (6 of 6) and ``mutants``
 (2 of 2, with the four survivors of release 1.2 and bit 11 of the repeat
 power). ``drc`` and the checks after it were still running when this record
-was written.
+was written, and the session ended before the run wrote its verdict. Its
+``drc`` folder, read afterwards, holds the reports of all nine KLayout
+deck runs, the last written at 03:41 UTC, and none holds a marker; the
+check's own verdict, the later checks and the run's summary line never
+reported, so ``drc`` counts as not run.
 
 Own checks and views
 ====================
