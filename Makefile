@@ -6,7 +6,7 @@ export PDK_ROOT FLOW_HOME PYTHON
 CORES     ?= 8
 SIGNOFF   := signoff run signoff/slss.toml -j $(CORES)
 
-.PHONY: ci ci-checks ci-mutants ci-place model-test unit cases bench coverage mutants xcheck early signoff release final-parasitics own-checks scan-shift \
+.PHONY: balance-offsets ci ci-checks ci-mutants ci-place model-test unit cases bench coverage mutants xcheck early signoff release final-parasitics own-checks scan-shift \
 	check-floorplan-final clock-report reset-report-final enable-report idle-ratio gate-workload xcheck-final netlist-bench
 
 # Three parts run side by side on 15 cores: the flow through placement (6 threads), the
@@ -30,10 +30,22 @@ ci-place:
 	$(MAKE) --no-print-directory ci-flow FLOW_BUILD=$(CI_BUILD) FLOW_CORES=6 ORFS_SETTINGS='$(CI_PLACE)'
 
 ci-checks:
-	$(MAKE) --no-print-directory model-test unit xcheck bench coverage lef-check-cases CORES=4
+	$(MAKE) --no-print-directory model-test unit xcheck bench coverage lef-check-cases balance-offsets CORES=4
 
 ci-mutants:
 	$(MAKE) --no-print-directory mutants MUTANT_JOBS=5
+
+# The tree stage's latency offsets are generated from the run records named here; the
+# check writes them again, compares, and runs the generator on the bad inputs.
+BALANCE_RUNS = 037:runs/037-clock-balance.rpt:runs/037-clock-groups.tsv 038:runs/038-clock-balance.rpt:runs/038-clock-groups.tsv
+BALANCE_BAD = tests/cases/balance_offsets
+balance-offsets:
+	mkdir -p build/balance_offsets
+	$(PYTHON) scripts/balance_offsets.py build/balance_offsets/balance_offsets.tcl $(BALANCE_RUNS)
+	cmp build/balance_offsets/balance_offsets.tcl flow/balance_offsets.tcl
+	! $(PYTHON) scripts/balance_offsets.py build/balance_offsets/bad.tcl 038:runs/038-clock-balance.rpt:$(BALANCE_BAD)/missing_root.tsv
+	! $(PYTHON) scripts/balance_offsets.py build/balance_offsets/bad.tcl 038:$(BALANCE_BAD)/short_line.rpt:runs/038-clock-groups.tsv
+	@echo "balance-offsets: table current, both bad inputs refused"
 
 model-test:
 	$(PYTHON) model/test_sidelink.py

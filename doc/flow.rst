@@ -652,9 +652,19 @@ After the tree, ``flow/repair.tcl`` runs these fixes before timing repair.
    buffer at a time, with the slowest of sg13g2_buf_2, _4, _8 and _16 that
    does not carry the mean more than 10 ps past that target. A smaller tree
    that arrives later still is left as built, since padding cannot speed it
-   up. ``clk_axi`` is brought to the ``clk_core`` mean.
+   up. Each ``clk_core`` root's estimate is first corrected by its offset in
+   ``flow/balance_offsets.tcl``: the sign-off extraction's mean for that root
+   less the balance's estimate after padding, averaged over runs 037 and 038
+   by ``scripts/balance_offsets.py`` from the run records'
+   ``clock-balance.rpt`` and ``clock-groups.tsv``. The offsets run from
+   -0.077 ns (the ungated control subtree) to -0.287 ns (a capture zone),
+   and no root's two values lie more than 0.064 ns apart; balanced on the
+   uncorrected estimate, run 038's root means spread over 0.31 ns at sign-off
+   and its skew read 0.523 ns. A root that the table does not name stops the
+   flow, and ``make balance-offsets`` (in CI) writes the table again and
+   compares. ``clk_axi`` is brought to the uncorrected ``clk_core`` mean.
    ``reports/clock_balance.rpt`` names the tree that set the target and gives
-   each root before and after.
+   each root's uncorrected estimate before and after.
 #. ``flow/rx_balance.tcl`` pads the ``clk_rx`` root to its target (see Target
    latencies).
 
