@@ -73,8 +73,8 @@ early:
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
 
 # The full run records its figures only when asked: make signoff RECORD=--record.
-# It builds the flow's database and the post-route round's on it, and signs off the
-# round's. The own checks, the hand-off views and the clock-wire comparison read the
+# It builds the flow's database and the two post-route rounds' on it, and signs off the
+# second round's. The own checks, the hand-off views and the clock-wire comparison read the
 # sign-off command's extraction of that database (build/signoff/final), made first, so
 # that they run beside the full run, whose design-rule checks take about two hours (run
 # 029). The views compare that folder's database with the one they write from. Every own

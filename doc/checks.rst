@@ -283,9 +283,9 @@ figure is then made in three steps.
 
 .. code-block:: sh
 
-   scripts/gate_workload.sh build/slss_hold/results/6_final.v
-   scripts/gate_workload.sh --self-test build/slss_hold/results/6_final.v
-   IDLE_DB=build/slss_hold/results/6_final.odb IDLE_SPEF=build/signoff/final/parasitics/slow_1p08V_125C.spef \
+   scripts/gate_workload.sh build/slss_eco/results/6_final.v
+   scripts/gate_workload.sh --self-test build/slss_eco/results/6_final.v
+   IDLE_DB=build/slss_eco/results/6_final.odb IDLE_SPEF=build/signoff/final/parasitics/slow_1p08V_125C.spef \
      IDLE_FULL_VCD=build/checks/full_load.vcd IDLE_IDLE_VCD=build/checks/idle.vcd \
      openroad -exit -no_init -threads 2 scripts/idle_ratio.tcl
 

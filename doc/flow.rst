@@ -92,25 +92,25 @@ Stages
      -
      -
      - plain fill cells, final report with extraction, GDS
-   * - timing ECO
+   * - timing ECO, first round
      -
      - ``flow/eco.tcl``
-     - repair against the extracted parasitics, touched nets routed again,
-       then the final report and GDS of the result
-   * - ECO hold round
+     - repair against the extracted parasitics of the finished database,
+       touched nets routed again, then the final report and GDS of the result
+   * - timing ECO, second round
      -
-     - ``flow/eco.tcl`` with ``ECO_HOLD_ONLY=1``
-     - hold repair alone against the extraction of the first round's
-       database, touched nets routed again, final report and GDS
+     - ``flow/eco.tcl``
+     - the same on the first round's database, against its extraction
 
 ``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make
 route`` and ``make layout`` run the stages into ``build/slss``
 (``FLOW_BUILD``), each saving its database (``1_synth.odb``,
 ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``,
 ``5_route.odb``, ``6_final.odb`` with ``6_final.gds``). ``make eco`` runs the
-timing ECO on the finished database into ``build/slss_eco`` (``ECO_BUILD``), and
-``make eco-hold`` its hold round on that result into ``build/slss_hold``
-(``HOLD_BUILD``), which is the sign-off database. ``make probe`` routes the tree database globally and
+timing ECO's two rounds: the first on the finished database into
+``build/slss_eco1``, the sign-off command's extraction of that result into
+``build/signoff/eco1``, and the second on it into ``build/slss_eco``
+(``ECO_BUILD``), which is the sign-off database. ``make probe`` routes the tree database globally and
 reports timing and the clock figures with its parasitics (`Global-route
 probe`_). ``make ci-flow`` runs synthesis through placement and then the two
 gates described under `Checks`_. Placement runs use
@@ -822,8 +822,19 @@ The steps:
    stop the flow. Faults of held nets alone, such as the spacing of the
    trunk's wide wires, which the design-rule decks pass, are listed
 #. plain fill cells go back, and the result is written as ``6_1_fill.odb`` in
-   ``build/slss_eco``, where the flow's final report and GDS steps run. It is
-   the sign-off database.
+   the round's folder, where the flow's final report and GDS steps run.
+
+Two rounds run. The repair reads the wires that it adds or changes by
+estimate, and their extraction after routing reads worse: by 0.13 ns in run
+036 and 0.17 ns in run 037, and in run 039 the first round's estimate of
++0.19 ns (it fell short of its margin) read -0.026 ns at two decoder
+add-compare-select registers, with a hold miss of -0.016 ns at an SRAM
+address pin at the fast corner. ``make eco`` therefore has the sign-off
+command extract the first round's database (``build/slss_eco1``), and the
+second round repairs against that extraction, with the same steps and
+margins, into ``build/slss_eco``, the sign-off database. Both rounds hold
+every clock net, so ``make clock-wires`` compares the routed database with
+the second round's.
 
 Up to release 1.2 the round also split clock nets and routed the trunk and
 zone feeds again after its hold repair, so that the arrivals moved (0.12 ns

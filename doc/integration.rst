@@ -27,7 +27,7 @@ Hand-off views
 command's extraction of it (``make final-parasitics``). The database, the sign-off output folder and
 the run number are make variables, for example::
 
-   make views VIEWS_DB=build/slss_hold/results/6_final.odb VIEWS_SIGNOFF=build/signoff/final \
+   make views VIEWS_DB=build/slss_eco/results/6_final.odb VIEWS_SIGNOFF=build/signoff/final \
        VIEWS_OUT=build/slss/views VIEWS_RUN=029
 
 The target fails when the sign-off folder holds a run of another database.

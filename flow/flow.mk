@@ -19,7 +19,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD_CHECK = openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts route layout layout-parasitics eco clock-wires clock-wires-cases views ci-flow flow-check \
+.PHONY: synth floorplan place cts route layout layout-parasitics eco1 eco1-parasitics eco clock-wires clock-wires-cases views ci-flow flow-check \
 	check-floorplan check-floorplan-cases reset-report reset-report-cases revision-view-cases
 
 synth:
@@ -52,29 +52,48 @@ layout-parasitics: layout
 	test -f $(LAYOUT_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 	test -f $(LAYOUT_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
-# The post-route round on the finished database (flow/eco.tcl): repair against the sign-off
-# command's parasitics of that database (ECO_PARASITICS names the folder; empty, the flow's
-# own extraction stands in) with every clock net and clock cell held, then the nets that
-# it changed routed in a session of their own with every other wire held and spliced back
-# (flow/eco_route.sh), and the final report and GDS of the result in a folder of its own.
-# The finished database stays as the flow left it.
+# The post-route rounds on the finished database (flow/eco.tcl): each repairs against the
+# sign-off command's parasitics of its input database (for the first, ECO_PARASITICS names
+# the folder; empty, the flow's own extraction stands in) with every clock net and clock
+# cell held, then routes the nets that it changed in a session of their own with every
+# other wire held and splices them back (flow/eco_route.sh), and writes the final report
+# and GDS of its result in a folder of its own. The second round repairs what the first
+# left: its repair reads the new wires by estimate, and in run 039 the first round's
+# estimate of +0.19 ns read -0.026 ns once extracted, with one hold miss of -0.016 ns at an
+# SRAM address pin. The finished database stays as the flow left it.
 ECO_PARASITICS ?= $(LAYOUT_SIGNOFF)/parasitics
-ECO_WORK = $(ECO_BUILD)/work
+ECO1_BUILD = $(FLOW_BUILD)_eco1
+ECO1_SIGNOFF = build/signoff/eco1
 ECO_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
 	RM_IHPSG13_2P_256x32_c2_bm_bist,$(ECO_SRAM_LEF)/$(m).lef)
-eco: layout-parasitics
-	rm -rf $(ECO_WORK)
-	mkdir -p $(ECO_WORK) $(ECO_BUILD)/results $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/objects
-	$(ORFS) LOG_DIR=$(ECO_BUILD)/logs REPORTS_DIR=$(ECO_BUILD)/reports ECO_WORK=$(ECO_WORK) \
-		ROUTE_DRC_REPORT=$(FLOW_BUILD)/reports/5_route_drc.rpt SIGNOFF_PARASITICS=$(ECO_PARASITICS) \
+
+# one round: $(1) the input build folder, $(2) the output build folder, $(3) the folder of
+# the sign-off command's extraction of $(1)
+define eco_round
+	rm -rf $(2)/work
+	mkdir -p $(2)/work $(2)/results $(2)/logs $(2)/reports $(2)/objects
+	$(ORFS) WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports ECO_WORK=$(2)/work \
+		ROUTE_DRC_REPORT=$(FLOW_BUILD)/reports/5_route_drc.rpt SIGNOFF_PARASITICS=$(3) \
 		RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco run
-	ECO_WORK=$(ECO_WORK) ECO_RESULTS=$(ECO_BUILD)/results ECO_LOGS=$(ECO_BUILD)/logs ECO_LEFS="$(ECO_LEFS)" \
+	ECO_WORK=$(2)/work ECO_RESULTS=$(2)/results ECO_LOGS=$(2)/logs ECO_LEFS="$(ECO_LEFS)" \
 		ECO_THREADS=$(FLOW_CORES) bash flow/eco_route.sh
-	cp $(ECO_BUILD)/results/6_1_fill.sdc $(ECO_BUILD)/results/6_final.sdc
-	$(ORFS) WORK_HOME=$(ECO_BUILD) RESULTS_DIR=$(ECO_BUILD)/results LOG_DIR=$(ECO_BUILD)/logs \
-		REPORTS_DIR=$(ECO_BUILD)/reports OBJECTS_DIR=$(ECO_BUILD)/objects do-6_report do-gds
+	cp $(2)/results/6_1_fill.sdc $(2)/results/6_final.sdc
+	$(ORFS) WORK_HOME=$(2) RESULTS_DIR=$(2)/results LOG_DIR=$(2)/logs \
+		REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects do-6_report do-gds
+endef
+
+eco1: layout-parasitics
+	$(call eco_round,$(FLOW_BUILD),$(ECO1_BUILD),$(ECO_PARASITICS))
+
+eco1-parasitics: eco1
+	signoff run signoff/slss.toml -j $(CORES) -D final=$(ECO1_BUILD) --only parasitics --out $(ECO1_SIGNOFF)
+	test -f $(ECO1_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+	test -f $(ECO1_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+eco: eco1-parasitics
+	$(call eco_round,$(ECO1_BUILD),$(ECO_BUILD),$(ECO1_SIGNOFF)/parasitics)
 
 # Every clock net's connections and wiring in the finished database against the sign-off
 # database, which must be the same.

@@ -259,7 +259,7 @@ PDK (`PDK_ROOT`). `build/` holds every result and is not committed.
 | `make probe` | global route of the tree database with setup in both modes and the clock report at that stage (`build/slss/probe`); fails on overflow and on a clock net over 8 loads |
 | `make layout` | the flow to the routed database and the GDS in `build/slss` |
 | `make layout-parasitics` | the sign-off command's extraction of the routed database (`-D final=build/slss --only parasitics`), which the post-route round repairs against |
-| `make eco` | the post-route round on the routed database into `build/slss_eco`: repair against that extraction with every clock net and clock cell held, the changed nets routed with every other wire held and spliced back, fill and the GDS; sign-off reads its `6_final.odb` and `6_final.gds` |
+| `make eco` | the two post-route rounds: the first on the routed database into `build/slss_eco1`, repairing against that extraction with every clock net and clock cell held, the changed nets routed with every other wire held and spliced back, fill and the GDS; the sign-off command's extraction of that result (`build/signoff/eco1`); the second round, the same on it, into `build/slss_eco`, whose `6_final.odb` and `6_final.gds` sign-off reads |
 | `make final-parasitics` | the sign-off command's extraction of the round's database into `build/signoff/final`, which the own checks and the views read |
 | `make clock-wires`, `make clock-wires-cases` | every clock net's connections and wires in the routed database against the sign-off database, which must be the same, and the same comparison on a database with the trunk spine's wiring removed, which must fail |
 | `make signoff RUN=NNN` | `make final-parasitics`, then the full sign-off run of `slss` (log in `build/signoff/slss.log`) with the clock-wire comparison, the own checks and the hand-off views beside it; `RECORD=--record` renews `runs/signoff.csv` |
