@@ -630,7 +630,13 @@ is the development probe of release 1.3's tree.
      - minor
      - The release run of a revision is one uninterrupted clean-checkout
        ``make signoff``; a stopped run starts again from an empty build.
-     - Open: release 1.3's run has not been made.
+     - Open: release 1.3 has no passing run. Run 037 (ab509b0) failed on
+       setup and on the ``clk_scan`` port buffer. Run 038 (77f9ec8) met those
+       two but missed the revision's clock targets. Run 039 (dd6d6e8) met the
+       clock targets but missed slack at three endpoints after the
+       post-route round. The second round that mends this (48b07e3) passed
+       the command's ``slack`` on run 039's database in a scratch build. No
+       clean-checkout run of it has been made.
    * - L2
      - ``ID`` still reads release 1.1's revision after release 1.2, because
        synthesis folded the constant into the read logic, so no metal-only
@@ -675,8 +681,9 @@ is the development probe of release 1.3's tree.
        spans 3,069 um and its latest sink moves from 2.438 to 2.496 ns.
        Run 033: seven subtrees, the widest 1,641 um, skew 0.342 ns at the
        probe. Run 035, routed and extracted: eight subtrees, the widest
-       1,548 um, skew 0.386 ns. The sign-off database's figure is open until
-       the release run.
+       1,548 um, skew 0.386 ns. Run 039, with the balance corrected by each
+       root's offset from the extraction: skew 0.318 ns. The release run's
+       figure is open.
    * - M2
      - Forbidding the post-route round's reroute of the trunk brings back
        run 019's open trunk nets, and keeping it moves arrivals after hold
@@ -708,7 +715,9 @@ is the development probe of release 1.3's tree.
      - Run 033 names ``clk_demod_tree`` (2.429 ns at the tree stage's
        global route); the probe read 2.555 ns. Run 035 names the same tree
        (2.410 ns) and reads 2.399 ns on the routed and extracted database.
-       The sign-off database's figure is open until the release run.
+       Run 039 names the same tree (corrected mean 2.301 ns) and reads
+       2.376 ns. Run 038, balanced on the uncorrected estimate, read
+       2.452 ns. The release run's figure is open.
    * - M5
      - ``make ci`` applies release 1.2's patches to a copy, which no longer
        apply once the sources hold the change.

@@ -13,19 +13,36 @@ demodulation, decoder) close the regions between the 160 ms sync windows.
 
 ![routed slss_eco, run 031](runs/031-routed-small.png)
 
-**Release 1.3 is not signed off.** Its first release run, run 037, a clean
-checkout's `make signoff RUN=037 RECORD=--record` of commit ab509b0, failed
-on two items (runs/037-release-1-3-first.rst), which the flow now mends; the
-release run is to be made again. Release 1.3 is a new revision on every layer. Its sources hold release
+**Release 1.3 is not signed off.** None of its three release runs passed.
+Each was a clean checkout's `make signoff RUN=NNN RECORD=--record`, and each
+failure was mended in the flow before the next run:
+
+- Run 037, commit ab509b0 (runs/037-release-1-3-first.rst), failed on setup
+  and on the `clk_scan` port buffer.
+- Run 038, commit 77f9ec8 (runs/038-release-1-3-second.rst), passed both. It
+  missed the revision's own clock targets: skew 0.523 ns and insertion
+  delay 2.452 ns, against 0.45 and 2.45 ns.
+- Run 039, commit dd6d6e8 (runs/039-release-1-3-third.rst), met the clock
+  targets: skew 0.318 ns, insertion delay 2.376 ns. It missed slack at
+  three endpoints after the post-route round: setup -0.026 ns, hold
+  -0.016 ns.
+
+The mend for run 039 is a second post-route round (commit 48b07e3). In a
+scratch build on run 039's database, the sign-off command's `slack`,
+`electrical` and `clocks` all passed on that round's result. No
+clean-checkout run of the mended flow has been made, and release 1.3 waits
+for one. Release 1.3 is a new revision on every layer. Its sources hold release
 1.2's change as ordinary RTL, model, bench steps and unit tests, so the two
 flip-flops of the change are scan flip-flops like any other. `ID` gains a
 metal revision field from four kept tie cells and reads 0x534C_0205
 (doc/interface.rst). The tree stage splits the ungated branch into subtrees
 by place, splits every clock net over 8 loads by cloning its driver, and pads
-every tree root with global-route parasitics, and a planned buffer tree
-distributes the core reset (doc/flow.rst, Clock tree). The post-route round
-routes only the nets that it changes with every other wire held, and keeps
-every register at its master (run 036).
+every tree root with global-route parasitics, each root's estimate corrected
+by its offset from the sign-off extraction (`flow/balance_offsets.tcl`, made
+by `scripts/balance_offsets.py` from runs 037 and 038), and a planned buffer
+tree distributes the core reset (doc/flow.rst, Clock tree). Each of the two
+post-route rounds routes only the nets that it changes with every other wire
+held, and keeps every register at its master (runs 036 and 039).
 
 Release 1.3 also mends five faults of its earlier sources (doc/design_review.rst,
 D1 to D5). The search holds a confirmed candidate for 256 windows and sends
@@ -184,19 +201,22 @@ no chain.
 Open for release 1.3 (doc/design_review.rst, L1 to L4, M1 to M5 and D1 to
 D5):
 
-- The release run (L1). Run 037, a clean checkout's `make signoff` of commit
-  ab509b0, failed on two items: setup at -0.017 ns at one decoder
-  add-compare-select register after the post-route round, whose repair had
-  estimated +0.15 ns, and `clk_scan`, which met the three root clock muxes
-  with no buffer (`electrical`, port buffers). Both are mended in the flow
-  after that commit: a buffer beside the `clk_scan` pin at the placement
-  stage (`flow/scan_clock.tcl`) and a setup margin of 0.25 ns in the round.
-  Neither has run on a routed database, and the release run must be made
-  again from a clean checkout. Every other check of run 037 that ended
-  passed, `equiv`, `crossings`, `lvs`, `gatesim` and `rtl` among them, and
-  every own check passed: insertion delay 2.406 ns and skew 0.442 ns against
-  the targets of 2.45 and 0.45 ns, gate window 46 ps, `clk_rx` skew
-  0.105 ns, core reset transitions 0.132 to 0.202 ns, idle ratio 10.12%.
+- The release run (L1). A clean checkout's `make signoff RECORD=--record` of
+  the commit with both post-route rounds, then `make release`.
+  - Runs 037 to 039 failed, as listed above.
+  - In run 039 every check that ended other than `slack` passed (`drc` is in
+    its record): `equiv`, `crossings`, `lvs`, `gatesim`, `mutants` and
+    `rtl` among them.
+  - Every own check of run 039 passed: insertion delay 2.376 ns and skew
+    0.318 ns, gate window 26 ps, `clk_rx` skew 0.104 ns, core reset
+    transitions 0.129 to 0.214 ns, idle ratio 10.14%. The netlist bench,
+    the scan shift and the views' LEF and SDC checks passed too.
+  - The balance's offsets come from two runs, and run 039's own offsets lie
+    within 0.046 ns of them. A later change to the trees would need the
+    offsets measured again.
+  - The second round adds one extraction and one round to the flow. In the
+    trial the round took 12 minutes on 4 threads, and run 039's extraction
+    of a round database about 5 minutes.
 - Run 036 rebuilt release 1.3's layout from commit 47a6697, before the D1 to
   D5 mends, and tested the post-route round that keeps every register at its
   master. The round was clean in its second routing round, `make
@@ -238,8 +258,13 @@ D5):
 - The bench's runs took `rtl_simulation_s` 31.9 s on commit e45c0f7 beside
   other jobs and have not been timed on an idle machine. Its four new steps
   ride in existing entries, because the sign-off command allows twelve runs.
-- `make ci` has not been timed since these changes (26 min 45 s at commit
-  e54e126, over CI's 20-minute aim).
+- `make ci` has not been timed on this machine since these changes (26 min
+  45 s at commit e54e126, over CI's 20-minute aim). The CI service passed
+  commit 77f9ec8 in 648 s.
+- `rtl/search_lane_pair_split.sv` repeats 26 lines of
+  `rtl/search_lane_pair.sv` (the `duplicates` listing). One parameterized
+  unit could serve both. The RTL was left as it is, because the release
+  runs had already been made on it.
 
 ## Using the repository
 
