@@ -151,9 +151,15 @@ of :math:`W/5` by :math:`H/4` measured from the die's south edge,
 
    (aH - 2m)(H - 2m) - \frac{aH}{5}\left(\frac{H}{4} - m\right) = \frac{A_c + A_s}{u}
 
-is a quadratic in :math:`H`. ``flow/floorplan.tcl`` solves it on the netlist as
-loaded, rounds the core up to whole rows (3.78 um) and sites (0.48 um), and
-stores :math:`A_c` in the database as ``floorplan_cell_area``.
+is a quadratic in :math:`H`. Solved on run 010's netlist and rounded up to
+whole rows (3.78 um) and sites (0.48 um), it gave 447 rows and the die below.
+That outline is fixed from RTL freeze on (the ``die_area_um2`` goal), so
+``flow/floorplan.tcl`` builds the die from ``FLOORPLAN_ROWS`` = 447 and the
+aspect ratio, whatever the netlist's area, and stores :math:`A_c` in the
+database as ``floorplan_cell_area``. A netlist that grows then starts at a
+higher utilization. Release 1.3's search adds about 1,500 cells, and with the
+die sized from the utilization instead, run 039's die grew by two rows to
+2,245.92 x 1,727.46 um (3,879,737 um2) and missed the 3,850,000 um2 goal.
 
 .. list-table::
    :header-rows: 1

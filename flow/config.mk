@@ -33,6 +33,7 @@ export REMOVE_ABC_BUFFERS = 1
 # floorplan
 # flow/floorplan.tcl sizes the die from the synthesized area before initialize_floorplan.
 export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ROWS = 447
 export FLOORPLAN_ASPECT = 1.3
 export FLOORPLAN_MARGIN = 15.12
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl

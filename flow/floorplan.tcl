@@ -37,22 +37,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# die from utilization
-# With height H, width aH, margin m and a keep-out of aH/5 by H/4 on the south edge,
-# (aH - 2m)(H - 2m) - (aH/5)(H/4 - m) = (cells + srams) / u gives a quadratic in H.
-set utilization $::env(FLOORPLAN_UTILIZATION)
+# die
+# The outline is fixed from RTL freeze on: FLOORPLAN_ROWS rows of 3.78 um inside the margin,
+# and the width from FLOORPLAN_ASPECT, snapped to the site grid. 447 rows give the die that
+# a utilization of 0.52 gave at the freeze (2,236.32 x 1,719.90 um), and later netlists keep
+# it, so that the die-area goal holds and the pins and SRAM sites stay where they were.
 set aspect $::env(FLOORPLAN_ASPECT)
 set margin $::env(FLOORPLAN_MARGIN)
-set target [expr { ($cell_area + $sram_area) / $utilization }]
-set qa [expr { $aspect - $aspect / 20.0 }]
-set qb [expr { -2.0 * $margin * ($aspect + 1.0) + $aspect * $margin / 5.0 }]
-set qc [expr { 4.0 * $margin * $margin - $target }]
-set height [expr { (-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa) }]
-
-# snap to the site grid
 set site_width 0.48
 set row_height 3.78
-set rows [expr { int(ceil(($height - 2.0 * $margin) / $row_height)) }]
+set rows $::env(FLOORPLAN_ROWS)
 set height [expr { $rows * $row_height + 2.0 * $margin }]
 set columns [expr { int(ceil(($aspect * $height - 2.0 * $margin) / $site_width)) }]
 set width [expr { $columns * $site_width + 2.0 * $margin }]
