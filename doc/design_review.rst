@@ -634,9 +634,11 @@ is the development probe of release 1.3's tree.
        setup and on the ``clk_scan`` port buffer. Run 038 (77f9ec8) met those
        two but missed the revision's clock targets. Run 039 (dd6d6e8) met the
        clock targets but missed slack at three endpoints after the
-       post-route round. The second round that mends this (48b07e3) passed
-       the command's ``slack`` on run 039's database in a scratch build. No
-       clean-checkout run of it has been made.
+       post-route round, and the die-area goal, because the floorplan sized
+       the die from the larger netlist. The second round that mends the
+       slack (48b07e3) passed the command's ``slack`` on run 039's database
+       in a scratch build. The die is now fixed at release 1.1's outline. No
+       clean-checkout run of either mend has been made.
    * - L2
      - ``ID`` still reads release 1.1's revision after release 1.2, because
        synthesis folded the constant into the read logic, so no metal-only

@@ -1,13 +1,17 @@
-=========================================================
-039 Release 1.3, third release run (failed: slack)
-=========================================================
+===============================================================
+039 Release 1.3, third release run (failed: slack, die area)
+===============================================================
 
 Run 039 is `make signoff RUN=039 RECORD=--record` (8 flow threads, 10
 sign-off jobs) in a clean clone of commit dd6d6e8 with an empty ``build/``,
 started at 05:54 UTC. It is the first run of the tree stage's corrected
 balance (``flow/balance_offsets.tcl``). The revision's clock targets are met
 with margin. The run fails on slack at three endpoints after the post-route
-round, so release 1.3 is not signed off and no ``make release`` ran.
+round and on the die-area goal, so release 1.3 is not signed off and no
+``make release`` ran::
+
+  SIGNOFF FAIL slss (not signed off): 27 passed; failed: slack, goals;
+    not applicable: frozen, rebuilt, levels, faults, record
 
 .. image:: 039-routed.png
 
@@ -66,7 +70,19 @@ Every other check that ended passed:
 - ``electrical`` (19 of 19), ``crossings`` (11 of 11), ``corners`` (12 of 12), ``coverage``, ``exceptions``, ``clocks`` (16 of 16), ``constrained`` (19 of 19), ``sdc`` (25 of 25) and ``routing`` (6 of 6).
 - ``power``, ``ir``, ``lvs`` (13 of 13), ``macros``, ``mutants`` (2 of 2), ``gatesim`` (24 of 24) and ``rtl`` (6 of 6).
 
-``drc`` was still running when this record was written.
+::
+
+  PASS  drc          3 of 3 items passed, 4982 s
+  FAIL  goals        2 of 3 items passed
+          fail die_area_um2: 3.8797e+06 (at most 3.85e+06)
+
+The die is 2,245.92 x 1,727.46 um, two rows taller than release 1.1's
+2,236.32 x 1,719.90 um. The floorplan stage sized the die from the netlist's
+area at 52% utilization, and release 1.3's search is about 1,500 cells
+larger. The outline is fixed from RTL freeze on. After this run,
+``flow/floorplan.tcl`` builds the die from ``FLOORPLAN_ROWS`` = 447, which is
+release 1.1's outline. Runs 037 and 038 had the same die, but neither
+reached ``goals``.
 
 Own checks and views
 ====================

@@ -25,13 +25,21 @@ failure was mended in the flow before the next run:
 - Run 039, commit dd6d6e8 (runs/039-release-1-3-third.rst), met the clock
   targets: skew 0.318 ns, insertion delay 2.376 ns. It missed slack at
   three endpoints after the post-route round: setup -0.026 ns, hold
-  -0.016 ns.
+  -0.016 ns. It also missed the die-area goal: 3,879,737 um2, against
+  3,850,000 um2. The floorplan had sized the die from the larger netlist's
+  area, two rows taller than release 1.1's outline.
 
-The mend for run 039 is a second post-route round (commit 48b07e3). In a
-scratch build on run 039's database, the sign-off command's `slack`,
-`electrical` and `clocks` all passed on that round's result. No
-clean-checkout run of the mended flow has been made, and release 1.3 waits
-for one. Release 1.3 is a new revision on every layer. Its sources hold release
+Run 039 has two mends:
+
+- A second post-route round (commit 48b07e3). In a scratch build on run
+  039's database, the sign-off command's `slack`, `electrical` and
+  `clocks` all passed on that round's result.
+- A die fixed at release 1.1's 447 rows (2,236.32 x 1,719.90 um,
+  3,846,247 um2), whatever the netlist's area (`FLOORPLAN_ROWS`). The
+  starting utilization then rises to about 52.3%.
+
+No clean-checkout run of the mended flow has been made, and release 1.3
+waits for one. Release 1.3 is a new revision on every layer. Its sources hold release
 1.2's change as ordinary RTL, model, bench steps and unit tests, so the two
 flip-flops of the change are scan flip-flops like any other. `ID` gains a
 metal revision field from four kept tie cells and reads 0x534C_0205
