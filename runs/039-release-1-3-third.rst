@@ -177,5 +177,12 @@ Trial in a scratch build:
 - ``make clock-wires`` passed on 2,309 clock nets against the routed
   database.
 
-This trial is not a release run. The clean-checkout run with both rounds has
-not been made.
+``make eco`` at commit 3671660 then ran on a copy of this run's routed build
+and its extraction, with 8 threads. Its first round wrote a database
+byte-identical to this run's round database. Its second round wrote a
+database byte-identical to the trial's. So the trial's sign-off figures hold
+for what the two-round flow builds from this routed database. The GDS
+differs only in its header's date.
+
+This is not a release run. The clean-checkout run with both rounds, and with
+the fixed die, has not been made.
