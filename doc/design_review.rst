@@ -82,8 +82,10 @@ Serious findings
    * - R8
      - An asynchronous reset of one domain changes registers that a live
        neighbour samples, which static timing does not check.
-     - Other domains see a reset only through a synchronizer; the sequencer
-       works from copies of the control registers; the interface states
+     - Other domains see a reset only through a synchronizer, except the
+       AXI-side settings, which an assertion of ``rst_axi_n`` can clear while
+       the core loads its copies; the sequencer works from copies of the
+       control registers; the interface states
        what a read returns before the synchronizer switches.
      - ``test=resets`` (each reset alone at several phases, with an access
        in the first cycle after release); the crossing check with the reset

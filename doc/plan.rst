@@ -504,7 +504,9 @@ Resets and modes
 Each reset is asserted asynchronously and released through a ``reset_sync``
 in its own domain. Another live domain learns of a reset only through a
 synchronizer, so no register that a neighbouring domain reads changes
-asynchronously under it (review R8). The effect of each reset alone at the
+asynchronously under it, except the AXI-side settings, which an assertion of
+``rst_axi_n`` can clear while the core loads its copies (review R8; see
+:doc:`interface`, Resets). The effect of each reset alone at the
 ports and registers is specified in :doc:`interface`.
 
 The ``func`` mode holds ``test_mode`` and ``scan_en`` at 0 by case analysis.
