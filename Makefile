@@ -37,7 +37,9 @@ ci-mutants:
 
 # The tree stage's latency offsets are generated from the run records named here; the
 # check writes them again, compares, and runs the generator on the bad inputs.
-BALANCE_RUNS = 037:runs/037-clock-balance.rpt:runs/037-clock-groups.tsv 038:runs/038-clock-balance.rpt:runs/038-clock-groups.tsv
+BALANCE_RENAMES = clk_demod_tree_zone_demod_2=clk_demod_tree_zone_demod_0,clk_demod_tree_zone_demod_3=clk_demod_tree_zone_demod_2
+BALANCE_RUNS = 037:runs/037-clock-balance.rpt:runs/037-clock-groups.tsv:$(BALANCE_RENAMES) \
+	038:runs/038-clock-balance.rpt:runs/038-clock-groups.tsv:$(BALANCE_RENAMES)
 BALANCE_BAD = tests/cases/balance_offsets
 balance-offsets:
 	mkdir -p build/balance_offsets
@@ -45,7 +47,9 @@ balance-offsets:
 	cmp build/balance_offsets/balance_offsets.tcl flow/balance_offsets.tcl
 	! $(PYTHON) scripts/balance_offsets.py build/balance_offsets/bad.tcl 038:runs/038-clock-balance.rpt:$(BALANCE_BAD)/missing_root.tsv
 	! $(PYTHON) scripts/balance_offsets.py build/balance_offsets/bad.tcl 038:$(BALANCE_BAD)/short_line.rpt:runs/038-clock-groups.tsv
-	@echo "balance-offsets: table current, both bad inputs refused"
+	! $(PYTHON) scripts/balance_offsets.py build/balance_offsets/bad.tcl 038:runs/038-clock-balance.rpt:runs/038-clock-groups.tsv:clk_demod_tree_zone_demod_9=clk_demod_tree_zone_demod_0
+	! $(PYTHON) scripts/balance_offsets.py build/balance_offsets/bad.tcl 038:runs/038-clock-balance.rpt:runs/038-clock-groups.tsv:clk_demod_tree_zone_demod_2=clk_demod_tree_zone_demod_3
+	@echo "balance-offsets: table current, the four bad inputs refused"
 
 model-test:
 	$(PYTHON) model/test_sidelink.py

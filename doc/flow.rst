@@ -612,7 +612,9 @@ every gap between two SRAMs that overlap in x, has a pin edge in it and is
 closed at the core's west or east edge, together with a 60 um apron beyond its
 mouth where the legalizer pushes registers. Such a zone's registers move to a
 net of their own, whose root buffer stands at the mouth and is fed by a buffer
-beside the region's gate. Run 018 has three zones, the two capture channels
+beside the region's gate. A zone is numbered by its place, its mouth taken
+from west to east and then from south to north, so that a region's zone root
+keeps its name from run to run. Run 018 has three zones, the two capture channels
 (74 and 161 registers) and the FFT store's pocket under the LLR store (240
 registers). The feed hangs on the gate's output while the tree is built,
 because the builder would otherwise take the feed for a sink, and
@@ -666,9 +668,14 @@ After the tree, ``flow/repair.tcl`` runs these fixes before timing repair.
    -0.077 ns (the ungated control subtree) to -0.287 ns (a capture zone),
    and no root's two values lie more than 0.064 ns apart; balanced on the
    uncorrected estimate, run 038's root means spread over 0.31 ns at sign-off
-   and its skew read 0.523 ns. A root that the table does not name stops the
-   flow, and ``make balance-offsets`` (in CI) writes the table again and
-   compares. ``clk_axi`` is brought to the uncorrected ``clk_core`` mean.
+   and its skew read 0.523 ns. Runs 037 and 038 numbered zones as they were
+   found, so ``BALANCE_RUNS`` in the Makefile renames their two demodulation
+   zone roots to the numbers of their places. A zone root that the table does
+   not name takes its place's mean over the zone roots measured there, since
+   the roots of one zone share its mouth and pocket: the search registers
+   fill the northern western pocket only in some placements. Any other root
+   that the table does not name stops the flow, and ``make balance-offsets``
+   (in CI) writes the table again and compares. ``clk_axi`` is brought to the uncorrected ``clk_core`` mean.
    ``reports/clock_balance.rpt`` names the tree that set the target and gives
    each root's uncorrected estimate before and after.
 #. ``flow/rx_balance.tcl`` pads the ``clk_rx`` root to its target (see Target

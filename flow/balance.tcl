@@ -16,12 +16,23 @@ set ::balance_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 source flow/clock_latency.tcl
 source flow/balance_offsets.tcl
 
-# a root's correction; a root that the table does not name stops the flow
+# A root's correction. A zone root that the table does not name takes its zone place's mean,
+# since a zone's roots share the mouth and the pocket; any other root that the table does
+# not name stops the flow.
 proc balance_offset { tap } {
-  if { ![dict exists $::balance_offsets $tap] } {
-    error "balance: flow/balance_offsets.tcl gives no offset for the root $tap"
+  if { [dict exists $::balance_offsets $tap] } {
+    return [dict get $::balance_offsets $tap]
   }
-  return [dict get $::balance_offsets $tap]
+  if { [regexp {^clk_[a-z]+_tree_zone_[a-z]+_([0-9]+)$} $tap - place]
+       && [dict exists $::balance_zone_offsets $place] } {
+    if { ![info exists ::balance_place_noted($tap)] } {
+      set ::balance_place_noted($tap) 1
+      puts [format "balance: %s takes zone place %d's offset %.3f ns" $tap $place \
+        [dict get $::balance_zone_offsets $place]]
+    }
+    return [dict get $::balance_zone_offsets $place]
+  }
+  error "balance: flow/balance_offsets.tcl gives no offset for the root $tap"
 }
 
 # the tap net above a clock pin, through the tree's buffers

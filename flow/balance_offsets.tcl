@@ -16,8 +16,8 @@
 #   clk_demod_macro_1                        -0.273 -0.215   spread 0.058
 #   clk_demod_macro_2                        -0.272 -0.208   spread 0.064
 #   clk_demod_tree                           -0.185 -0.164   spread 0.021
-#   clk_demod_tree_zone_demod_2              -0.301 -0.252   spread 0.049
-#   clk_demod_tree_zone_demod_3              -0.280 -0.216   spread 0.064
+#   clk_demod_tree_zone_demod_0              -0.301 -0.252   spread 0.049
+#   clk_demod_tree_zone_demod_2              -0.280 -0.216   spread 0.064
 #   clk_search_tree                          -0.179 -0.199   spread 0.020
 #   clock_ungated_control                    -0.094 -0.060   spread 0.034
 #   clock_ungated_far_0                      -0.112 -0.099   spread 0.013
@@ -41,8 +41,8 @@ set ::balance_offsets {
   clk_demod_macro_1                        -0.244
   clk_demod_macro_2                        -0.240
   clk_demod_tree                           -0.175
-  clk_demod_tree_zone_demod_2              -0.276
-  clk_demod_tree_zone_demod_3              -0.248
+  clk_demod_tree_zone_demod_0              -0.276
+  clk_demod_tree_zone_demod_2              -0.248
   clk_search_tree                          -0.189
   clock_ungated_control                    -0.077
   clock_ungated_far_0                      -0.106
@@ -51,4 +51,11 @@ set ::balance_offsets {
   clock_ungated_far_3                      -0.169
   clock_ungated_far_4                      -0.170
   clock_ungated_result                     -0.130
+}
+# each zone place's mean over the zone roots above, for a zone root that they
+# do not name
+set ::balance_zone_offsets {
+  0   -0.282
+  1   -0.268
+  2   -0.248
 }

@@ -55,14 +55,27 @@ foreach lower_inst $macros {
   }
 }
 
+# A zone's number is its place among the zones, by its mouth from west to east and then from
+# south to north, so that a zone root keeps its name, and its offset in
+# flow/balance_offsets.tcl, whichever regions have registers in it.
+set zones [lsort -command { apply { { a b } {
+  foreach index {4 5} {
+    if { [lindex $a $index] != [lindex $b $index] } {
+      return [expr { [lindex $a $index] < [lindex $b $index] ? -1 : 1 }]
+    }
+  }
+  return 0
+} } } $zones]
+
 # registers of each region's tree inside a zone move to the zone's net
 set zone_nets {}
 set ::clock_zones {}
-set zone_count 0
 foreach region {search capture demod decoder} {
   set gate [$block findInst u_gate_${region}.u_cell]
   set tree [[[$block findInst trunk_${region}_gated] findITerm X] getNet]
+  set zone_index -1
   foreach zone $zones {
+    incr zone_index
     lassign $zone left bottom right top mouth_x mouth_y
     set sinks {}
     foreach term [$tree getITerms] {
@@ -78,8 +91,7 @@ foreach region {search capture demod decoder} {
       continue
     }
 
-    set name zone_${region}_$zone_count
-    incr zone_count
+    set name zone_${region}_$zone_index
     set feed [trunk_net ${name}_feed]
     set net [odb::dbNet_create $block [$tree getName]_$name]
     set box [$gate getBBox]

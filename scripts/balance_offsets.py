@@ -5,9 +5,16 @@ estimate that the balance read after padding, averaged over the runs given.
 Each run gives two files that the run record keeps: the balance report of the tree stage
 (reports/clock_balance.rpt) and the tree rows of the clock report's group table
 (clock_groups.tsv), which reads the sign-off command's slow-corner SPEF of the same layout.
+A run may add renames, OLD=NEW separated by commas, for roots that the flow now names
+otherwise: a zone root's number is its zone's place (flow/zones.tcl), where runs up to 039
+numbered zones as they were found.
 
-usage: balance_offsets.py OUT RUN:BALANCE_RPT:GROUPS_TSV [...]
+The table also gives each zone place the mean offset of the zone roots measured there, for a
+region whose registers fill that zone in a later placement but did not in the runs given.
+
+usage: balance_offsets.py OUT RUN:BALANCE_RPT:GROUPS_TSV[:OLD=NEW,...] [...]
 """
+import re
 import sys
 
 
@@ -53,16 +60,30 @@ def read_groups(path):
 
 def main():
     if len(sys.argv) < 3:
-        fail("usage: balance_offsets.py OUT RUN:BALANCE_RPT:GROUPS_TSV [...]")
+        fail("usage: balance_offsets.py OUT RUN:BALANCE_RPT:GROUPS_TSV[:OLD=NEW,...] [...]")
     out = sys.argv[1]
     runs = []
     for argument in sys.argv[2:]:
         parts = argument.split(":")
-        if len(parts) != 3:
-            fail(f"{argument}: want RUN:BALANCE_RPT:GROUPS_TSV")
-        run, balance_path, groups_path = parts
+        if len(parts) not in (3, 4):
+            fail(f"{argument}: want RUN:BALANCE_RPT:GROUPS_TSV[:OLD=NEW,...]")
+        run, balance_path, groups_path = parts[:3]
         after = read_balance(balance_path)
         means = read_groups(groups_path)
+        if len(parts) == 4:
+            renames = {}
+            for pair in parts[3].split(","):
+                if pair.count("=") != 1 or "" in pair.split("="):
+                    fail(f"run {run}: unparsed rename {pair!r}")
+                old, new = pair.split("=")
+                if old not in after or old not in means:
+                    fail(f"run {run}: the rename names {old}, which is not a root of the run")
+                renames[old] = new
+            renamed_after = {renames.get(name, name): value for name, value in after.items()}
+            renamed_means = {renames.get(name, name): value for name, value in means.items()}
+            if len(renamed_after) != len(after) or len(renamed_means) != len(means):
+                fail(f"run {run}: the renames give two roots one name")
+            after, means = renamed_after, renamed_means
         # clk_axi is balanced to the clk_core mean as estimated, and is not corrected here
         roots = set(after) - {"axi_clock"}
         if roots != set(means):
@@ -95,7 +116,19 @@ def main():
         for name, mean, _ in rows:
             table.write(f"  {name:<40s} {mean:+.3f}\n")
         table.write("}\n")
-    print(f"balance_offsets: wrote {out}: {len(names)} roots from {len(runs)} runs")
+        places = {}
+        for name, mean, _ in rows:
+            match = re.fullmatch(r"clk_[a-z]+_tree_zone_[a-z]+_([0-9]+)", name)
+            if match:
+                places.setdefault(int(match.group(1)), []).append(mean)
+        table.write("# each zone place's mean over the zone roots above, for a zone root that they\n")
+        table.write("# do not name\n")
+        table.write("set ::balance_zone_offsets {\n")
+        for place in sorted(places):
+            table.write(f"  {place:<3d} {sum(places[place]) / len(places[place]):+.3f}\n")
+        table.write("}\n")
+    print(f"balance_offsets: wrote {out}: {len(names)} roots from {len(runs)} runs, "
+          f"{len(places)} zone places")
 
 
 main()
