@@ -673,7 +673,7 @@ After the tree, ``flow/repair.tcl`` runs these fixes before timing repair.
    zone roots to the numbers of their places. A zone root that the table does
    not name takes its place's mean over the zone roots measured there, since
    the roots of one zone share its mouth and pocket: the search registers
-   fill the northern western pocket only in some placements. Any other root
+   fill the northern western pocket only in some placements (run 040). Any other root
    that the table does not name stops the flow, and ``make balance-offsets``
    (in CI) writes the table again and compares. ``clk_axi`` is brought to the uncorrected ``clk_core`` mean.
    ``reports/clock_balance.rpt`` names the tree that set the target and gives

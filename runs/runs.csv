@@ -39,3 +39,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 037,release run of release 1.3 at ab509b0 (clean checkout; failed): round clean in round 3; clock-wires PASS on 2305 clock nets; clk_core insertion 2.406 ns; skew 0.442 ns; gate window 46 ps; core reset 0.132 to 0.202 ns; idle 10.12%; setup -0.017 ns at 1 endpoint and clk_scan without a port buffer fail sign-off,-0.017,-0.017,,0,0,
 038,release run of release 1.3 at 77f9ec8 (clean checkout; stopped): clk_scan port buffer and 0.25 ns round margin; round clean in round 2; clock-wires PASS on 2313 clock nets; electrical 19 of 19; slack 42 of 42; clocks 16 of 16; own targets missed: clk_core insertion 2.452 ns (2.45) and skew 0.523 ns (0.45); gate window 27 ps; core reset 0.132 to 0.215 ns; idle 10.15%; stopped before macros power lvs ir gatesim mutants rtl drc,,,,0,0,
 039,release run of release 1.3 at dd6d6e8 (clean checkout; failed): balance corrected by per-root offsets (target 2.301 ns of clk_demod_tree); round clean in round 3; clock-wires PASS on 2309 clock nets; clk_core insertion 2.376 ns; skew 0.318 ns; gate window 26 ps; core reset 0.129 to 0.214 ns; idle 10.14%; setup -0.026 ns at 2 endpoints and hold -0.016 ns at 1 SRAM address pin fail sign-off; die 3879737 um2 fails its goal; drc 3 of 3; a second round on its database passed slack with setup +0.103 and hold +0.057 ns (scratch trial),-0.026,-0.036,-0.016,0,0,
+040,release run of release 1.3 at ed2de4f (clean checkout; stopped in the tree stage): fixed die of 447 rows (starting utilization 52.31%); a search zone shifted the zone numbers and the balance found no offset for clk_capture_tree_zone_capture_2; zones numbered by place at 1d1830b,,,,,,
