@@ -831,8 +831,14 @@ The steps:
    round. The held nets that it names, and every held net with a Metal1 to
    Metal3 shape within 2 um of it, are routed again in the next round, and
    where it names a clock or supply net, a blockage keeps the new wiring
-   off that place. Up to three rounds run, and faults left after the third
-   stop the flow. Faults of held nets alone, such as the spacing of the
+   off that place. From the second round on, the wiring of the round before
+   stands wherever its check found no fault: a round routes again only the
+   nets of the round before that a fault names or passes within 2 um of
+   (Metal1 to Metal3), with the held nets that those faults release, and
+   keeps the round before's diodes on nets that keep their wiring. When every
+   round routed all of its nets again, each round brought faults at new
+   places (run 041: 7, 1 and 6 faults). Up to five rounds run, and faults
+   left after the fifth stop the flow. Faults of held nets alone, such as the spacing of the
    trunk's wide wires, which the design-rule decks pass, are listed
 #. plain fill cells go back, and the result is written as ``6_1_fill.odb`` in
    the round's folder, where the flow's final report and GDS steps run.

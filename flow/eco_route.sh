@@ -1,5 +1,7 @@
 #!/bin/bash
-# routing of the round's changed nets with every other wire held, in up to three rounds
+# routing of the round's changed nets with every other wire held, in up to five rounds; from
+# the second on, each routes again only the nets at the faults of the round before
+# (flow/held_route.py)
 set -u -o pipefail
 
 fail() {
@@ -15,9 +17,9 @@ for file in edited.odb edited.def edited.sdc touched.txt changed_cells.txt clock
 done
 export ECO_WORK ECO_RESULTS ECO_LEFS ECO_THREADS
 python="openroad -python -exit -no_init -threads $ECO_THREADS"
-rm -f "$ECO_WORK/blockages.json" "$ECO_WORK/released.txt" "$ECO_WORK/fault_areas.json"
+rm -f "$ECO_WORK/blockages.json" "$ECO_WORK/released.txt" "$ECO_WORK/fault_areas.json" "$ECO_WORK/round_faults.json"
 
-for round in 1 2 3; do
+for round in 1 2 3 4 5; do
   export ECO_ROUND=$round
   SECONDS=0
   log=$ECO_LOGS/7_2_held_route_$round.log
@@ -44,4 +46,4 @@ for round in 1 2 3; do
   [ $status -eq 1 ] || fail "the check of round $round could not be read"
 done
 rm -f "$ECO_RESULTS/6_1_fill.odb"
-fail "faults remain after round 3"
+fail "faults remain after round 5"

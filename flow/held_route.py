@@ -8,7 +8,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wiring import decode  # noqa: E402
+from wiring import decode, encode  # noqa: E402
 
 
 def fail(message):
@@ -125,6 +125,83 @@ if os.path.exists(released_file):
             fail(f"released net {name} is not a non-clock net of the DEF")
 
 
+# From the second round on, the wiring of the round before stands wherever its check found
+# no fault, and the round routes again only the nets that the round before routed and that
+# a fault of that round names or passes within 2 um of (Metal1 to Metal3), with the held
+# nets that those faults release. When every round routed all of its nets again, each round
+# brought faults at new places (run 041: 7, 1 and 6 faults in three rounds).
+round_number = int(os.environ.get("ECO_ROUND", "1"))
+kept = {}
+kept_diodes = []
+previous_neighbours = set()
+redone_neighbours = set()
+if round_number > 1:
+    for name in ("round_faults.json", "wiring.json", "diodes.json", "neighbours.txt"):
+        if not os.path.exists(os.path.join(work, name)):
+            fail(f"no {name} of round {round_number - 1}")
+    last = json.load(open(os.path.join(work, "round_faults.json")))
+    if last.get("round") != round_number - 1:
+        fail(f"round_faults.json is not round {round_number - 1}'s")
+    fault_nets = set(last["nets"])
+    reach = 2 * dbu
+    fault_boxes = [(x1 - reach, y1 - reach, x2 + reach, y2 + reach) for _, x1, y1, x2, y2 in last["boxes"]]
+    previous = json.load(open(os.path.join(work, "wiring.json")))
+    previous_neighbours = {line.strip() for line in open(os.path.join(work, "neighbours.txt")) if line.strip()}
+    for name, calls in sorted(previous.items()):
+        routed = block.findNet(name)
+        if routed is None or name in clock_nets:
+            fail(f"{name} of round {round_number - 1} is not a non-clock net of the DEF")
+        # a neighbour's wiring in the DEF is the routed database's, not the round's
+        if routed.getWire() is not None:
+            odb.dbWire_destroy(routed.getWire())
+        redo = name in fault_nets
+        if not redo and calls:
+            try:
+                wire = encode(block, routed, calls)
+            except ValueError as error:
+                fail(f"{name}: {error}")
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            piece = odb.dbWirePathShape()
+            while not redo and paths.getNextPath(path):
+                while paths.getNextShape(piece):
+                    _, bottom, x_min, y_min, x_max, y_max = wire_shape(piece.shape)
+                    if bottom in ("Metal1", "Metal2", "Metal3") and any(
+                            x_max > x1 and x_min < x2 and y_max > y1 and y_min < y2
+                            for x1, y1, x2, y2 in fault_boxes):
+                        redo = True
+                        break
+            if redo:
+                odb.dbWire_destroy(wire)
+        if redo:
+            names.add(name)
+            if name in previous_neighbours:
+                redone_neighbours.add(name)
+        else:
+            kept[name] = calls
+            names.discard(name)
+    # the round before's diodes stay where every net that they join keeps its wiring
+    for diode in json.load(open(os.path.join(work, "diodes.json"))):
+        if not all(name in kept for name in diode["pins"].values()):
+            continue
+        master = design.getDb().findMaster(diode["master"])
+        if master is None or block.findInst(diode["name"]) is not None:
+            fail(f"diode {diode['name']} of {diode['master']} cannot be made")
+        cell = odb.dbInst_create(block, master, diode["name"])
+        cell.setOrient(diode["orient"])
+        cell.setLocation(diode["x"], diode["y"])
+        cell.setPlacementStatus("PLACED")
+        for pin, name in diode["pins"].items():
+            cell.findITerm(pin).connect(block.findNet(name))
+        kept_diodes.append(diode)
+    if not names:
+        fail(f"round {round_number} has no net to route")
+    print(f"held_route: round {round_number} keeps {len(kept)} nets of round {round_number - 1} and "
+          f"{len(kept_diodes)} of its diodes, and routes {len(names)} again "
+          f"({len(redone_neighbours)} of them neighbours)")
+
+
 # supply nets, which flow/splice_faults.py blocks as it blocks clock nets
 with open(os.path.join(work, "supply_nets.txt"), "w") as out:
     out.write("".join(net.getName() + "\n" for net in block.getNets() if net.isSpecial()))
@@ -143,6 +220,8 @@ for held_net in block.getNets():
         continue
     wire = held_net.getWire()
     if wire is None:
+        if held_net.getName() in kept:
+            continue
         if held_net.getITermCount() + held_net.getBTermCount() > 1:
             fail(f"{held_net.getName()} is neither routed nor changed")
         continue
@@ -154,8 +233,8 @@ for held_net in block.getNets():
     while paths.getNextPath(path):
         while paths.getNextShape(piece):
             pieces.append(wire_shape(piece.shape))
-    reason = "released" if held_net.getName() in released else None
-    if reason is None and held_net.getName() not in clock_nets:
+    reason = "released" if held_net.getName() in released and held_net.getName() not in kept else None
+    if reason is None and held_net.getName() not in clock_nets and held_net.getName() not in kept:
         reason = next((kind for kind in map(changed_cell_under, pieces) if kind), None)
     if reason:
         odb.dbWire_destroy(wire)
@@ -192,8 +271,10 @@ for held_net in block.getNets():
     held_net.setSpecial()
     held += 1
 names.update(neighbours)
+# Kept and redone neighbours of earlier rounds stay neighbours, so that the splice replaces
+# their wiring in the database and the check counts their faults as the round's.
 with open(os.path.join(work, "neighbours.txt"), "w") as out:
-    out.write("".join(name + "\n" for name in sorted(neighbours)))
+    out.write("".join(name + "\n" for name in sorted(set(neighbours) | previous_neighbours)))
 print(f"held_route: {held} nets held as {shapes} special shapes ({patches} patches) in {time.time() - start:.0f} s, "
       f"{len(neighbours)} held nets routed again ({reasons.get('new', 0)} over new cells, "
       f"{reasons.get('placed', 0)} over resized or moved cells, {reasons.get('pins', 0)} at pins on other nets, "
@@ -282,7 +363,7 @@ for cell in block.getInsts():
                    "orient": cell.getOrient(), "pins": {term.getMTerm().getName(): term.getNet().getName()
                                                         for term in cell.getITerms() if term.getNet() is not None
                                                         and not term.getNet().isSpecial()}})
-json.dump(diodes, open(os.path.join(work, "diodes.json"), "w"))
+json.dump(kept_diodes + diodes, open(os.path.join(work, "diodes.json"), "w"))
 print(f"held_route: routing took {time.time() - start:.0f} s, {len(diodes)} diodes placed")
 
 # wiring out
@@ -296,6 +377,10 @@ for name in sorted(names):
         wiring[name] = []
         continue
     wiring[name] = decode(wire)
+for name, calls in kept.items():
+    if name in wiring:
+        fail(f"{name} is both kept and routed again")
+    wiring[name] = calls
 json.dump(wiring, open(os.path.join(work, "wiring.json"), "w"))
 
 # A held wire is a single rectangle, so its end reads as a line end where the via pad
@@ -305,5 +390,5 @@ violations = 0
 if os.path.exists(os.path.join(work, "route_drc.rpt")):
     violations = sum(1 for line in open(os.path.join(work, "route_drc.rpt")) if line.startswith("violation type"))
 antennas = [line.split()[1] for line in open(os.path.join(work, "antennas.rpt")) if line.startswith("Net:")]
-print(f"held_route: {len(wiring)} nets routed, {violations} router faults against held shapes, "
+print(f"held_route: {len(wiring) - len(kept)} nets routed, {len(kept)} kept, {violations} router faults against held shapes, "
       f"{len(antennas)} nets over an antenna ratio")

@@ -1,9 +1,10 @@
-# python3 flow/splice_faults.py WORK
+# ECO_ROUND=N python3 flow/splice_faults.py WORK
 # Reads flow/splice_check.tcl's reports once its session has ended and exits 1 on any
 # design-rule fault of the round. The held nets named in such a fault (released.txt), and
 # those near its place (fault_areas.json), are routed again in the next round, and a fault
 # that names a clock or supply net is blocked for the new wiring (blockages.json), since
-# neither is routed again.
+# neither is routed again. The round's faults, their nets and places, go to
+# round_faults.json, from which the next round takes the nets of this round to route again.
 import json
 import os
 import re
@@ -40,7 +41,11 @@ clock_nets = {plain(line.strip()) for line in open(os.path.join(work, "clock_net
 supply_nets = {plain(line.strip()) for line in open(os.path.join(work, "supply_nets.txt")) if line.strip()}
 if not supply_nets:
     broken("no supply net in supply_nets.txt")
+round_number = int(os.environ.get("ECO_ROUND", "0"))
+if round_number < 1:
+    broken("ECO_ROUND is not set")
 faults = {}
+fault_nets = set()
 others = {}
 release = set()
 blocked = set()
@@ -58,6 +63,7 @@ for number, line in enumerate(lines):
     key = (match.group(5), x1, y1, x2, y2)
     if nets & touched or cells & changed_cells:
         faults[key] = f"{line.split(':')[1].strip()}, {sources}"
+        fault_nets |= set(re.findall(r"net:(\S+)", sources))
         release |= {name for name in re.findall(r"net:(\S+)", sources)
                     if plain(name) not in touched | clock_nets | supply_nets}
         if nets & (clock_nets | supply_nets):
@@ -76,6 +82,8 @@ for name in antennas:
     print(f"splice_faults: antenna ratio exceeded on {name}{owner}")
 print(f"splice_faults: {len(faults)} design-rule faults of the round, {len(others)} of held nets alone, "
       f"{len(round_antennas)} changed nets over an antenna ratio")
+json.dump({"round": round_number, "nets": sorted(fault_nets), "boxes": [list(key) for key in sorted(faults)]},
+          open(os.path.join(work, "round_faults.json"), "w"))
 if faults:
     area_file = os.path.join(work, "fault_areas.json")
     areas = json.load(open(area_file)) if os.path.exists(area_file) else []
