@@ -8,7 +8,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wiring import decode, encode  # noqa: E402
+from wiring import decode, encode, place_diode  # noqa: E402
 
 
 def fail(message):
@@ -185,15 +185,10 @@ if round_number > 1:
     for diode in json.load(open(os.path.join(work, "diodes.json"))):
         if not all(name in kept for name in diode["pins"].values()):
             continue
-        master = design.getDb().findMaster(diode["master"])
-        if master is None or block.findInst(diode["name"]) is not None:
-            fail(f"diode {diode['name']} of {diode['master']} cannot be made")
-        cell = odb.dbInst_create(block, master, diode["name"])
-        cell.setOrient(diode["orient"])
-        cell.setLocation(diode["x"], diode["y"])
-        cell.setPlacementStatus("PLACED")
-        for pin, name in diode["pins"].items():
-            cell.findITerm(pin).connect(block.findNet(name))
+        try:
+            place_diode(design.getDb(), block, diode)
+        except ValueError as error:
+            fail(str(error))
         kept_diodes.append(diode)
     if not names:
         fail(f"round {round_number} has no net to route")

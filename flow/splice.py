@@ -8,7 +8,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wiring import decode, encode  # noqa: E402
+from wiring import decode, encode, place_diode  # noqa: E402
 
 
 def fail(message):
@@ -27,15 +27,10 @@ neighbours = {line.strip() for line in open(os.path.join(work, "neighbours.txt")
 
 # diodes of the routing session, placed and connected as there
 for diode in json.load(open(os.path.join(work, "diodes.json"))):
-    master = design.getDb().findMaster(diode["master"])
-    if master is None or block.findInst(diode["name"]) is not None:
-        fail(f"diode {diode['name']} of {diode['master']} cannot be made")
-    cell = odb.dbInst_create(block, master, diode["name"])
-    cell.setOrient(diode["orient"])
-    cell.setLocation(diode["x"], diode["y"])
-    cell.setPlacementStatus("PLACED")
-    for pin, name in diode["pins"].items():
-        cell.findITerm(pin).connect(block.findNet(name))
+    try:
+        place_diode(design.getDb(), block, diode)
+    except ValueError as error:
+        fail(str(error))
 
 # wiring of the changed nets and of the nets over changed cells, each read back
 calls_total = 0

@@ -85,3 +85,18 @@ def encode(block, wire_net, calls):
     encoder.end()
     return wire
 
+
+
+# A diode of a routing session (held_route.py's diodes.json entry), placed and connected
+# as there. Raises ValueError when its master is missing or its name is taken.
+def place_diode(db, block, diode):
+    master = db.findMaster(diode["master"])
+    if master is None or block.findInst(diode["name"]) is not None:
+        raise ValueError(f"diode {diode['name']} of {diode['master']} cannot be made")
+    cell = odb.dbInst_create(block, master, diode["name"])
+    cell.setOrient(diode["orient"])
+    cell.setLocation(diode["x"], diode["y"])
+    cell.setPlacementStatus("PLACED")
+    for pin, name in diode["pins"].items():
+        cell.findITerm(pin).connect(block.findNet(name))
+    return cell
