@@ -550,8 +550,9 @@ release 1.2.
        says so.
      - The scan shift check of runs 030 and 031 (eight chains, the same
        flip-flops as release 1.1). In release 1.3 both are ordinary RTL flip-flops, which the
-       scan flow stitches with every other; the scan shift check of its run
-       is open.
+       scan flow stitches with every other; the scan shift check passed on
+       run 041's resumed build (8 chains, 11,540 flip-flops), and the release
+       run's is open.
    * - Q1
      - The ``sample_spacing`` assertion of the search fires on the input
        that release 1.2 makes legal, so an over-rate bench step would need
@@ -637,10 +638,17 @@ is the development probe of release 1.3's tree.
        two but missed the revision's clock targets. Run 039 (dd6d6e8) met the
        clock targets but missed slack at three endpoints after the
        post-route round, and the die-area goal, because the floorplan sized
-       the die from the larger netlist. The second round that mends the
-       slack (48b07e3) passed the command's ``slack`` on run 039's database
-       in a scratch build. The die is now fixed at release 1.1's outline. No
-       clean-checkout run of either mend has been made.
+       the die from the larger netlist. The die is now fixed at release
+       1.1's outline, and a second post-route round repairs against the
+       first's extraction. Run 040 (ed2de4f) stopped in the tree stage on a
+       zone numbering, now by place (1d1830b). Run 041 (1d1830b) stopped in
+       the first post-route round's routing, now incremental after its first
+       routing round (bd3f307); its build, resumed at bd3f307, is not a
+       release run. Its second round split a net that the repair counted
+       over the fanout limit with an antenna diode, and ``slack`` failed at
+       -0.139 ns, where the first round's database had passed; ``drc``,
+       ``lvs``, ``goals`` and every other check passed except ``record``,
+       which compared with release 1.2's figures.
    * - L2
      - ``ID`` still reads release 1.1's revision after release 1.2, because
        synthesis folded the constant into the read logic, so no metal-only
@@ -652,8 +660,8 @@ is the development probe of release 1.3's tree.
      - The ``test=registers`` step that reads every field of ``ID``; the
        synthesized netlist holds the four ties, each driving read logic;
        the view ``slss_revision.rst``, which fails on a replaced tie
-       (``make revision-view-cases``). ``equiv`` on release 1.3's database
-       is open until its run.
+       (``make revision-view-cases``). ``equiv`` passed 6 of 6 on run 041's
+       resumed build; the release run's is open.
    * - L3
      - The core reset after its ``reset_sync`` is left to the repair step,
        with transitions of 0.9 to 1.2 ns at the slow corner.
@@ -664,8 +672,8 @@ is the development probe of release 1.3's tree.
        the cases of ``tests/cases/reset``: 0.13 to 0.28 ns at the global
        route of a tree database of release 1.3's RTL, against 0.60 to
        1.15 ns for release 1.1's, and 0.136 to 0.233 ns on run 035's routed
-       and extracted database. The sign-off database's figures are open
-       until the release run.
+       and extracted database, and 0.138 to 0.153 ns on run 041's resumed
+       build. The release run's figures are open.
    * - L4
      - Five mutants survive, and at least two look reachable.
      - minor
@@ -686,8 +694,9 @@ is the development probe of release 1.3's tree.
        Run 033: seven subtrees, the widest 1,641 um, skew 0.342 ns at the
        probe. Run 035, routed and extracted: eight subtrees, the widest
        1,548 um, skew 0.386 ns. Run 039, with the balance corrected by each
-       root's offset from the extraction: skew 0.318 ns. The release run's
-       figure is open.
+       root's offset from the extraction: skew 0.318 ns. Run 041 on the
+       fixed die (resumed build): skew 0.342 ns. The release run's figure is
+       open.
    * - M2
      - Forbidding the post-route round's reroute of the trunk brings back
        run 019's open trunk nets, and keeping it moves arrivals after hold
@@ -698,8 +707,10 @@ is the development probe of release 1.3's tree.
        of ``make signoff``, and the hold round goes once it passes.
      - The comparison ``make clock-wires`` (doc/flow.rst, Timing ECO). Run
        035: the round on release 1.3's routed database ended clean in its
-       third round and the comparison passed on 2,285 clock nets; the
-       release run is open.
+       third round and the comparison passed on 2,285 clock nets. Run 041
+       (resumed build): both rounds clean, in four and three routing rounds,
+       and the comparison passed on 2,462 clock nets. The release run is
+       open.
    * - M3
      - The tree builder leaves second-level clock buffers with 16 loads,
        which only the post-route round split.
@@ -708,8 +719,8 @@ is the development probe of release 1.3's tree.
        before the balance, and the probe fails on a clock net over 8 loads.
      - Run 032: 8 nets over 8 loads in release 1.1's tree. Run 033: none,
        after nine drivers were cloned. Run 035: none of 2,280 clock nets on
-       the routed database. ``electrical`` on release 1.3's sign-off
-       database is open until its run.
+       the routed database. Run 041's resumed build: none of 2,457 clock
+       nets, and ``electrical`` 19 of 19. The release run's is open.
    * - M4
      - An insertion target of 2.4 ns rests on a margin that no step
        provides.
@@ -721,7 +732,8 @@ is the development probe of release 1.3's tree.
        (2.410 ns) and reads 2.399 ns on the routed and extracted database.
        Run 039 names the same tree (corrected mean 2.301 ns) and reads
        2.376 ns. Run 038, balanced on the uncorrected estimate, read
-       2.452 ns. The release run's figure is open.
+       2.452 ns. Run 041 (resumed build) names the same tree (2.285 ns) and
+       reads 2.394 ns. The release run's figure is open.
    * - M5
      - ``make ci`` applies release 1.2's patches to a copy, which no longer
        apply once the sources hold the change.

@@ -13,7 +13,7 @@ demodulation, decoder) close the regions between the 160 ms sync windows.
 
 ![routed slss_eco, run 031](runs/031-routed-small.png)
 
-**Release 1.3 is not signed off.** None of its three release runs passed.
+**Release 1.3 is not signed off.** None of its five release runs passed.
 Each was a clean checkout's `make signoff RUN=NNN RECORD=--record`, and each
 failure was mended in the flow before the next run:
 
@@ -23,23 +23,35 @@ failure was mended in the flow before the next run:
   missed the revision's own clock targets: skew 0.523 ns and insertion
   delay 2.452 ns, against 0.45 and 2.45 ns.
 - Run 039, commit dd6d6e8 (runs/039-release-1-3-third.rst), met the clock
-  targets: skew 0.318 ns, insertion delay 2.376 ns. It missed slack at
-  three endpoints after the post-route round: setup -0.026 ns, hold
-  -0.016 ns. It also missed the die-area goal: 3,879,737 um2, against
-  3,850,000 um2. The floorplan had sized the die from the larger netlist's
-  area, two rows taller than release 1.1's outline.
+  targets but missed slack at three endpoints after the post-route round
+  and the die-area goal (3,879,737 um2 against 3,850,000 um2). Mends: a
+  second post-route round (commit 48b07e3) and a die fixed at release 1.1's
+  447 rows, 2,236.32 x 1,719.90 um (commit 7a1f896).
+- Run 040, commit ed2de4f (runs/040-release-1-3-fourth.rst), the first on
+  the fixed die, stopped in the tree stage. Search registers in a western
+  pocket made a new clock zone, the zones' numbers shifted, and the balance
+  found no offset for a root. Zones are now numbered by place (commit
+  1d1830b).
+- Run 041, commit 1d1830b (runs/041-release-1-3-fifth.rst), stopped in the
+  first post-route round. Each of its routing rounds routed all of the
+  round's nets again and left faults at new places. From the second routing
+  round on, a round now routes again only the nets at the faults of the
+  round before (commit bd3f307).
 
-Run 039 has two mends:
+Run 041's build then went on at commit bd3f307 from its routed database.
+A resumed build is not a release run. Both post-route rounds routed clean,
+and the sign-off command failed only on `slack`: setup -0.139 ns at four
+decoder endpoints after the second round, where the first round's database
+had passed (below). `drc` (3 of 3) and `goals` (3 of 3, the die at
+3,846,247 um2) passed.
 
-- A second post-route round (commit 48b07e3). In a scratch build on run
-  039's database, the sign-off command's `slack`, `electrical` and
-  `clocks` all passed on that round's result.
-- A die fixed at release 1.1's 447 rows (2,236.32 x 1,719.90 um,
-  3,846,247 um2), whatever the netlist's area (`FLOORPLAN_ROWS`). The
-  starting utilization then rises to about 52.3%.
+The release run of the mended flow has not been made, and release 1.3 waits
+for it: a clean checkout's uninterrupted `make signoff RUN=NNN
+RECORD=--record`, then `make release`. The clone must stand beside the
+locked limits, since run 041's clone did not and its `lock` check was not
+applicable.
 
-No clean-checkout run of the mended flow has been made, and release 1.3
-waits for one. Release 1.3 is a new revision on every layer. Its sources hold release
+Release 1.3 is a new revision on every layer. Its sources hold release
 1.2's change as ordinary RTL, model, bench steps and unit tests, so the two
 flip-flops of the change are scan flip-flops like any other. `ID` gains a
 metal revision field from four kept tie cells and reads 0x534C_0205
@@ -209,22 +221,37 @@ no chain.
 Open for release 1.3 (doc/design_review.rst, L1 to L4, M1 to M5 and D1 to
 D5):
 
-- The release run (L1). A clean checkout's `make signoff RECORD=--record` of
-  the commit with both post-route rounds, then `make release`.
-  - Runs 037 to 039 failed, as listed above.
-  - In run 039 every check that ended other than `slack` passed (`drc` is in
-    its record): `equiv`, `crossings`, `lvs`, `gatesim`, `mutants` and
-    `rtl` among them.
-  - Every own check of run 039 passed: insertion delay 2.376 ns and skew
-    0.318 ns, gate window 26 ps, `clk_rx` skew 0.104 ns, core reset
-    transitions 0.129 to 0.214 ns, idle ratio 10.14%. The netlist bench,
-    the scan shift and the views' LEF and SDC checks passed too.
-  - The balance's offsets come from two runs, and run 039's own offsets lie
-    within 0.046 ns of them. A later change to the trees would need the
+- The release run (L1). A clean checkout's uninterrupted `make signoff
+  RECORD=--record` of the mended flow beside the locked limits, then `make
+  release`.
+  - Runs 037 to 041 failed or stopped, as listed above.
+  - Run 041's resumed build failed `slack` only: setup -0.139 ns at four
+    decoder add-compare-select endpoints after the second round. Its repair
+    split a net of 8 loads and an antenna diode, which it counted as 9
+    against the library's fanout limit of 8; the sign-off command counts a
+    diode as capacitance only. The first round's database had passed
+    `slack` 42 of 42 and `electrical` 19 of 19 (a scratch check of the
+    command). Disconnecting such diodes during the repair, tried in two
+    scratch rounds, stopped OpenROAD's setup repair with signal 11 in its
+    pin-swap move, so the round's count of fanout is still open.
+  - Every other check of run 041's resumed build that ended passed:
+    `equiv`, `crossings`, `electrical`, `clocks`, `lvs`, `gatesim`,
+    `mutants`, `rtl`, `drc` (3 of 3) and `goals` (3 of 3) among them.
+    `record` failed against release 1.2's figures in `runs/signoff.csv`
+    (power 75.811 mW against 73.566 mW), since the resumed build ran
+    without `--record`.
+  - Every own check of run 041's resumed build passed: insertion delay
+    2.394 ns and skew 0.342 ns, gate window 58 ps, `clk_rx` skew 0.219 ns,
+    `clk_axi` mean offset 0.217 ns, core reset transitions 0.138 to
+    0.153 ns, idle ratio 9.68%. The floorplan check (8 of 8), the netlist
+    bench, the scan shift, `make clock-wires` and the views' LEF and SDC
+    checks passed too.
+  - The balance's offsets come from runs 037 and 038, on the taller die. In
+    run 041 the roots' own offsets lie within 0.064 ns of the table, except
+    `clock_ungated_far_3`, which held 1 sink against 10 before (0.104 ns).
+    The search zone, new in this placement, took its place's offset and
+    lay 0.064 ns from it. A later change to the trees would need the
     offsets measured again.
-  - The second round adds one extraction and one round to the flow. In the
-    trial the round took 12 minutes on 4 threads, and run 039's extraction
-    of a round database about 5 minutes.
 - Run 036 rebuilt release 1.3's layout from commit 47a6697, before the D1 to
   D5 mends, and tested the post-route round that keeps every register at its
   master. The round was clean in its second routing round, `make
@@ -268,7 +295,7 @@ D5):
   ride in existing entries, because the sign-off command allows twelve runs.
 - `make ci` has not been timed on this machine since these changes (26 min
   45 s at commit e54e126, over CI's 20-minute aim). The CI service passed
-  commit 77f9ec8 in 648 s.
+  commit 77f9ec8 in 648 s and commit 95ba239 in 801 s.
 - `rtl/search_lane_pair_split.sv` repeats 26 lines of
   `rtl/search_lane_pair.sv` (the `duplicates` listing). One parameterized
   unit could serve both. The RTL was left as it is, because the release
