@@ -166,21 +166,36 @@ capacitance, not as fanout, and passed that net. The repair split it with
 162 fF in 0.386 ns on each of the four missing paths. The repair's setup
 estimate after it was +0.18 ns; the sign-off command read -0.139 ns.
 
-A mend was tried in a scratch build and is not in the flow: the round
-disconnected the diodes of nets over 8 input pins during its slew,
-capacitance, fanout and setup repair and connected them again before the
-hold repair. With the diode of ``net39054`` disconnected, the repair found
-no fanout violation (7 slew and 7 capacitance violations with its margins,
-as before), and in an OpenROAD session the net's extracted wire
-capacitance (160 fF) and the slack at its loads stayed as read. The setup
-repair then stopped with signal 11 in its first pin-swap move
-(``rsz::SwapPinsMove::swapPins``, ``odb::dbITerm::disconnect``,
-``grt::GlobalRouter::addDirtyNet``). It stopped the same way with the diode
-connected again before the setup repair, so the disconnection itself leaves
-the session's incremental global routing unable to take the next change,
-and neither round was completed. Removing the diodes and placing them
-again, a setup repair without pin swaps, and a second round that leaves a
-database alone when it passes at its extraction were not tried.
+Mends were tried in scratch builds of the second round, and none is in the
+flow:
+
+- The round disconnected the diodes of nets over 8 input pins during its
+  slew, capacitance, fanout and setup repair, and connected them again
+  before the hold repair. The repair then found no fanout violation (7 slew
+  and 7 capacitance violations with its margins, as before). In an OpenROAD
+  session the net's extracted wire capacitance (160 fF) and the slack at its
+  loads stayed as read after the disconnection. The setup repair stopped
+  with signal 11 in its first pin-swap move (``rsz::SwapPinsMove::swapPins``,
+  ``odb::dbITerm::disconnect``, ``grt::GlobalRouter::addDirtyNet``).
+- The same, with the diodes connected again before the setup repair:
+  the same stop.
+- No disconnection: a net that only its diodes take over the limit was
+  marked do not touch while ``repair_design`` ran. The repair left it
+  alone, and the setup repair stopped the same way. The stop therefore
+  does not come from the disconnection. It comes with the first pin swap on
+  the path that the fanout buffer no longer changes.
+- The same hold, with the setup repair's pin swaps turned off
+  (``-skip_pin_swap``): the setup repair stopped with signal 11 in its first
+  rebuffering move instead (``rsz::Rebuffer::rebufferPin``,
+  ``grt::GlobalRouter::getPinGridPositions``).
+
+Each stop came in the first move at the worst endpoint, whose path runs
+through ``net39054``, a net that the first round made. The fanout buffer of
+the unmended round had changed that net before the setup repair reached it.
+Both stacks end in the global router's data for a net, so the second
+round's session could not take a setup move on that net of the first round.
+Why its global-route data is missing was not traced. That stop is open, and
+so is the fanout count of diodes.
 
 Own checks and views
 ====================

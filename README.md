@@ -231,9 +231,11 @@ D5):
     against the library's fanout limit of 8; the sign-off command counts a
     diode as capacitance only. The first round's database had passed
     `slack` 42 of 42 and `electrical` 19 of 19 (a scratch check of the
-    command). Disconnecting such diodes during the repair, tried in two
-    scratch rounds, stopped OpenROAD's setup repair with signal 11 in its
-    pin-swap move, so the round's count of fanout is still open.
+    command). In four scratch rounds that kept the repair off such a net
+    (diodes disconnected, or the net held), OpenROAD's setup repair stopped
+    with signal 11 in its first move on that net, which the first round had
+    made (in the global router's calls, with pin swaps and with rebuffering
+    alike). Both the fanout count and that stop are open.
   - Every other check of run 041's resumed build that ended passed:
     `equiv`, `crossings`, `electrical`, `clocks`, `lvs`, `gatesim`,
     `mutants`, `rtl`, `drc` (3 of 3) and `goals` (3 of 3) among them.
