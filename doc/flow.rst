@@ -777,6 +777,16 @@ flow's extraction read the worst ``func`` setup slack at +0.37 ns and the
 sign-off extraction at -0.10 ns, so an ECO on the flow's own repaired nothing.
 The steps:
 
+#. a round whose input meets every target at that extraction changes
+   nothing and hands its input on as its result: setup and hold slack at
+   least 0 at both corners, no slew or capacitance over its limit, no net
+   whose loads, antenna diodes left out, exceed the fanout limit of 8, and,
+   in the first round, no net that the detailed router left with a
+   violation. The timer counts a diode as a load, the sign-off command as
+   capacitance only. In run 041 the first round's database read +0.08 ns
+   setup and +0.03 ns hold at sign-off, and the second round split a net of
+   8 loads and a diode with a buffer whose wire read 0.32 ns worse once
+   routed than its repair estimated (setup -0.139 ns)
 #. the state of every instance is noted (master, place, orientation and the
    net on each pin), the plain fill cells are removed while the decap stays
    (see `Decap and fill`_), and every clock net and clock cell is marked
@@ -808,8 +818,8 @@ The steps:
    twice as wide in each pass, and the cells are legalized again, in up to
    eight passes. A resized cell stays where it is, unless a clock wire lies
    over it. The nets of every instance that is new, removed or changed, and
-   every net that the flow's detailed router left with a violation, lose
-   their wires
+   every net that the flow's detailed router left with a violation (first
+   round), lose their wires
 #. ``flow/eco_route.sh`` routes those nets alone, as release 1.2's change
    was routed: in a session of its own from the DEF, every other net becomes
    a special net with its wires as special shapes, so that the routers keep
@@ -851,7 +861,8 @@ add-compare-select registers, with a hold miss of -0.016 ns at an SRAM
 address pin at the fast corner. ``make eco`` therefore has the sign-off
 command extract the first round's database (``build/slss_eco1``), and the
 second round repairs against that extraction, with the same steps and
-margins, into ``build/slss_eco``, the sign-off database. Both rounds hold
+margins, into ``build/slss_eco``, the sign-off database, or hands the first
+round's database on unchanged where it meets every target. Both rounds hold
 every clock net, so ``make clock-wires`` compares the routed database with
 the second round's.
 

@@ -21,6 +21,80 @@ report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout
 
+# Nets that the flow's detailed router left with a violation (ROUTE_DRC_REPORT, the first
+# round only; the second round's input was routed and checked by the first)
+proc route_drc_nets { block } {
+  if { ![env_var_exists_and_non_empty ROUTE_DRC_REPORT] } {
+    return {}
+  }
+  set names {}
+  set report [open $::env(ROUTE_DRC_REPORT)]
+  foreach line [split [read $report] "\n"] {
+    if { ![regexp {^\s*srcs:} $line] } {
+      continue
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        lappend names $name
+      }
+    }
+  }
+  close $report
+  return [lsort -unique $names]
+}
+
+# Nets whose loads, antenna diodes left out, exceed the library's fanout limit of 8
+# (default_max_fanout). The timer counts a diode as a load; the sign-off command counts it
+# as capacitance only.
+proc fanout_misses { block } {
+  set misses {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set loads 0
+    foreach term [$net getITerms] {
+      if { [$term isInputSignal] && [[[$term getInst] getMaster] getName] ne "sg13g2_antennanp" } {
+        incr loads
+      }
+    }
+    if { $loads > 8 } {
+      lappend misses [$net getName]
+    }
+  }
+  return $misses
+}
+
+# A round leaves a database that meets its targets at its sign-off extraction as it is:
+# setup and hold slack at least 0 at both corners, no slew or capacitance over its limit, no
+# net over the fanout limit and no net with a routing violation. The repair's margins would
+# otherwise change paths that meet timing, and it reads the new wires by estimate: in run
+# 041 the first round's database read +0.08 ns setup and +0.03 ns hold at sign-off, and the
+# second round split a net whose 8 loads and antenna diode its timer counted over the
+# fanout limit, with a buffer whose wire read 0.32 ns worse once routed (setup -0.139 ns).
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst [sta::worst_slack_cmd min]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set fanout_nets {}
+if { [sta::max_fanout_violation_count] > 0 } {
+  set fanout_nets [fanout_misses $block]
+}
+set drc_nets [route_drc_nets $block]
+puts [format "eco: input setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, %d nets over the fanout limit without diodes, %d nets with routing violations" \
+  [sta::time_sta_ui $setup_worst] [sta::time_sta_ui $hold_worst] $slew_misses $cap_misses [llength $fanout_nets] [llength $drc_nets]]
+if { $setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0 && $cap_misses == 0 && [llength $fanout_nets] == 0 && [llength $drc_nets] == 0 } {
+  puts "eco: the input meets every target; the round changes nothing"
+  write_db $eco_work/edited.odb
+  write_sdc -no_timestamp $eco_work/edited.sdc
+  set file [open $eco_work/unchanged.txt w]
+  puts $file "the input meets every target at its sign-off extraction"
+  close $file
+  exit 0
+}
+file delete $eco_work/unchanged.txt
+
 # master, place, orientation and pin nets of an instance
 proc instance_state { inst } {
   set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -294,24 +368,13 @@ set touched [changed_nets $block $before]
 
 # Nets that the flow's detailed router left with a violation are routed again as well,
 # unless they carry a clock.
-set report [open $::env(ROUTE_DRC_REPORT)]
-foreach line [split [read $report] "\n"] {
-  if { ![regexp {^\s*srcs:} $line] } {
+foreach name $drc_nets {
+  if { [dict exists $clock_nets $name] } {
+    puts "eco: $name keeps its wiring and its violation, since it carries a clock"
     continue
   }
-  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if { $net eq "NULL" || [$net isSpecial] } {
-      continue
-    }
-    if { [dict exists $clock_nets $name] } {
-      puts "eco: $name keeps its wiring and its violation, since it carries a clock"
-      continue
-    }
-    lappend touched $name
-  }
+  lappend touched $name
 }
-close $report
 check_clock_nets $block $touched
 set touched [lsort -unique $touched]
 puts "eco: [llength $touched] nets changed, [clear_wires $block $touched] routed nets cleared"

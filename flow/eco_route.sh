@@ -12,6 +12,17 @@ fail() {
 for name in ECO_WORK ECO_RESULTS ECO_LOGS ECO_LEFS ECO_THREADS; do
   [ -n "${!name:-}" ] || fail "$name is not set"
 done
+# a round that changed nothing (flow/eco.tcl) hands its input on as its result
+if [ -f "$ECO_WORK/unchanged.txt" ]; then
+  for file in edited.odb edited.sdc; do
+    [ -f "$ECO_WORK/$file" ] || fail "no $ECO_WORK/$file"
+  done
+  mkdir -p "$ECO_RESULTS"
+  cp "$ECO_WORK/edited.odb" "$ECO_RESULTS/6_1_fill.odb" || fail "copy of the unchanged database"
+  cp "$ECO_WORK/edited.sdc" "$ECO_RESULTS/6_1_fill.sdc" || fail "copy of the unchanged constraints"
+  echo "eco_route: the round changed nothing: $(cat "$ECO_WORK/unchanged.txt")"
+  exit 0
+fi
 for file in edited.odb edited.def edited.sdc touched.txt changed_cells.txt clock_nets.txt; do
   [ -f "$ECO_WORK/$file" ] || fail "no $ECO_WORK/$file"
 done

@@ -60,7 +60,9 @@ layout-parasitics: layout
 # and GDS of its result in a folder of its own. The second round repairs what the first
 # left: its repair reads the new wires by estimate, and in run 039 the first round's
 # estimate of +0.19 ns read -0.026 ns once extracted, with one hold miss of -0.016 ns at an
-# SRAM address pin. The finished database stays as the flow left it.
+# SRAM address pin. A round whose input already meets every target at its extraction
+# changes nothing and hands the input on (flow/eco.tcl). The finished database stays as the
+# flow left it.
 ECO_PARASITICS ?= $(LAYOUT_SIGNOFF)/parasitics
 ECO1_BUILD = $(FLOW_BUILD)_eco1
 ECO1_SIGNOFF = build/signoff/eco1
@@ -70,12 +72,13 @@ ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/pl
 	RM_IHPSG13_2P_256x32_c2_bm_bist,$(ECO_SRAM_LEF)/$(m).lef)
 
 # one round: $(1) the input build folder, $(2) the output build folder, $(3) the folder of
-# the sign-off command's extraction of $(1)
+# the sign-off command's extraction of $(1), $(4) the detailed router's violation report
+# whose nets the round routes again (the first round only)
 define eco_round
 	rm -rf $(2)/work
 	mkdir -p $(2)/work $(2)/results $(2)/logs $(2)/reports $(2)/objects
 	$(ORFS) WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports ECO_WORK=$(2)/work \
-		ROUTE_DRC_REPORT=$(FLOW_BUILD)/reports/5_route_drc.rpt SIGNOFF_PARASITICS=$(3) \
+		ROUTE_DRC_REPORT=$(4) SIGNOFF_PARASITICS=$(3) \
 		RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco run
 	ECO_WORK=$(2)/work ECO_RESULTS=$(2)/results ECO_LOGS=$(2)/logs ECO_LEFS="$(ECO_LEFS)" \
 		ECO_THREADS=$(FLOW_CORES) bash flow/eco_route.sh
@@ -85,7 +88,7 @@ define eco_round
 endef
 
 eco1: layout-parasitics
-	$(call eco_round,$(FLOW_BUILD),$(ECO1_BUILD),$(ECO_PARASITICS))
+	$(call eco_round,$(FLOW_BUILD),$(ECO1_BUILD),$(ECO_PARASITICS),$(FLOW_BUILD)/reports/5_route_drc.rpt)
 
 eco1-parasitics: eco1
 	signoff run signoff/slss.toml -j $(CORES) -D final=$(ECO1_BUILD) --only parasitics --out $(ECO1_SIGNOFF)
@@ -93,7 +96,7 @@ eco1-parasitics: eco1
 	test -f $(ECO1_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
 eco: eco1-parasitics
-	$(call eco_round,$(ECO1_BUILD),$(ECO_BUILD),$(ECO1_SIGNOFF)/parasitics)
+	$(call eco_round,$(ECO1_BUILD),$(ECO_BUILD),$(ECO1_SIGNOFF)/parasitics,)
 
 # Every clock net's connections and wiring in the finished database against the sign-off
 # database, which must be the same.
