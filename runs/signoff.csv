@@ -1,23 +1,23 @@
 name,figure,value
 slss,bench_full_load_from_ns,1.35032e+06
 slss,bench_full_load_to_ns,1.4012e+06
-slss,bench_idle_from_ns,1.45573e+06
-slss,bench_idle_to_ns,1.55989e+06
-slss,bench_result_latency_cycles,6272
+slss,bench_idle_from_ns,1.45594e+06
+slss,bench_idle_to_ns,1.5601e+06
+slss,bench_result_latency_cycles,6273
 slss,bench_search_cycles_per_sample,59.984
-slss,cell_area_um2,1.70074e+06
+slss,cell_area_um2,1.73326e+06
 slss,core_area_um2,3.72671e+06
 slss,die_area_um2,3.84625e+06
 slss,excepted_endpoints,94
 slss,exceptions,10
-slss,hold_slack_ns,0.051936
+slss,hold_slack_ns,0.027662
 slss,max_delays_ns,8.68
 slss,period_ns,8.68
-slss,power_mw,73.5663
-slss,setup_slack_ns,0.057797
-slss,synth_cells,182910
-slss,timed_endpoints,61517
-slss,wire_length_um,4.65377e+06
+slss,power_mw,75.8107
+slss,setup_slack_ns,0.07842
+slss,synth_cells,185131
+slss,timed_endpoints,62616
+slss,wire_length_um,4.727e+06
 slss_eco,bench_full_load_from_ns,1.35032e+06
 slss_eco,bench_full_load_to_ns,1.4012e+06
 slss_eco,bench_idle_from_ns,1.45573e+06
