@@ -518,7 +518,9 @@ release 1.2.
        pad a zone's root to its region's mean. A metal-only change cannot
        move the tree's cells. Release 1.3 splits the ungated branch and pads
        every root (M1, M4).
-     - Runs 032 and 033 at the probe; open until release 1.3's run.
+     - Runs 032 and 033 at the probe. Closed by run 042, release 1.3's
+       release run: ``clk_core`` skew 0.342 ns and insertion 2.394 ns on
+       the sign-off extraction (clock report).
    * - K2
      - The post-route ECO splits clock nets over the fanout limit and routes
        the trunk again, which moves the arrivals that its own hold repair saw,
@@ -527,7 +529,8 @@ release 1.2.
      - Open for a later release that rebuilds the layout. Release 1.3 splits
        clock nets at the tree stage (M3) and routes only the round's own
        nets (M2).
-     - Open until release 1.3's run.
+     - Closed by run 042: no round split or routed a clock net, ``make
+       clock-wires`` passed on 2,462 clock nets, and no hold round ran.
    * - K3
      - A decimated sample that comes while the search still evaluates the
        one before leaves its candidates and confirmations undefined, and
@@ -551,8 +554,8 @@ release 1.2.
      - The scan shift check of runs 030 and 031 (eight chains, the same
        flip-flops as release 1.1). In release 1.3 both are ordinary RTL flip-flops, which the
        scan flow stitches with every other; the scan shift check passed on
-       run 041's resumed build (8 chains, 11,540 flip-flops), and the release
-       run's is open.
+       run 041's resumed build and on run 042, the release run (8 chains,
+       11,540 flip-flops).
    * - Q1
      - The ``sample_spacing`` assertion of the search fires on the input
        that release 1.2 makes legal, so an over-rate bench step would need
@@ -633,7 +636,9 @@ is the development probe of release 1.3's tree.
      - minor
      - The release run of a revision is one uninterrupted clean-checkout
        ``make signoff``; a stopped run starts again from an empty build.
-     - Open: release 1.3 has no passing run. Run 037 (ab509b0) failed on
+     - Closed by run 042, a clean checkout's uninterrupted ``make
+       signoff`` of commit 230d089 beside the locked limits: SIGNOFF PASS,
+       then ``make release``. Before it, run 037 (ab509b0) failed on
        setup and on the ``clk_scan`` port buffer. Run 038 (77f9ec8) met those
        two but missed the revision's clock targets. Run 039 (dd6d6e8) met the
        clock targets but missed slack at three endpoints after the
@@ -648,7 +653,9 @@ is the development probe of release 1.3's tree.
        over the fanout limit with an antenna diode, and ``slack`` failed at
        -0.139 ns, where the first round's database had passed; ``drc``,
        ``lvs``, ``goals`` and every other check passed except ``record``,
-       which compared with release 1.2's figures.
+       which compared with release 1.2's figures. A round whose input meets
+       every target now changes nothing (230d089), and in run 042 the
+       second round handed the first round's database on.
    * - L2
      - ``ID`` still reads release 1.1's revision after release 1.2, because
        synthesis folded the constant into the read logic, so no metal-only
@@ -661,7 +668,7 @@ is the development probe of release 1.3's tree.
        synthesized netlist holds the four ties, each driving read logic;
        the view ``slss_revision.rst``, which fails on a replaced tie
        (``make revision-view-cases``). ``equiv`` passed 6 of 6 on run 041's
-       resumed build; the release run's is open.
+       resumed build and on run 042, the release run.
    * - L3
      - The core reset after its ``reset_sync`` is left to the repair step,
        with transitions of 0.9 to 1.2 ns at the slow corner.
@@ -673,7 +680,7 @@ is the development probe of release 1.3's tree.
        route of a tree database of release 1.3's RTL, against 0.60 to
        1.15 ns for release 1.1's, and 0.136 to 0.233 ns on run 035's routed
        and extracted database, and 0.138 to 0.153 ns on run 041's resumed
-       build. The release run's figures are open.
+       build and on run 042, the release run.
    * - L4
      - Five mutants survive, and at least two look reachable.
      - minor
@@ -681,7 +688,8 @@ is the development probe of release 1.3's tree.
        (doc/verification.rst, Known mutation survivors).
      - ``mutants`` of the bench as landed (doc/verification.rst): the case
        ``metric_hold`` in ``test=crc_fail`` catches the lost path-metric
-       bit, so 29 of 30 and 17 of 20 are caught and four survive.
+       bit, so 29 of 30 and 17 of 20 are caught and four survive (run 042,
+       the release run).
    * - M1
      - The ungated branch spans the die on its own registers, so keeping
        spares off it changes nothing, and the 800 um detour to the
@@ -695,8 +703,8 @@ is the development probe of release 1.3's tree.
        probe. Run 035, routed and extracted: eight subtrees, the widest
        1,548 um, skew 0.386 ns. Run 039, with the balance corrected by each
        root's offset from the extraction: skew 0.318 ns. Run 041 on the
-       fixed die (resumed build): skew 0.342 ns. The release run's figure is
-       open.
+       fixed die (resumed build) and run 042, the release run: skew
+       0.342 ns.
    * - M2
      - Forbidding the post-route round's reroute of the trunk brings back
        run 019's open trunk nets, and keeping it moves arrivals after hold
@@ -709,8 +717,9 @@ is the development probe of release 1.3's tree.
        035: the round on release 1.3's routed database ended clean in its
        third round and the comparison passed on 2,285 clock nets. Run 041
        (resumed build): both rounds clean, in four and three routing rounds,
-       and the comparison passed on 2,462 clock nets. The release run is
-       open.
+       and the comparison passed on 2,462 clock nets. Run 042, the release
+       run: the first round clean in four routing rounds, the second
+       unchanged, and the comparison passed on 2,462 clock nets.
    * - M3
      - The tree builder leaves second-level clock buffers with 16 loads,
        which only the post-route round split.
@@ -719,8 +728,9 @@ is the development probe of release 1.3's tree.
        before the balance, and the probe fails on a clock net over 8 loads.
      - Run 032: 8 nets over 8 loads in release 1.1's tree. Run 033: none,
        after nine drivers were cloned. Run 035: none of 2,280 clock nets on
-       the routed database. Run 041's resumed build: none of 2,457 clock
-       nets, and ``electrical`` 19 of 19. The release run's is open.
+       the routed database. Run 041's resumed build and run 042, the
+       release run: none of 2,457 clock nets, and ``electrical`` 19 of
+       19.
    * - M4
      - An insertion target of 2.4 ns rests on a margin that no step
        provides.
@@ -732,8 +742,8 @@ is the development probe of release 1.3's tree.
        (2.410 ns) and reads 2.399 ns on the routed and extracted database.
        Run 039 names the same tree (corrected mean 2.301 ns) and reads
        2.376 ns. Run 038, balanced on the uncorrected estimate, read
-       2.452 ns. Run 041 (resumed build) names the same tree (2.285 ns) and
-       reads 2.394 ns. The release run's figure is open.
+       2.452 ns. Run 041 (resumed build) and run 042, the release run,
+       name the same tree (2.285 ns) and read 2.394 ns.
    * - M5
      - ``make ci`` applies release 1.2's patches to a copy, which no longer
        apply once the sources hold the change.
