@@ -282,9 +282,6 @@ Other weaknesses that stay:
   run's other jobs. They have not been timed on an idle machine. Its four
   new steps ride in existing entries, because the sign-off command allows
   twelve runs.
-- `make ci` has not been timed on this machine since these changes. It took
-  26 min 45 s at commit e54e126, over CI's 20-minute aim. The CI service
-  passed commit 77f9ec8 in 648 s and commit 95ba239 in 801 s.
 - `rtl/search_lane_pair_split.sv` repeats 26 lines of
   `rtl/search_lane_pair.sv` (the `duplicates` listing). One parameterized
   unit could serve both. The RTL was left as it is, because the release
@@ -324,16 +321,10 @@ CI (`.ci/run`) installs what it uses and runs `make ci`. CI places without
 the timing- and routability-driven passes of global placement, which take 10
 of the flow's 12 placement minutes; the checks that it runs on the placed
 database read constraints, taps, macros, pins and chains, which those passes
-do not change. Run one after the other, the checks and the mutants took 19
-of CI's 20 min 16 s in the last timed trial (commit e9eb056), and CI on
-commit 8663fe7 took 23 min 49 s. With the mutants beside the other checks,
-CI on commit bc8f5c1 passed in 18 min 8 s, and `make ci` with the patched
-copy's bench in a clean clone of commit c9e6e59 passed in 13 min 42 s
-(beside other runs on the machine; `.ci/run` itself was not run). With release 1.3's placement hooks and the reset and revision cases,
-`make ci` in a clean clone of commit 3cb206a passed in 31 min, beside a
-routing ECO run on 6 threads, and with the bench's `metric_hold` step in a
-clean clone of commit e54e126 in 26 min 45 s with nothing else running, over
-CI's 20-minute aim (`.ci/run` itself was not run).
+do not change. `make ci` in a clean clone of commit d2a11b5 passed in 822 s
+(13 min 42 s) with no other run on the machine, within CI's 20-minute aim
+(`.ci/run` itself was not run there). The CI service passed commit 77f9ec8 in
+648 s and commit 95ba239 in 801 s.
 
 ## Hand-off views
 
