@@ -93,7 +93,7 @@ final-parasitics: eco
 	signoff run signoff/slss.toml -j $(CORES) --only parasitics --out $(FINAL_SIGNOFF)
 	test -f $(SPEF_SLOW)
 
-# RUN names the run in the hand-off views.
+# RUN names the run in the hand-off views; without it they name the commit (flow/flow.mk).
 signoff: final-parasitics
 	status=0; \
 	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 & pid=$$!; \
@@ -165,3 +165,10 @@ export SCAN_WORK GATE_WORKLOAD_WORK NETLIST_BENCH_WORK XCHECK_WORK
 
 include flow/flow.mk
 include flow/probe.mk
+
+# The views come last in a run of hours, so a run that they cannot name stops before it starts.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifeq ($(strip $(RUN)),)
+$(error signoff: no run name: give RUN=NNN, or run in a git checkout, whose commit names it)
+endif
+endif

@@ -548,7 +548,11 @@ fails or runs past its time limit.
      - limit in seconds on the build and on the simulation, each
 
 The self-test makes its bad inputs from the netlist and report that it is
-given, and requires each to fail as listed.
+given, and requires each to fail as listed. It prints one line for each bad
+input that failed as required, with the path of its log, and ends with
+``scan_shift: self-test PASS``. A bad input's log, which holds ``FAIL``
+lines when the self-test passes, is printed only when the self-test fails on
+that input.
 
 .. list-table::
    :header-rows: 1

@@ -113,23 +113,29 @@ clock-wires-cases:
 	mkdir -p $(CLOCK_WIRES_CASE)
 	CUT_DB=$(ROUTED_ODB) CUT_OUT=$(CLOCK_WIRES_CASE)/spine_cut.odb $(OPENROAD_CHECK) -no_splash \
 		tests/cases/clock_wires/spine_cut.tcl > $(CLOCK_WIRES_CASE)/spine_cut.log 2>&1 || { cat $(CLOCK_WIRES_CASE)/spine_cut.log; exit 1; }
-	CLOCK_WIRES_BEFORE=$(ROUTED_ODB) CLOCK_WIRES_AFTER=$(CLOCK_WIRES_CASE)/spine_cut.odb CLOCK_WIRES_OUT=$(CLOCK_WIRES_CASE) \
+	@echo "clock-wires-cases: comparing the database without the trunk spine's wiring, which must fail"
+	@CLOCK_WIRES_BEFORE=$(ROUTED_ODB) CLOCK_WIRES_AFTER=$(CLOCK_WIRES_CASE)/spine_cut.odb CLOCK_WIRES_OUT=$(CLOCK_WIRES_CASE) \
 		$(OPENROAD_CHECK) -no_splash scripts/clock_wires.tcl > $(CLOCK_WIRES_CASE)/clock_wires.log 2>&1; \
 	status=$$?; \
-	grep "^clock_wires:" $(CLOCK_WIRES_CASE)/clock_wires.log; \
-	if [ $$status -eq 0 ] || ! grep -q "^clock_wires: trunk_spine: wiring changed" $(CLOCK_WIRES_CASE)/clock_wires.log; then \
-		echo "clock_wires did not fail the database without the spine's wiring"; exit 1; \
+	if [ $$status -ne 0 ] && grep -q "^clock_wires: trunk_spine: wiring changed" $(CLOCK_WIRES_CASE)/clock_wires.log; then \
+		echo "clock-wires-cases: PASS: the comparison refuses the database without the trunk spine's wiring ($(CLOCK_WIRES_CASE)/clock_wires.log)"; \
+	else \
+		grep "^clock_wires:" $(CLOCK_WIRES_CASE)/clock_wires.log | sed 's/^/  | /'; \
+		echo "clock-wires-cases: FAIL: the comparison does not refuse the database without the trunk spine's wiring (status $$status)"; exit 1; \
 	fi
 
 # Hand-off views of a routed database with the parasitics that its sign-off run extracted,
 # so the views need that run (VIEWS_SIGNOFF, the command's --out folder) on this database.
 # Each corner is timed in a session of its own, because with both corners loaded the fast
-# model gets the slow corner's delays. VIEWS_RUN is the run number that the files name.
+# model gets the slow corner's delays. VIEWS_RUN is the run that the files name: RUN
+# when given (make signoff RUN=NNN), else the checkout's commit as git describe gives it,
+# with -dirty when tracked files differ from it.
+RUN ?= $(shell git describe --always --dirty --abbrev=7 2>/dev/null)
 VIEWS_DB ?= $(FINAL_ODB)
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
 VIEWS_SIGNOFF ?= build/signoff/final
 VIEWS_OUT ?= $(FLOW_BUILD)/views
-VIEWS_RUN ?=
+VIEWS_RUN ?= $(RUN)
 VIEWS_CORNER_slow = slow_1p08V_125C
 VIEWS_CORNER_fast = fast_1p32V_m40C
 VIEWS_LOGS = $(VIEWS_OUT)/logs
@@ -141,7 +147,7 @@ VIEWS_LATENCY_IGNORED_func =
 VIEWS_LATENCY_IGNORED_shift =
 
 views:
-	@test -n "$(VIEWS_RUN)" || { echo "views: VIEWS_RUN must name the run of $(VIEWS_DB)"; exit 1; }
+	@test -n "$(VIEWS_RUN)" || { echo "views: no run name: give VIEWS_RUN, or run in a git checkout, whose commit names it"; exit 1; }
 	@test -f $(VIEWS_DB) && test -f $(VIEWS_GDS) || { echo "views: no $(VIEWS_DB) or $(VIEWS_GDS)"; exit 1; }
 	@test ! $(VIEWS_DB) -nt $(VIEWS_GDS) || { echo "views: $(VIEWS_GDS) is older than $(VIEWS_DB)"; exit 1; }
 	@cmp -s $(VIEWS_DB) $(VIEWS_SIGNOFF)/layout/final.odb || { echo "views: $(VIEWS_SIGNOFF) holds no sign-off run of $(VIEWS_DB)"; exit 1; }

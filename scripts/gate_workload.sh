@@ -116,23 +116,30 @@ run_workload() {
 }
 
 # A netlist whose result register has a stuck bit must fail the bench, and a missing netlist
-# must stop the run before it builds anything.
+# must stop the run before it builds anything. A bad input's output, whose FAIL lines are the
+# outcome that the self-test wants, is shown only when the self-test fails on it.
+case_fail() {
+  local log=$1
+  shift
+  [ -f "$log" ] && sed 's/^/  | /' "$log"
+  fail "$@"
+}
+
 if [ $self_test -eq 1 ]; then
   cases=$work/self_test
   mkdir -p "$cases"
   bash scripts/gate_workload.sh "$cases/missing.v" > "$cases/missing.log" 2>&1
   status=$?
-  cat "$cases/missing.log"
   [ $status -ne 0 ] && grep -q "missing netlist" "$cases/missing.log" \
-    || fail "self-test: a missing netlist was not refused (status $status)"
-  echo "gate_workload: self-test: a missing netlist is refused"
+    || case_fail "$cases/missing.log" "self-test: a missing netlist was not refused (status $status)"
+  echo "gate_workload: self-test: a missing netlist is refused, as it must be ($cases/missing.log)"
 
   python3 scripts/gate_workload.py corrupt --netlist "$netlist" --models "${models[@]}" --port "res_tdata[63]" \
     --out "$cases/stuck.v" || fail "self-test: cannot make the bad netlist"
-  run_workload stuck "$cases/stuck.v" "$cases/stuck.log"
+  run_workload stuck "$cases/stuck.v" "$cases/stuck.log" > "$cases/stuck.out"
   status=$?
-  [ $status -eq 1 ] || fail "self-test: the netlist with a stuck result bit was not caught (status $status)"
-  echo "gate_workload: self-test: the netlist with a stuck result bit fails the bench"
+  [ $status -eq 1 ] || case_fail "$cases/stuck.out" "self-test: the netlist with a stuck result bit was not caught (status $status)"
+  echo "gate_workload: self-test: the netlist with a stuck result bit fails the bench, as it must ($cases/stuck.out)"
   rm -f "$work/stuck/workload.vcd"
   echo "gate_workload: self-test PASS"
   exit 0

@@ -75,38 +75,47 @@ run_check() {
 }
 
 # The two bad netlists must each fail on their own chain and only there, and the garbled
-# report and a missing netlist must stop the check before it simulates.
+# report and a missing netlist must stop the check before it simulates. A bad input's log,
+# whose FAIL lines are the outcome that the self-test wants, is shown only when the
+# self-test fails on it.
+case_fail() {
+  local log=$1
+  shift
+  [ -f "$log" ] && sed 's/^/  | /' "$log"
+  fail "$@"
+}
+
 if [ $self_test -eq 1 ]; then
   cases=$work/self_test
   mkdir -p "$cases"
   python3 scripts/scan_shift.py corrupt --netlist "$netlist" --report "$report" --out "$cases" \
     > "$cases/cases.txt" || { cat "$cases/cases.txt"; fail "cannot make the bad inputs"; }
-  cat "$cases/cases.txt"
+  sed 's/^/scan_shift: self-test: bad input: /' "$cases/cases.txt"
   for bad in swapped cut; do
     chain=$(awk -v bad=$bad '$1 == bad { print $2 }' "$cases/cases.txt")
-    run_check "$bad" "$cases/$bad.v" "$report" > "$cases/$bad.log"
+    log=$cases/$bad.log
+    run_check "$bad" "$cases/$bad.v" "$report" > "$log"
     status=$?
-    cat "$cases/$bad.log"
-    [ $status -eq 1 ] || fail "self-test: the $bad netlist was not caught (status $status)"
-    grep -q "^chain $chain .* FAIL$" "$cases/$bad.log" || fail "self-test: chain $chain of the $bad netlist did not fail"
-    grep -q "^  chain $chain: shift:" "$cases/$bad.log" || fail "self-test: the shift through chain $chain of the $bad netlist did not fail"
-    others=$(grep -c "^chain [0-9] .* FAIL$" "$cases/$bad.log")
-    [ "$others" -eq 1 ] || fail "self-test: $others chains of the $bad netlist fail, 1 expected"
-    echo "scan_shift: self-test: the $bad netlist fails on chain $chain"
+    [ $status -eq 1 ] || case_fail "$log" "self-test: the $bad netlist was not caught (status $status)"
+    grep -q "^chain $chain .* FAIL$" "$log" || case_fail "$log" "self-test: chain $chain of the $bad netlist did not fail"
+    grep -q "^  chain $chain: shift:" "$log" || case_fail "$log" "self-test: the shift through chain $chain of the $bad netlist did not fail"
+    others=$(grep -c "^chain [0-9] .* FAIL$" "$log")
+    [ "$others" -eq 1 ] || case_fail "$log" "self-test: $others chains of the $bad netlist fail, 1 expected"
+    echo "scan_shift: self-test: the $bad netlist fails on chain $chain alone, as it must ($log)"
   done
 
-  run_check garbled "$netlist" "$cases/garbled.rpt" > "$cases/garbled.log"
+  log=$cases/garbled.log
+  run_check garbled "$netlist" "$cases/garbled.rpt" > "$log"
   status=$?
-  cat "$cases/garbled.log"
-  [ $status -eq 2 ] && grep -q "cannot read" "$cases/garbled.log" \
-    || fail "self-test: the garbled report was not refused (status $status)"
-  echo "scan_shift: self-test: the garbled report is refused"
+  [ $status -eq 2 ] && grep -q "cannot read" "$log" \
+    || case_fail "$log" "self-test: the garbled report was not refused (status $status)"
+  echo "scan_shift: self-test: the garbled report is refused before simulation, as it must be ($log)"
 
-  run_check missing "$cases/missing.v" "$report" > "$cases/missing.log"
+  log=$cases/missing.log
+  run_check missing "$cases/missing.v" "$report" > "$log"
   status=$?
-  cat "$cases/missing.log"
-  [ $status -eq 2 ] || fail "self-test: a missing netlist was not refused (status $status)"
-  echo "scan_shift: self-test: a missing netlist is refused"
+  [ $status -eq 2 ] || case_fail "$log" "self-test: a missing netlist was not refused (status $status)"
+  echo "scan_shift: self-test: a missing netlist is refused, as it must be ($log)"
   echo "scan_shift: self-test PASS"
   exit 0
 fi
