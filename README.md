@@ -11,12 +11,40 @@ decoder and CRC-16. Results leave on a 64-bit stream, and software controls
 the block over AXI4-Lite. Four regional clock gates (search, capture,
 demodulation, decoder) close the regions between the 160 ms sync windows.
 
-![routed slss_eco, run 042](runs/042-routed.png)
+![routed slss_eco, run 043](runs/043-routed.png)
 
-**Signed off: release 1.3 is commit 230d089, a new revision on every
-layer.** Run 042 (runs/042-release-1-3.rst) was a clean checkout's
-uninterrupted `make signoff RUN=042 RECORD=--record` at that commit, beside
-the locked limits. It gave SIGNOFF PASS for `slss`: 29 checks passed, and
+**Signed off: release 1.4 is commit 9620f0f, with release 1.3's design and
+layout.** Run 043 (runs/043-release-1-4.rst) was a clean checkout's
+uninterrupted `make signoff` at that commit, beside the locked limits, with
+no run name and no `RECORD`. It gave SIGNOFF PASS for `slss`: 30 checks passed, and `frozen`,
+`rebuilt`, `levels` and `faults` were not applicable.
+`record` compared the run's figures with release 1.3's in
+`runs/signoff.csv` and found them equal. Every own check and every hand-off
+view step passed, the target exited with 0, and its output held no `FAIL`
+line. `make release` was started on run 043's database, and its result is
+not yet recorded. `signoff/pending` is empty.
+
+Against release 1.3, only the make targets and the self-tests' output
+changed:
+
+- `make signoff` runs without `RUN`. The hand-off views then name the run by
+  the checkout's commit, as `git describe --always --dirty` gives it.
+  Outside a git checkout, with no `RUN`, the target stops before it builds
+  anything.
+- `make clock-wires-cases` and the scan shift's self-test print one line for
+  each bad input that fails as it must, with its log's path. They print the
+  bad input's own `FAIL` lines only when the self-test fails on it. The
+  gate-level workload's self-test (`scripts/gate_workload.sh --self-test`,
+  run by hand) does the same.
+
+The RTL, constraints, flow and limits are release 1.3's. Run 043's tree
+balance report and clock groups are byte for byte run 042's, its post-route
+rounds read the same slack and made the same changes, and its sign-off
+figures, own-check figures and view checks equal run 042's.
+
+**Release 1.3 is commit 230d089, a new revision on every layer.** Run 042
+(runs/042-release-1-3.rst) was a clean checkout's uninterrupted `make
+signoff RUN=042 RECORD=--record` at that commit, beside the locked limits. It gave SIGNOFF PASS for `slss`: 29 checks passed, and
 `frozen`, `rebuilt`, `levels`, `faults` and `record` were not applicable.
 Every own check and every hand-off view step passed, and so did `make
 clock-wires`. `make release` then gave SIGNOFF PASS (30 checks, `record` 21 of 21)
@@ -134,8 +162,9 @@ figures are in `runs/signoff.csv`.
 Each release builds from its own commit:
 
 1. Clone the repository beside the locked limits that `signoff` compares.
-2. Check out the commit: 2e13b3c, dc02677, b8e86b2 or 230d089.
-3. Run `make signoff RUN=NNN` in the clone with an empty `build/`.
+2. Check out the commit: 2e13b3c, dc02677, b8e86b2, 230d089 or 9620f0f.
+3. Run `make signoff RUN=NNN` in the clone with an empty `build/`. From
+   9620f0f on, `RUN` may be left out, and the views then name the commit.
 
 At b8e86b2 that signs off both `slss` and `slss_eco`.
 `signoff/slss_eco.limits.toml` stays in the tree, equal to the locked copy,
@@ -145,7 +174,9 @@ because the lock check of `slss` compares every locked file and release
 ## Targets and results
 
 These are release 1.3's figures from run 042 (commit 230d089, a clean
-checkout's `make signoff`). The own checks read the sign-off command's
+checkout's `make signoff`). Run 043 (release 1.4, commit 9620f0f) gave the
+same figures: its `record` check found the sign-off figures equal, and its
+own checks printed the same values. The own checks read the sign-off command's
 slow-corner SPEF of the sign-off database. Release 1.2's figures are in
 runs/031-release-1-2.rst, release 1.1's in runs/029-release-1-1.rst and
 release 1.0's in runs/026-clean-checkout.rst. The clock report
@@ -181,7 +212,15 @@ limits: 2.45 ns of insertion delay and 0.45 ns of skew (design review M4).
 
 ## Closed and open
 
-Closed on run 042's database (release 1.3):
+Closed by release 1.4 (run 043):
+
+- `make signoff` with no `RUN` runs to its end and exits with 0 when every
+  check passes. Its views name the run by the checkout's commit.
+- A passing `make signoff` prints no `FAIL` line: the self-tests in it print
+  a bad input's own `FAIL` lines only when the self-test fails on it.
+
+Closed on run 042's database (release 1.3), and again on run 043's, which
+equals it:
 
 - The floorplan keeps every store off the paths between a unit and its pins
   (doc/flow.rst, SRAMs), with `result_out` at the east pins, and no row
@@ -223,16 +262,22 @@ Open, and not judged by the sign-off run:
 
 Other weaknesses that stay:
 
+- `make ci` prints the bad inputs' own `FAIL` lines in its case targets
+  (`lef-check-cases`, `reset-report-cases`, `revision-view-cases`), under
+  the case's file name, and no line that says the case failed as it must.
+  A case that does not fail stops `make ci`. `make signoff` no longer prints
+  such lines. The CI targets were left as they are in release 1.4.
+
 - The `CLEAR_STATUS` sweep across an overrun cannot tell, at the ports, a
   bit set in the same cycle as the clear from one set a cycle later.
 - The search's real limit is a spacing of 39 cycles, about 1.54 times the
   specified rate. The overrun steps therefore run at 1.75 times, and a
   1.5-times step checks that nothing overruns (doc/interface.rst, Search
   overrun).
-- Hold slack is +0.028 ns at the fast corner in run 042. The post-route
+- Hold slack is +0.028 ns at the fast corner in runs 042 and 043. The post-route
   round repairs hold with a 0.05 ns margin against its estimate.
 - The post-route round's second round has not repaired anything since its
-  mend. In run 042 it found every target met and changed nothing. Where it
+  mend. In runs 042 and 043 it found every target met and changed nothing. Where it
   must repair, two faults stay open:
   - Its repair counts an antenna diode as a load against the fanout limit
     of 8, where the sign-off command counts a diode as capacitance only. In
@@ -308,11 +353,11 @@ PDK (`PDK_ROOT`). `build/` holds every result and is not committed.
 | `make eco` | the two post-route rounds: the first on the routed database into `build/slss_eco1`, repairing against that extraction with every clock net and clock cell held, the changed nets routed with every other wire held and spliced back, fill and the GDS; the sign-off command's extraction of that result (`build/signoff/eco1`); the second round, the same on it, into `build/slss_eco`, whose `6_final.odb` and `6_final.gds` sign-off reads. A round whose input meets every target at its extraction (setup and hold, slew, capacitance, fanout with antenna diodes left out of the count, routing) changes nothing and hands its input on |
 | `make final-parasitics` | the sign-off command's extraction of the round's database into `build/signoff/final`, which the own checks and the views read |
 | `make clock-wires`, `make clock-wires-cases` | every clock net's connections and wires in the routed database against the sign-off database, which must be the same, and the same comparison on a database with the trunk spine's wiring removed, which must fail |
-| `make signoff RUN=NNN` | `make final-parasitics`, then the full sign-off run of `slss` (log in `build/signoff/slss.log`) with the clock-wire comparison, the own checks and the hand-off views beside it; `RECORD=--record` renews `runs/signoff.csv` |
+| `make signoff` | `make final-parasitics`, then the full sign-off run of `slss` (log in `build/signoff/slss.log`) with the clock-wire comparison, the own checks and the hand-off views beside it; `RUN=NNN` names the run in the views (by default the checkout's commit, `git describe --always --dirty`); `RECORD=--record` renews `runs/signoff.csv` |
 | `make release` | the `--release` run on the database of the last `make signoff`, into `build/signoff/release`, once that run has passed and written its figures to `runs/signoff.csv` |
 | `make own-checks` | floorplan, clock figures, core reset tree, gate enables, idle ratio (with the gate-level workload run), reset state, scan shift and the directed bench runs on the final netlist |
 | `make reset-report`, `make reset-report-cases`, `make revision-view-cases` | the core reset tree's check on a database (the placed one by default), and the bad inputs that it and the revision view must fail on |
-| `make views VIEWS_RUN=NNN` | the hand-off views of the sign-off database (below) |
+| `make views` | the hand-off views of the sign-off database (below); `VIEWS_RUN=NNN` names the run, by default as `make signoff` does |
 
 `FLOW_CORES` (default 8) sets the flow's threads and `CORES` (default 8) the
 sign-off command's jobs, so that runs repeat with the same counts.
@@ -323,8 +368,10 @@ of the flow's 12 placement minutes; the checks that it runs on the placed
 database read constraints, taps, macros, pins and chains, which those passes
 do not change. `make ci` in a clean clone of commit d2a11b5 passed in 822 s
 (13 min 42 s) with no other run on the machine, within CI's 20-minute aim
-(`.ci/run` itself was not run there). The CI service passed commit 77f9ec8 in
-648 s and commit 95ba239 in 801 s.
+(`.ci/run` itself was not run there). In a clean clone of commit 9620f0f it
+passed in 1,172 s beside run 043's design-rule check, so that time is not an
+idle machine's. The CI service passed commit 77f9ec8 in 648 s, commit
+95ba239 in 801 s and commit ddcdfcb in 557 s.
 
 ## Hand-off views
 
@@ -333,8 +380,8 @@ the database that sign-off reads and the sign-off command's extraction of it.
 Release 1.2's commit also wrote its change view `slss_eco_change.rst` (each
 spare cell used with its group and site, every net connected, disconnected or
 routed again, and the layers whose masks changed). The tables in
-`doc/integration.rst` were last written from run 031's views of release 1.2,
-and release 1.3's run will write them again:
+`doc/integration.rst` were written from run 043's views of release 1.4
+(`scripts/handoff_doc.py`), which name the run by its commit, 9620f0f:
 
 | file | view |
 |---|---|
