@@ -532,17 +532,20 @@ Acquisition and tracking
 ``ENABLE`` starts the block in acquisition. The search and capture regions
 open and the search runs continuously. A confirmation from the search starts
 the processing of its subframe, unless one is already in progress. When
-the last sample of a confirmed subframe is stored, the block enters tracking
-and realigns its window timer. The next window opens on the raw sample with
-index
+the last sample of a confirmed subframe is stored, the block enters tracking.
+Its window timer realigns with the first raw sample delivered after that
+store, which at the specified rate is raw sample 8 x (c + 1,772) + 9, c
+being the search's estimate defined under Results. The next window opens on
+the raw sample with index
 
   8 x s + (P - 1) x 15,360 (modulo 2^27)
 
 where s is the subframe start reported in the header and P is
 ``WINDOW_PERIOD``. That is 1 ms before the next sync subframe is expected. If
-that sample has already passed, the window opens on the next sample. The
-index sets the timer when it realigns. The timer then counts raw samples, and
-a receive reset, which restarts the raw index, leaves its count as it was.
+the index is not later than that sample, the window opens on the sample after
+it. The index sets the timer when it realigns. The timer then counts raw
+samples, and a receive reset, which restarts the raw index, leaves its count
+as it was.
 
 In tracking, a window opens the search and capture regions for
 ``WINDOW_LENGTH`` ms, counted in raw samples from the sample on which it

@@ -137,9 +137,9 @@ The period in samples is P x 2^14 - P x 2^10, which is one subtraction. The
 realignment target is formed over three registered stages (period in samples,
 period less 15,360, plus 8 x s) and is taken at stage three of the first
 sample after the store froze, as the target less the index of that sample.
-The 27-bit difference is signed, so a target that has passed loads zero and
-the window opens on the next sample. A difference above 2^22 - 1 loads all
-ones.
+The 27-bit difference is signed, so a target not later than that sample
+loads zero and the window opens on the sample after it. A difference above
+2^22 - 1 loads all ones.
 
 .. list-table::
    :header-rows: 1
