@@ -201,7 +201,7 @@ access is to a whole 32-bit word. Addresses from 0x040 to 0x0FC and from
      - ``ID``
      - AXI
      - RO
-     - 0x534C_0205
+     - 0x534C_0305
      - [31:16] 0x534C, [15:12] metal revision, [11:8] all-layer revision,
        [7:0] ``BIN_LANES`` (5 as built), see below
    * - 0x004
@@ -333,9 +333,9 @@ consistent when both reads give the same ``RESULT_COUNT`` and
 ``RESULT_HELD`` and neither half of ``RESULT_COUNT`` is 0xFFFF.
 
 ``ID`` [15:8] gives the revision of the block. The all-layer revision in
-[11:8] is a constant of the RTL and is 2 in release 1.3. Each bit of the
-metal revision in [15:12] is driven by a tie cell of its own, and release
-1.3 ties all four low, so its metal revision is 0. A later metal-only change
+[11:8] is a constant of the RTL: 2 in releases 1.3 to 1.5 and 3 from release
+1.6. Each bit of the metal revision in [15:12] is driven by a tie cell of its
+own, and releases 1.3 to 1.6 tie all four low, so their metal revision is 0. A later metal-only change
 sets a metal revision bit by moving that bit's net to a tie of the other
 level. Releases 1.0 to 1.2 hold one revision byte of value 1, which reads as
 all-layer revision 1 and metal revision 0. Release 1.2, a metal-only change,
@@ -367,9 +367,24 @@ logic.
      - 1
      - 0
    * - 1.3
-     - this release
+     - 230d089
      - 0x534C_0205
      - 2
+     - 0
+   * - 1.4
+     - 9620f0f
+     - 0x534C_0205
+     - 2
+     - 0
+   * - 1.5
+     - 8af5cb7
+     - 0x534C_0205
+     - 2
+     - 0
+   * - 1.6
+     - this release
+     - 0x534C_0305
+     - 3
      - 0
 
 The metric that ``SEARCH_THRESHOLD`` is compared with is defined by the search
@@ -574,19 +589,27 @@ Processing a subframe
 ---------------------
 
 A confirmation is accepted when the search and capture regions are open and
-have been flushed since they opened, no subframe is in progress and no stream
-break occurs in that cycle. The capture store then keeps writing until the
-subframe's last sample and freezes, the demodulation region opens and reads
-the store, and the decoder region opens when the demodulator asks for it. The
-store is released when it has frozen and the demodulator has made its last
-read, in either order, and the capture region stays open until then. The
-decoder region stays open until the decoder is done. A subframe is in
-progress from the acceptance until its result is formed and its store is
-released, or until it is aborted. Every other confirmation is dropped,
-counted in ``CONFIRM_COUNT`` [31:16] and flagged in ``CONFIRM_DROPPED``. That
-covers a confirmation that arrives while a subframe is in progress, in the
-cycle of a stream break, or in the last cycles of a window after the block
-has decided to close it.
+have been flushed since they opened, no subframe is in progress, no stream
+break occurs in that cycle, and the capture store holds the confirmation's
+primary symbols: the store's current run of consecutive samples began at or
+before c, the start of the useful part of the first primary symbol (defined
+under Results), and no release has ended that run. The start and fine offset
+in a result's header are therefore always estimated from its own primary
+symbols. The capture store then keeps writing until the subframe's last sample
+and freezes, the demodulation region opens and reads the store, and the
+decoder region opens when the demodulator asks for it. The store is released
+when it has frozen and the demodulator has made its last read, in either
+order, and the capture region stays open until then. The decoder region stays
+open until the decoder is done. A subframe is in progress from the acceptance
+until its result is formed and its store is released, or until it is aborted.
+Every other confirmation is dropped, counted in ``CONFIRM_COUNT`` [31:16] and
+flagged in ``CONFIRM_DROPPED``. That covers a confirmation that arrives while
+a subframe is in progress, in the cycle of a stream break, in the last cycles
+of a window after the block has decided to close it, or whose primary symbols
+the store does not hold. The last case includes a confirmation that the
+search's confirmation hold sends after an earlier subframe's result when its
+primary symbols came before the store resumed after that subframe, and one
+whose primary symbols came before a sample that was not stored.
 
 When two sync subframes follow each other directly, the store may resume
 writing only part way into the second one, because it was frozen for the

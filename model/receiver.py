@@ -202,8 +202,9 @@ def stream_outcome(in_phase, quadrature, arrivals=None, window_period=WINDOW_PER
         if run["overrun"] is not None:
             events.append(("overrun", run["overrun"], run["restart"]))
 
-    # a later confirmation is dropped while a subframe is processed, and after
-    # its result only a window period of 1 ms keeps the search open
+    # a later confirmation is dropped while a subframe is processed or when its primary
+    # symbols lie before the store's resume, and after a result only a window period of
+    # 1 ms keeps the search open
     accepted = []
     active = None
     resume = None
@@ -231,6 +232,10 @@ def stream_outcome(in_phase, quadrature, arrivals=None, window_period=WINDOW_PER
 
         _, index, root, lane, confirm_index, _, run_start = event
         if active is not None:
+            # primary symbols at or before the last stored sample lie before the store's
+            # resume, so the confirmation is dropped whether the subframe is still in progress
+            if confirm_index <= active["freeze_last"]:
+                continue
             if index > active["freeze_last"] and window_period == 1:
                 raise AmbiguousCase(f"confirmation at decimated index {index} may come before or after the last result")
             continue
@@ -242,6 +247,13 @@ def stream_outcome(in_phase, quadrature, arrivals=None, window_period=WINDOW_PER
             starts = sorted({max(start, run_start) for start in release_points(resume + 1, resume + RELEASE_SPAN)})
         else:
             starts = [run_start]
+        # a confirmation is accepted only if the store holds its primary symbols, which
+        # start at confirm_index
+        held = [start <= confirm_index for start in starts]
+        if not any(held):
+            continue
+        if not all(held):
+            raise AmbiguousCase(f"the primary symbols at decimated index {confirm_index} may lie before the store's resume")
         confirmation = {"root": root, "lane": lane, "index": confirm_index}
         active = {"confirmation": confirmation, "freeze_last": freeze_last, "starts": starts}
         accepted.append(active)

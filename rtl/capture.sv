@@ -13,6 +13,7 @@ module capture (
   output logic        stored_valid,
   output logic [23:0] stored_index,
   output logic [23:0] store_start,
+  output logic        store_restart,
   input  logic        rd_req,
   input  logic [10:0] rd_addr,
   output logic        rd_gnt,
@@ -29,6 +30,8 @@ module capture (
   logic [31:0] write_data;
 
   assign store = dec_valid & ~frozen;
+  // the next stored sample starts a new run and becomes store_start
+  assign store_restart = run_broken;
   assign run_continues = stored_valid & ~run_broken & (dec_index == stored_index + 24'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -54,7 +54,7 @@ module reg_file #(
   localparam logic [9:0] WORD_SEARCH_SAMPLES = 10'd65;
   localparam logic [9:0] WORD_CANDIDATES = 10'd66;
 
-  localparam logic [3:0] LAYER_REVISION = 4'd2;
+  localparam logic [3:0] LAYER_REVISION = 4'd3;
 
   // revision
   logic [3:0]  metal_revision;

@@ -36,6 +36,8 @@ module sequencer (
   output logic [23:0]        freeze_last,
   output logic               freeze_release,
   input  logic               frozen,
+  input  logic [23:0]        store_start,
+  input  logic               store_restart,
 
   output logic               demod_start,
   output logic               start_root,
@@ -260,6 +262,8 @@ module sequencer (
   logic       start_pending;
   logic       decoding;
   logic       accept;
+  logic [23:0] primary_relative;
+  logic       primary_held;
   logic       confirm_dropped;
   logic       stored_now;
   logic       abort_now;
@@ -274,7 +278,12 @@ module sequencer (
   // the store stays armed until it has frozen and the demodulator has read it, in either order
   assign window_mode = (mode == MODE_ACQUIRE) | (mode == MODE_WINDOW);
   assign in_progress = active | freeze_arm;
-  assign accept = confirm_seen & window_mode & ~in_progress & ~flush_pending & ~flush & ~stream_break;
+  // the store holds the primary windows of a confirmation, which start at confirm_index,
+  // only if its run began at or before that index and goes on (24-bit modular comparison);
+  // a confirmation without them is dropped
+  assign primary_relative = confirm_index - store_start;
+  assign primary_held = ~store_restart & ~primary_relative[23];
+  assign accept = confirm_seen & primary_held & window_mode & ~in_progress & ~flush_pending & ~flush & ~stream_break;
   assign confirm_dropped = confirm_seen & ~accept;
   assign stored_now = freeze_arm & ~stored & frozen_seen;
   assign abort_now = stream_break & in_progress & ~stored & ~frozen_seen;

@@ -210,6 +210,7 @@ module slss #(
   logic        stored_valid;
   logic [23:0] stored_index;
   logic [23:0] store_start;
+  logic        store_restart;
   logic        rd_req;
   logic [10:0] rd_addr;
   logic        rd_gnt;
@@ -231,6 +232,7 @@ module slss #(
     .stored_valid   (stored_valid),
     .stored_index   (stored_index),
     .store_start    (store_start),
+    .store_restart  (store_restart),
     .rd_req         (rd_req),
     .rd_addr        (rd_addr),
     .rd_gnt         (rd_gnt),
@@ -410,6 +412,8 @@ module slss #(
     .freeze_last           (freeze_last),
     .freeze_release        (freeze_release),
     .frozen                (frozen),
+    .store_start           (store_start),
+    .store_restart         (store_restart),
     .demod_start           (demod_start),
     .start_root            (start_root),
     .start_lane            (start_lane),

@@ -50,7 +50,7 @@ module slss_tb;
   // ID of release 1.3 as built
   localparam logic [15:0] ID_CODE = 16'h534C;
   localparam logic [3:0] METAL_REVISION = 4'd0;
-  localparam logic [3:0] LAYER_REVISION = 4'd2;
+  localparam logic [3:0] LAYER_REVISION = 4'd3;
   localparam logic [7:0] BIN_LANES = 8'd5;
   localparam logic [31:0] ID_VALUE = {ID_CODE, METAL_REVISION, LAYER_REVISION, BIN_LANES};
 

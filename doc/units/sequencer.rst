@@ -193,11 +193,14 @@ Subframe flow
 =============
 
 A confirmation is accepted when the regions are in a window, the flush after
-their opening has been issued, no subframe is in progress and no break is
-seen. Acceptance arms the store with ``freeze_last`` = ``confirm_index`` +
-1,772 and wakes the demodulation region. ``demod_start`` follows when that
-region is open. ``subframe_start`` starts as ``confirm_index`` - 147 and is
-replaced by ``demod``'s refined value at ``timing_valid``.
+their opening has been issued, no subframe is in progress, no break is seen
+and the store holds its primary windows (``primary_held``): ``store_restart``
+is low and ``confirm_index`` - ``store_start`` is not negative as a 24-bit
+signed value. Acceptance arms the store with ``freeze_last`` =
+``confirm_index`` + 1,772 and wakes the demodulation region. ``demod_start``
+follows when that region is open. ``subframe_start`` starts as
+``confirm_index`` - 147 and is replaced by ``demod``'s refined value at
+``timing_valid``.
 
 The store is released (``freeze_release``) when it has frozen and ``demod``
 has reported ``capture_done``, in either order, or at an abort.

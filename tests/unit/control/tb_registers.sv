@@ -173,6 +173,7 @@ module tb_registers;
     .confirm_valid (1'b0), .confirm_root (1'b0), .confirm_lane ('0), .confirm_index ('0),
     .confirm_metric ('0), .candidate_valid (1'b0), .search_sample (1'b0), .search_overrun (1'b0),
     .freeze_arm (), .freeze_last (), .freeze_release (), .frozen (1'b0),
+    .store_start ('0), .store_restart (1'b0),
     .demod_start (), .start_root (), .start_lane (), .start_index (), .demod_abort (),
     .timing_valid (1'b0), .subframe_start ('0), .fine_offset ('0), .id_valid (1'b0), .n_id ('0),
     .capture_done (1'b0), .decoder_wake (1'b0), .llr_done (1'b0), .demod_busy (1'b0),
@@ -423,7 +424,7 @@ module tb_registers;
     release_resets();
 
     // reset values
-    expect_read(ADDR_ID, 32'h534C_0209, OKAY, "ID");
+    expect_read(ADDR_ID, 32'h534C_0309, OKAY, "ID");
     expect_read(ADDR_CTRL, 32'd0, OKAY, "CTRL");
     expect_read(ADDR_PERIOD, 32'd160, OKAY, "WINDOW_PERIOD");
     expect_read(ADDR_LENGTH, 32'd3, OKAY, "WINDOW_LENGTH");
@@ -453,7 +454,7 @@ module tb_registers;
     expect_write(ADDR_LENGTH, 32'h0000_0007, 4'b0000, OKAY, "WINDOW_LENGTH without strobes");
     expect_read(ADDR_LENGTH, 32'd3, OKAY, "WINDOW_LENGTH unchanged");
     expect_write(ADDR_ID, 32'hFFFF_FFFF, 4'b1111, SLVERR, "ID");
-    expect_read(ADDR_ID, 32'h534C_0209, OKAY, "ID unchanged");
+    expect_read(ADDR_ID, 32'h534C_0309, OKAY, "ID unchanged");
     expect_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'b1111, SLVERR, "STATUS");
     expect_write(ADDR_ERROR_COUNT, 32'hFFFF_FFFF, 4'b1111, SLVERR, "ERROR_COUNT");
     expect_write(12'h200, 32'hFFFF_FFFF, 4'b1111, SLVERR, "unmapped");

@@ -145,6 +145,7 @@ module tb_sequencer;
   logic        stored_valid;
   logic [23:0] stored_index;
   logic [23:0] store_start;
+  logic        store_restart;
   logic        rd_req;
   logic [10:0] rd_addr;
   logic        rd_gnt;
@@ -205,6 +206,7 @@ module tb_sequencer;
     .confirm_index (confirm_index), .confirm_metric (confirm_metric), .candidate_valid (candidate_valid),
     .search_sample (search_valid), .search_overrun (search_overrun),
     .freeze_arm (freeze_arm), .freeze_last (freeze_last), .freeze_release (freeze_release), .frozen (frozen),
+    .store_start (store_start), .store_restart (store_restart),
     .demod_start (demod_start), .start_root (start_root), .start_lane (start_lane), .start_index (start_index),
     .demod_abort (demod_abort), .timing_valid (timing_valid), .subframe_start (subframe_start),
     .fine_offset (fine_offset), .id_valid (id_valid), .n_id (n_id), .capture_done (capture_done),
@@ -291,6 +293,7 @@ module tb_sequencer;
     .dec_valid (dec_valid), .dec_index (dec_index), .dec_i (dec_i), .dec_q (dec_q),
     .freeze_arm (freeze_arm), .freeze_last (freeze_last), .freeze_release (freeze_release), .frozen (frozen),
     .stored_valid (stored_valid), .stored_index (stored_index), .store_start (store_start),
+    .store_restart (store_restart),
     .rd_req (rd_req), .rd_addr (rd_addr), .rd_gnt (rd_gnt), .rd_valid (rd_valid), .rd_data (rd_data)
   );
 
