@@ -6,7 +6,7 @@ export PDK_ROOT FLOW_HOME PYTHON
 CORES     ?= 8
 SIGNOFF   := signoff run signoff/slss.toml -j $(CORES)
 
-.PHONY: balance-offsets ci ci-checks ci-mutants ci-place model-test unit cases bench coverage mutants xcheck early signoff release final-parasitics own-checks scan-shift \
+.PHONY: balance-offsets ci ci-checks ci-mutants ci-place model-test unit cases bench bench-lanes13 coverage mutants xcheck early signoff release final-parasitics own-checks scan-shift \
 	check-floorplan-final clock-report reset-report-final enable-report idle-ratio gate-workload xcheck-final netlist-bench
 
 # Three parts run side by side on 15 cores: the flow through placement (6 threads), the
@@ -30,7 +30,7 @@ ci-place:
 	$(MAKE) --no-print-directory ci-flow FLOW_BUILD=$(CI_BUILD) FLOW_CORES=6 ORFS_SETTINGS='$(CI_PLACE)'
 
 ci-checks:
-	$(MAKE) --no-print-directory model-test unit xcheck bench coverage lef-check-cases balance-offsets CORES=4
+	$(MAKE) --no-print-directory model-test unit xcheck bench bench-lanes13 coverage lef-check-cases balance-offsets CORES=4
 
 ci-mutants:
 	$(MAKE) --no-print-directory mutants MUTANT_JOBS=5
@@ -62,6 +62,40 @@ unit:
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# The bench at the largest accepted lane count, where BENCH_BIN_LANES lets it pass
+# BIN_LANES to the design. Only test=store_resume has expected results for 13 lanes.
+LANES13_BUILD = build/bench_lanes13
+LANES13_LOG = $(LANES13_BUILD)/store_resume.log
+LANES13_THREADS = 4
+SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+	RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+STDCELL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The tie and clock-mux cells come from Liberty and the clock gate from its own model.
+# The C++ is split and built without optimization: the one run is short, and the build
+# took 1 min 45 s with the run, against 4 min 48 s at -O1 (both beside a flow run).
+bench-lanes13:
+	mkdir -p $(LANES13_BUILD)
+	yosys -q -p "read_liberty -ignore_miss_func $(STDCELL_LIBERTY); select sg13g2_tielo sg13g2_mux2_2; \
+		write_verilog -noattr -selected $(LANES13_BUILD)/cells.v"
+	verilator --binary --timing --timescale 1ns/1ps --assert -j $(LANES13_THREADS) \
+		-Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DBENCH_BIN_LANES -GBIN_LANES=13 \
+		--output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+		--top-module slss_tb -Mdir $(LANES13_BUILD)/obj -o slss_tb \
+		$(LANES13_BUILD)/cells.v tests/scan/sg13g2_slgcp_1.v $(SRAM_MODELS) $(DESIGN_FILES) tb/slss_tb.sv \
+		> $(LANES13_BUILD)/build.log 2>&1 \
+		|| { grep -m 20 "%Error" $(LANES13_BUILD)/build.log; exit 1; }
+	$(LANES13_BUILD)/obj/slss_tb +test=store_resume +period_ns=8.68 > $(LANES13_LOG) 2>&1; \
+	status=$$?; \
+	grep "BENCH\|store_resume" $(LANES13_LOG); \
+	test $$status -eq 0 && \
+	! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(LANES13_LOG) && \
+	grep -q "test store_resume: every check passed" $(LANES13_LOG) && \
+	test "$$(grep BENCH $(LANES13_LOG) | tail -1)" = "BENCH PASS"
 
 coverage:
 	$(SIGNOFF) --only lock,coverage --out build/signoff/coverage

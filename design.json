@@ -124,7 +124,7 @@
       "+test=offset_low",
       "+test=crc_fail",
       "+test=payload2",
-      "+test=adjacent",
+      "+test=adjacent,store_resume",
       "+test=backpressure",
       "+test=stream_break",
       "+test=mid_period,stop_merged",

@@ -205,8 +205,10 @@ Second reading
      - A sync subframe directly after another is confirmed while the first
        is frozen, so symbol 0 of the second is decoded with stale samples.
      - The store records where continuous storage began; a PSBCH symbol
-       that starts before it gets zero LLRs.
-     - ``test=adjacent`` at 3 dB.
+       that starts before it gets zero LLRs, and a confirmation whose
+       primary symbols start before it is dropped.
+     - ``test=adjacent`` at 3 dB; ``test=store_resume`` at ``BIN_LANES`` 5
+       and 13 (``make bench-lanes13``).
 
 Floorplan revision
 ==================

@@ -69,6 +69,18 @@ checks that a stalled beat holds still, that each header beat carries the tag
 beat unless a core reset cuts them apart. It counts ``sf_strobe`` pulses and
 fails on one longer than a cycle.
 
+The bench takes the lane count as its parameter ``BIN_LANES``, 5 by
+default. It compares it with ``ID`` [7:0] and reads the expected results of
+that count, ``expected.hex`` at 5 lanes and ``expected_N.hex`` at N lanes.
+The sign-off runs and the netlist runs take the design as it stands, so the
+bench passes ``BIN_LANES`` on to ``slss`` only in a build that defines
+``BENCH_BIN_LANES``. ``make bench-lanes13`` is such a build. It builds the
+bench and the design at 13 lanes with Verilator in ``build/bench_lanes13``
+and runs ``test=store_resume``, the one case with results for 13 lanes,
+where the confirmations fall in lane 6 instead of lane 2. It fails unless
+the run ends with ``BENCH PASS`` after the test's "every check passed" line,
+and ``make ci`` runs it with the other checks.
+
 Every run compares each result whole with ``expected.hex``, reads the six
 event counters, ``STATUS``, the last result and, where the run has one clean
 pass of a case, ``SEARCH_CANDIDATES``, and compares each with the value that
@@ -243,6 +255,23 @@ Runs
        bit 11 set, so a repeat power with that bit stuck at 1 would send
        the first.
      - confirmation hold
+   * - ``test=store_resume``, in the entry of ``test=adjacent``
+     - ``store_resume``
+     - The registers that ``case.txt`` lists (``WINDOW_PERIOD`` 1,
+       ``WINDOW_LENGTH`` 15, ``SEARCH_SHIFT`` 6). A lone pair of primary
+       symbols of root 26 at 0 Hz (useful parts at decimated indices 700 and
+       837) is confirmed first and must give the model's result, with
+       ``crc_ok`` 0. The store freezes on the pair's last sample, near index
+       2,473, and then starts a new run. A sync subframe of N_ID_SL 250 at
+       +2,000 Hz starts at 1,953, so its primary symbols from 2,100 lie
+       before that run, and the search confirms it (c = 2,101) at index
+       2,620. That confirmation must be dropped. No other result or strobe
+       may come up to decimated index 4,300, past the latest result that it
+       could give (c + 1,772 + 192). ``CONFIRM_COUNT`` must read one
+       accepted and one dropped, one result is sent, and the sticky bits of
+       ``STATUS`` are exactly ``RESULT_SENT``, ``CRC_FAILED`` and
+       ``CONFIRM_DROPPED``.
+     - confirmation acceptance, S4
 
 The resets run gives one command of each kind before it starts, so both
 command toggles stand at 1 through every reset.
@@ -393,7 +422,7 @@ the refined subframe's last sample.
 
 The candidate count and the metric of the last accepted confirmation in
 ``SEARCH_CANDIDATES`` are typed into the bench from a run of the model's
-search over each case. None of the cases drops a confirmation.
+search over each case. Only ``store_resume`` drops a confirmation.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +485,9 @@ search over each case. None of the cases drops a confirmation.
    * - ``hold_pair``
      - 3
      - 20,233
+   * - ``store_resume``
+     - 4, and 5 at ``BIN_LANES`` 13
+     - 45,690
 
 Run time
 ========
@@ -478,8 +510,11 @@ others. On a machine shared with other jobs, at a load average
 of 8 to 10 on 15 cores, the twelve runs took 49 s together in the sign-off
 tool's bench check, against 56 s for the bench before these changes at a
 similar load. With ``hold_pair`` added, the same check gave
-``rtl_simulation_s`` 30.1 at a load average of about 4. The runs have not
-been timed on an idle machine.
+``rtl_simulation_s`` 30.1 at a load average of about 4. ``store_resume``
+adds 2.24 ms to ``test=adjacent``, because it waits up to decimated index
+4,300. With it the check gave 45.4 s at a load average of about 4.5, over
+the 40 s, of which the entry ``test=adjacent,store_resume`` took 3.7 s. The
+runs have not been timed on an idle machine.
 
 Not covered
 ===========
@@ -489,10 +524,14 @@ event, because the command's crossing delay is not visible at the ports. A
 read registered within a setup time of a core reset does not arise in a
 simulation without delays. A spurious command after ``rst_core_n`` alone would
 act while the counters are already clear, so only the ``rst_axi_n`` case of
-review S3 is observable. Every run uses ``BIN_LANES`` 5, and ``SEARCH_SHIFT``
-and ``SEARCH_THRESHOLD`` reach the search at one setting each besides their
-reset values. Scan shift is checked by its own simulation, and review findings
-R9, R15, R16, R17 and R18's port budgets by the flow and sign-off timing.
+review S3 is observable. Every run of the sign-off bench uses ``BIN_LANES``
+5, and only ``test=store_resume`` is run at 13. The other cases have
+expected results for 5 lanes alone, and the overrun steps of the
+stream-break run assume the evaluation of 39 cycles that 5 lanes give.
+``SEARCH_SHIFT`` and ``SEARCH_THRESHOLD`` reach the search at one setting
+each besides their reset values. Scan shift is checked by its own
+simulation, and review findings R9, R15, R16, R17 and R18's port budgets by
+the flow and sign-off timing.
 
 The receive FIFO overflows only when samples arrive faster than the
 specification's rate, so the bench sends short bursts at twice the rate or

@@ -22,12 +22,18 @@ TAIL = MS // 10
 # decimated samples between the reported and the true start, filter delay included
 TIMING_TOLERANCE = 3
 
+# decimated samples from the subframe start to the useful part of its first primary symbol
+PRIMARY_OFFSET = 147
+
 # path metric bit that a case must show lost while the trellis holds
 HELD_STATE = 1
 HELD_BIT = 13
 
 # bit of the repeat lanes' largest power that a case must show decides the hold
 REPEAT_BIT = 11
+
+# reset value
+WINDOW_LENGTH = 3
 
 # 300 LSB RMS of signal against 10 LSB RMS of noise per raw sample
 ALIAS_SNR_DB = 10 * math.log10(30 ** 2 * transmitter.RAW_RATE / transmitter.OCCUPIED_BANDWIDTH)
@@ -47,11 +53,14 @@ class Case:
     broadcast_db: float = 0.0
     length: int = 0
     window_period: int = receiver.WINDOW_PERIOD
+    window_length: int = WINDOW_LENGTH
     threshold: int = receiver.THRESHOLD
     search_shift: int = receiver.SEARCH_SHIFT
     sensitive: tuple = ()
     payloads: tuple = ()
     decoded: tuple = ()
+    primaries: tuple = ()
+    lanes: tuple = (receiver.BIN_LANES,)
     remarks: list = field(default_factory=list)
 
 
@@ -113,6 +122,16 @@ CASES = [
                   "both subframes are confirmed inside one hold, and the second wins by a score 703 larger",
                   "the first repeat's largest power has bit 11 clear and the second's has it set, so the "
                   "first would win if that bit were set in both"]),
+    Case("store_resume", 2100, (250,), (8 * 1953,), ALIAS_SNR_DB, 2000.0, 300 / transmitter.LEVEL,
+         window_period=1, window_length=15, search_shift=6, primaries=((26, 700, 0.0), (26, 837, 0.0)),
+         lanes=(5, 13),
+         remarks=["300 LSB RMS against 10 LSB RMS of noise per raw sample for each signal",
+                  "the lone pair of primary symbols is confirmed first, and the store freezes on the "
+                  "pair's last sample, about decimated index 2472, and then starts a new run",
+                  "the subframe's primary symbols at 2100 and 2237 lie before that run, and its "
+                  "confirmation comes after the freeze, so it is dropped and gives no result",
+                  "expected.hex holds the result at BIN_LANES 5 and expected_13.hex at BIN_LANES 13, "
+                  "which differ in the lane"]),
 ]
 
 
@@ -123,6 +142,19 @@ def case_length(case):
     return -(-end // 128) * 128
 
 
+def lone_primary(root, useful_index, length):
+    """A primary symbol with its cyclic prefix, the useful part from decimated index useful_index."""
+    row = np.zeros(sidelink.SUBCARRIERS, dtype=complex)
+    row[sidelink.SYNC_FIRST_SUBCARRIER:sidelink.SYNC_FIRST_SUBCARRIER + sidelink.SYNC_LENGTH] = \
+        sidelink.SYNC_SCALE * sidelink.psss(root)
+    prefix = sidelink.cyclic_prefixes(transmitter.RAW_RATE)[sidelink.PSSS_SYMBOLS[0]]
+    offsets = np.arange(length) - 8 * useful_index
+    inside = (offsets >= -prefix) & (offsets < sidelink.fft_size(transmitter.RAW_RATE))
+    samples = np.zeros(length, dtype=complex)
+    samples[inside] = sidelink.useful_part(row, offsets[inside] / transmitter.RAW_RATE)
+    return samples
+
+
 def stimulus(case):
     rng = np.random.default_rng(case.seed)
     length = case_length(case)
@@ -130,6 +162,18 @@ def stimulus(case):
     if not payloads:
         for _ in case.n_ids:
             payloads.append(int(rng.integers(1, 1 << sidelink.PAYLOAD_BITS)))
+
+    # lone primary symbols at offsets of their own beside the subframes
+    if case.primaries:
+        samples = np.zeros(length, dtype=complex)
+        for n_id, payload, start in zip(case.n_ids, payloads, case.starts):
+            samples += transmitter.subframe(n_id, payload, length, start, case.crc_mask)
+        samples = transmitter.apply_channel(samples, case.offset_hz, case.gain)
+        for root, useful_index, offset_hz in case.primaries:
+            samples += transmitter.apply_channel(lone_primary(root, useful_index, length), offset_hz, case.gain)
+        samples += transmitter.noise(length, transmitter.noise_power(case.snr_db, abs(case.gain) ** 2), rng)
+        in_phase, quadrature = transmitter.quantize(samples)
+        return payloads, in_phase, quadrature
 
     if not case.n_ids:
         power = transmitter.noise_power(case.snr_db)
@@ -142,12 +186,19 @@ def stimulus(case):
     return payloads, in_phase, quadrature
 
 
-def describe(case, payloads, length, results):
+def expected_name(lanes):
+    return "expected.hex" if lanes == receiver.BIN_LANES else f"expected_{lanes}.hex"
+
+
+def describe(case, payloads, length, outcomes):
     lines = [NOTE, f"case {case.name}, {length} raw samples at 15.36 Msps"]
     for n_id, payload, start in zip(case.n_ids, payloads, case.starts):
         last = start + sidelink.subframe_length(transmitter.RAW_RATE) - 1
         lines.append(f"N_ID_SL {n_id} (root {sidelink.root_of(n_id)}), payload 0x{payload:012x}")
         lines.append(f"subframe start at raw index {start}, last sample at raw index {last}")
+    for root, useful_index, offset_hz in case.primaries:
+        lines.append(f"primary symbol of root {root} alone at {offset_hz:+.0f} Hz, useful part from "
+                     f"decimated index {useful_index}")
     if case.n_ids:
         lines.append(f"frequency offset {case.offset_hz:+.0f} Hz, gain {abs(case.gain):.2f} "
                      f"at {math.degrees(cmath.phase(case.gain)):+.1f} degrees")
@@ -160,13 +211,20 @@ def describe(case, payloads, length, results):
     settings = []
     if case.window_period != receiver.WINDOW_PERIOD:
         settings.append(f"WINDOW_PERIOD {case.window_period}")
+    if case.window_length != WINDOW_LENGTH:
+        settings.append(f"WINDOW_LENGTH {case.window_length}")
     if case.threshold != receiver.THRESHOLD:
         settings.append(f"SEARCH_THRESHOLD 0x{case.threshold:04X}")
     if case.search_shift != receiver.SEARCH_SHIFT:
         settings.append(f"SEARCH_SHIFT {case.search_shift}")
     lines.append("registers at reset values except " + ", ".join(settings) if settings else "registers at reset values")
-    if results is not None:
-        lines.append(f"expected results: {len(results)}")
+    for lanes, results in outcomes.items():
+        if results is None:
+            continue
+        if case.lanes == (receiver.BIN_LANES,):
+            lines.append(f"expected results: {len(results)}")
+        else:
+            lines.append(f"expected results at BIN_LANES {lanes}, in {expected_name(lanes)}: {len(results)}")
         for result in results:
             lines.append(f"  N_ID_SL {result['n_id']}, lane {result['lane']}, subframe start "
                          f"{result['subframe_start']}, fine offset {result['fine_offset']}, "
@@ -285,6 +343,37 @@ def repeat_faults(case, in_phase, quadrature):
     return []
 
 
+def resume_faults(case, in_phase, quadrature, results, lanes):
+    """Faults that would keep a subframe's confirmation from coming after the store moved past it."""
+    faults = []
+    first = case.primaries[0]
+    if len(results) != 1:
+        return [f"{len(results)} results at BIN_LANES {lanes}, expected one from the lone primary symbols"]
+    result = results[0]
+    if result["root"] != int(first[0] == 37):
+        faults.append(f"the result has root {result['root']}")
+    if abs(result["confirm_index"] - first[1]) > TIMING_TOLERANCE:
+        faults.append(f"the result was confirmed at decimated index {result['confirm_index']}, not {first[1]}")
+
+    # the subframe's own confirmation, which must come after the freeze
+    units = receiver.load_units()
+    decimated = receiver.decimate(units, in_phase, quadrature, case.search_shift)
+    events = [("sample", sample["search_i"], sample["search_q"], sample["index"], case.threshold)
+              for sample in decimated]
+    confirms = [event for event in search.run(events, lanes) if event[0] == "confirm"]
+    primary = case.starts[0] / 8 + PRIMARY_OFFSET
+    own = [event for event in confirms
+           if event[2] == int(sidelink.root_of(case.n_ids[0]) == 37) and abs(event[4] - primary) <= TIMING_TOLERANCE]
+    if len(own) != 1:
+        faults.append(f"{len(own)} confirmations of the subframe at BIN_LANES {lanes}")
+    elif own[0][1] <= result["freeze_last"]:
+        faults.append(f"the subframe is confirmed at decimated index {own[0][1]}, before the store freezes "
+                      f"on {result['freeze_last']}")
+    if len(confirms) != 2:
+        faults.append(f"{len(confirms)} confirmations at BIN_LANES {lanes}, expected the pair's and the subframe's")
+    return faults
+
+
 def write_hex(path, values, digits):
     with open(path, "w") as handle:
         handle.write(f"// {NOTE}\n")
@@ -312,32 +401,40 @@ def main():
         length = len(in_phase)
         write_hex(folder / "rx.hex", map(transmitter.sample_word, in_phase, quadrature), 6)
 
-        expected = folder / "expected.hex"
-        expected.unlink(missing_ok=True)
-        results = None
-        problem = "stimulus only" if arguments.stimulus_only else None
-        if problem is None:
-            try:
-                results = receiver.expected_results(in_phase, quadrature, window_period=case.window_period,
-                                                    threshold=case.threshold, search_shift=case.search_shift)
-            except (receiver.UnitModelMissing, receiver.AmbiguousCase) as error:
-                problem = str(error)
-        if problem is None:
-            faults = check_results(case, payloads, results) + settings_faults(case, in_phase, quadrature)
-            faults += repeat_faults(case, in_phase, quadrature)
-            if faults:
-                problem = "; ".join(faults)
-                results = None
+        outcomes = {}
+        for lanes in case.lanes:
+            expected = folder / expected_name(lanes)
+            expected.unlink(missing_ok=True)
+            results = None
+            problem = "stimulus only" if arguments.stimulus_only else None
+            if problem is None:
+                try:
+                    results = receiver.expected_results(in_phase, quadrature, window_period=case.window_period,
+                                                        bin_lanes=lanes, threshold=case.threshold,
+                                                        search_shift=case.search_shift)
+                except (receiver.UnitModelMissing, receiver.AmbiguousCase) as error:
+                    problem = str(error)
+            if problem is None:
+                if case.primaries:
+                    faults = resume_faults(case, in_phase, quadrature, results, lanes)
+                else:
+                    faults = check_results(case, payloads, results) + settings_faults(case, in_phase, quadrature)
+                    faults += repeat_faults(case, in_phase, quadrature)
+                if faults:
+                    problem = "; ".join(faults)
+                    results = None
 
-        if results is not None:
-            write_hex(expected, [beat for result in results for beat in result["beats"]], 16)
-            print(f"{case.name}: {length} samples, {len(results)} expected results")
-        elif arguments.stimulus_only:
-            print(f"{case.name}: {length} samples, stimulus only")
-        else:
-            print(f"{case.name}: {length} samples, no expected.hex: {problem}", file=sys.stderr)
-            failures += 1
-        (folder / "case.txt").write_text(describe(case, payloads, length, results))
+            width = "" if case.lanes == (receiver.BIN_LANES,) else f" at BIN_LANES {lanes}"
+            if results is not None:
+                write_hex(expected, [beat for result in results for beat in result["beats"]], 16)
+                print(f"{case.name}: {length} samples, {len(results)} expected results{width}")
+            elif arguments.stimulus_only:
+                print(f"{case.name}: {length} samples, stimulus only")
+            else:
+                print(f"{case.name}: {length} samples, no {expected.name}: {problem}", file=sys.stderr)
+                failures += 1
+            outcomes[lanes] = results
+        (folder / "case.txt").write_text(describe(case, payloads, length, outcomes))
 
     if failures:
         print(f"{failures} case(s) without expected results", file=sys.stderr)

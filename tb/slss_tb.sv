@@ -1,4 +1,6 @@
-module slss_tb;
+module slss_tb #(
+  parameter int BIN_LANES = 5
+);
 
   // register map
   localparam logic [11:0] ID = 12'h000;
@@ -27,6 +29,7 @@ module slss_tb;
   localparam int ABORTED = 2;
   localparam int SAMPLE_DROPPED = 3;
   localparam int CRC_FAILED = 4;
+  localparam int CONFIRM_DROPPED = 5;
   localparam int SEARCH_OVERRUN = 6;
   localparam int SUBFRAME_ACTIVE = 10;
   localparam int RESULT_HELD = 11;
@@ -51,8 +54,10 @@ module slss_tb;
   localparam logic [15:0] ID_CODE = 16'h534C;
   localparam logic [3:0] METAL_REVISION = 4'd0;
   localparam logic [3:0] LAYER_REVISION = 4'd3;
-  localparam logic [7:0] BIN_LANES = 8'd5;
-  localparam logic [31:0] ID_VALUE = {ID_CODE, METAL_REVISION, LAYER_REVISION, BIN_LANES};
+  localparam logic [31:0] ID_VALUE = {ID_CODE, METAL_REVISION, LAYER_REVISION, 8'(BIN_LANES)};
+
+  // lane count of expected.hex; other counts read expected_N.hex
+  localparam int MODEL_LANES = 5;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -106,7 +111,15 @@ module slss_tb;
   logic res_tlast;
   logic sf_strobe;
 
+  // The sign-off runs and the netlist runs take the design as it stands, so
+  // only a build that defines BENCH_BIN_LANES passes the lane count on.
+`ifdef BENCH_BIN_LANES
+  slss #(
+    .BIN_LANES(BIN_LANES)
+  ) dut (.*);
+`else
   slss dut (.*);
+`endif
 
   string test_name = "workload";
   int errors = 0;
@@ -290,13 +303,19 @@ module slss_tb;
   int unsigned strobe_cycle [STROBE_WORDS];
   int strobes = 0;
 
+  function automatic string expected_file(input string name);
+    if (BIN_LANES == MODEL_LANES)
+      return $sformatf("tests/cases/%s/expected.hex", name);
+    return $sformatf("tests/cases/%s/expected_%0d.hex", name, BIN_LANES);
+  endfunction
+
   task automatic load_case(input string name);
     foreach (case_samples[line])
       case_samples[line] = 32'hFFFF_FFFF;
     foreach (expected_beats[beat])
       expected_beats[beat] = '1;
     $readmemh($sformatf("tests/cases/%s/rx.hex", name), case_samples);
-    $readmemh($sformatf("tests/cases/%s/expected.hex", name), expected_beats);
+    $readmemh(expected_file(name), expected_beats);
     case_length = file_length(case_samples);
     expected_results = 0;
     while (2 * expected_results + 1 < BEAT_WORDS && expected_beats[2 * expected_results] != '1)
@@ -830,7 +849,7 @@ module slss_tb;
       fail($sformatf("%s: ID [15:12] metal revision reads %0d, expected %0d", what, data[15:12], METAL_REVISION));
     if (data[11:8] !== LAYER_REVISION)
       fail($sformatf("%s: ID [11:8] all-layer revision reads %0d, expected %0d", what, data[11:8], LAYER_REVISION));
-    if (data[7:0] !== BIN_LANES)
+    if (data[7:0] !== 8'(BIN_LANES))
       fail($sformatf("%s: ID [7:0] BIN_LANES reads %0d, expected %0d", what, data[7:0], BIN_LANES));
   endtask
 
@@ -1083,6 +1102,7 @@ module slss_tb;
       "mid_period": return {16'd37465, 16'd3};
       "offset_alias": return {16'd45487, 16'd3};
       "hold_pair": return {16'd20233, 16'd3};
+      "store_resume": return BIN_LANES == 13 ? {16'd45690, 16'd5} : {16'd45690, 16'd4};
       default: return 32'd0;
     endcase
   endfunction
@@ -2476,6 +2496,50 @@ module slss_tb;
       fail($sformatf("%s: %0d results and %0d strobes, expected one of each", name, results, strobes));
   endtask
 
+  // Results are awaited up to this decimated index, past the latest result
+  // that the subframe's own confirmation (c 2,101) could give, c + 1,772 + 192.
+  localparam int RESUME_QUIET = 4300;
+
+  // lone primary symbols of root 26 freeze the store, which resumes after the
+  // subframe's own primary symbols, so the subframe's confirmation is dropped
+  task automatic run_store_resume();
+    logic [31:0] status;
+    logic [6:0] sticky;
+    int period;
+    int length;
+    int empty;
+    check_id("store_resume");
+    case_settings("store_resume", period, length, empty);
+    configure(period, length, empty);
+    write_register(COMMAND, 32'h3);
+    set_enable(1'b1);
+    wait_status(LIVE, live(MODE_ACQUISITION, GATE_SEARCH | GATE_CAPTURE), 200, "acquisition after ENABLE", status);
+    start_stream("store_resume");
+    if (expected_results != 1)
+      fail($sformatf("store_resume: %0d expected results in %s, not 1", expected_results,
+                     expected_file("store_resume")));
+
+    wait_results_polling(1, 200000, "store_resume");
+    check_result(0, 0, "store_resume");
+    check_strobe(0, expected_beats[0], "store_resume");
+    print_latency(0);
+
+    wait_raw(8 * RESUME_QUIET);
+    if (results != 1 || strobes != 1)
+      fail($sformatf("store_resume: %0d results and %0d strobes up to decimated index %0d, expected one of each",
+                     results, strobes, RESUME_QUIET));
+    for (int index = 1; index < results && index < RESULT_WORDS; index++)
+      $display("store_resume: further result %0d, header 0x%h", index, result_header[index]);
+    expect_register(STATUS, ACTIVE, 32'd0, "store_resume: no subframe in progress at the end");
+    expect_counts(1, 1, 1, 0, 0, 0, "store_resume");
+    expect_candidates("store_resume", "store_resume");
+    sticky = 7'(1 << RESULT_SENT) | 7'(1 << CONFIRM_DROPPED);
+    if (!expected_beats[0][59])
+      sticky = sticky | 7'(1 << CRC_FAILED);
+    expect_sticky(sticky, "store_resume");
+    check_last(expected_beats[0], expected_beats[1], "store_resume, last result");
+  endtask
+
   // main
   // An entry can name several tests, separated by commas, so that the bench
   // stays within its twelve runs. Each test starts from a fresh power-on.
@@ -2543,7 +2607,7 @@ module slss_tb;
       watchdog_ms = watchdog_ms + (tests[index] == "stream_break" ? 24.0 : 8.0);
     known = '{"workload", "no_signal", "search_count", "registers", "offset_high", "offset_alias", "hold_pair",
               "offset_low", "crc_fail", "payload2", "adjacent", "backpressure", "stream_break", "mid_period",
-              "stop_merged", "resets"};
+              "stop_merged", "resets", "store_resume"};
     foreach (tests[index]) begin
       bit found;
       found = 1'b0;
@@ -2597,6 +2661,10 @@ module slss_tb;
     if (wants("adjacent")) begin
       start_test("adjacent");
       run_adjacent();
+    end
+    if (wants("store_resume")) begin
+      start_test("store_resume");
+      run_store_resume();
     end
     if (wants("backpressure")) begin
       start_test("backpressure");
