@@ -161,8 +161,9 @@ The composition assumes the following of the run.
 * ``ENABLE`` is set and the search and capture regions are open before raw
   sample 0 arrives, so the front end and the search start from a flush at
   raw index 0.
-* Every register is at its reset value, except that ``WINDOW_PERIOD`` is 1 in
-  the ``adjacent`` case.
+* Every register is at its reset value, except those that a case's
+  ``case.txt`` lists (``WINDOW_PERIOD`` 1 in the ``adjacent`` and
+  ``store_resume`` cases).
 * A result forms within 192 decimated samples (11,520 ``clk_core`` cycles) of
   the last sample of its subframe. A confirmation in that span is dropped.
 * With ``WINDOW_PERIOD`` above 1, the search closes when the result forms and
@@ -171,6 +172,10 @@ The composition assumes the following of the run.
 * The store resumes within 147 decimated samples (8,820 cycles) of the last
   sample of the previous subframe. The composition evaluates the next
   subframe for every resume point in that span and stops if the beats differ.
+* A confirmation whose index lies before the store's resume is dropped, as
+  the sequencer drops it: one at or before the previous subframe's last
+  sample in every case, and one inside the resume span only if every resume
+  point lies after it. The composition stops if the resume points disagree.
 
 The expected results come from the samples of the file alone. Samples that a
 testbench sends after the file can add a result only while the search is
