@@ -4,7 +4,8 @@
 # those near its place (fault_areas.json), are routed again in the next round, and a fault
 # that names a clock or supply net is blocked for the new wiring (blockages.json), since
 # neither is routed again. The round's faults, their nets and places, go to
-# round_faults.json, from which the next round takes the nets of this round to route again.
+# round_faults.json, from which the next round takes the nets of this round to route again,
+# with the changed nets over an antenna ratio.
 import json
 import os
 import re
@@ -70,8 +71,11 @@ for number, line in enumerate(lines):
             blocked.add(key)
     else:
         others[key] = f"{line.split(':')[1].strip()}, {sources}"
-antennas = [plain(line.split()[1]) for line in open(antenna_report) if line.startswith("Net:")]
+antenna_names = [line.split()[1] for line in open(antenna_report) if line.startswith("Net:")]
+antennas = [plain(name) for name in antenna_names]
 round_antennas = [name for name in antennas if name in touched]
+# a changed net over an antenna ratio is routed again in the next round, which repairs it
+fault_nets |= {name for name in antenna_names if plain(name) in touched}
 
 for (layer, x1, y1, x2, y2), what in sorted(faults.items()):
     print(f"splice_faults: {what} at ({x1 / 1000:.3f}, {y1 / 1000:.3f}) - ({x2 / 1000:.3f}, {y2 / 1000:.3f}) on {layer}")
