@@ -838,7 +838,8 @@ The steps:
    minutes in a trial
 #. the spliced database is checked whole (``drt::check_drc`` and
    ``check_antennas``). A fault that names a changed net or cell fails the
-   round. The held nets that it names, and every held net with a Metal1 to
+   round, and so does a changed net over an antenna ratio, which the next
+   round routes again and repairs. The held nets that a fault names, and every held net with a Metal1 to
    Metal3 shape within 2 um of it, are routed again in the next round, and
    where it names a clock or supply net, a blockage keeps the new wiring
    off that place. From the second round on, the wiring of the round before
