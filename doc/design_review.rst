@@ -207,7 +207,7 @@ Second reading
      - The store records where continuous storage began; a PSBCH symbol
        that starts before it gets zero LLRs, and a confirmation whose
        primary symbols start before it is dropped.
-     - ``test=adjacent`` at 3 dB; ``test=store_resume`` at ``BIN_LANES`` 5
+     - ``test=adjacent`` at 3 dB, and ``test=store_resume`` at ``BIN_LANES`` 5
        and 13 (``make bench-lanes13``).
 
 Floorplan revision

@@ -122,5 +122,8 @@ Release run
 
 ``make release`` started in the same clone at 01:26 UTC, after
 ``scripts/release_ready.py`` had found the run's 19 figures in
-``runs/signoff.csv``. This record was written while it ran, and holds no
-result of it.
+``runs/signoff.csv``. It stopped with the machine's session before the
+design-rule check reported, so it gave no verdict. Its log ends 405 s in,
+after 15 checks that passed: ``lock``, ``design``, ``size``, ``structure``,
+``antenna``, ``placement``, ``equiv``, ``bench``, ``grid``, ``coverage``,
+``parasitics``, ``electrical``, ``slack``, ``corners`` and ``crossings``.

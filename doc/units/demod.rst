@@ -132,7 +132,7 @@ its window (s + 1782 for the secondary pair). A sample whose index lies before
 ``store_start`` (24-bit modular comparison) is not read and enters the rotator
 as zero. The primary windows always lie in the store, because the sequencer
 accepts a confirmation only when ``confirm_index`` is not before
-``store_start``; the zeros fall only on the secondary and broadcast-channel
+``store_start``. The zeros fall only on the secondary and broadcast-channel
 windows of a subframe that the store resumed part way into. A broadcast-
 channel symbol whose first sample lies before ``store_start`` is not
 transformed at all: its ``symbol_start`` carries ``symbol_skip`` = 1.
@@ -494,7 +494,7 @@ decodes with a CRC pass through the models of ``demod_psbch`` and
 ``decoder``.
 
 Not covered by the test: a start whose primary windows are not in the store
-(the sequencer does not send one; the samples would read as zero), a
+(the sequencer does not send one, and the samples would read as zero), a
 stream that stops before a window is stored (``demod`` waits until
 ``abort``), lanes other than 0, 4, 5 and 8, ``BIN_LANES`` other than 9, and
 gate-level simulation. The block's own value of 5 is covered by the bench.

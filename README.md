@@ -13,16 +13,67 @@ demodulation, decoder) close the regions between the 160 ms sync windows.
 
 ![routed slss_eco, run 043](runs/043-routed.png)
 
-**Signed off: release 1.4 is commit 9620f0f, with release 1.3's design and
-layout.** Run 043 (runs/043-release-1-4.rst) was a clean checkout's
-uninterrupted `make signoff` at that commit, beside the locked limits, with
-no run name and no `RECORD`. It gave SIGNOFF PASS for `slss`: 30 checks passed, and `frozen`,
-`rebuilt`, `levels` and `faults` were not applicable.
-`record` compared the run's figures with release 1.3's in
-`runs/signoff.csv` and found them equal. Every own check and every hand-off
-view step passed, the target exited with 0, and its output held no `FAIL`
-line. `make release` was started on run 043's database, and its result is
-not yet recorded. `signoff/pending` is empty.
+**Signed off: release 1.5 is commit 8af5cb7, with release 1.4's design and
+layout.** It corrects two documents. doc/interface.rst (Acquisition and
+tracking) and doc/units/sequencer.rst (Window timer) now say that the window
+timer realigns with the first raw sample delivered after the store of a
+confirmed subframe's last sample, which at the specified rate is raw sample
+8 x (c + 1,772) + 9. A window whose index is not later than that sample
+opens on the sample after it. Before, the text had the window open on the
+index itself unless that sample had passed, and with `WINDOW_PERIOD` 1 or 2
+the window opened one raw sample later than it said.
+
+Between 9620f0f and 8af5cb7, `rtl/`, `tb/`, `tests/`, `model/`,
+`constraints/`, `flow/`, `signoff/`, `design.json` and the Makefiles did not
+change. `git diff 9620f0f 8af5cb7` lists documents, run 043's record and two
+scripts that no make target runs (`scripts/handoff_doc.py` and
+`scripts/layout_picture.py`). Run 043's sign-off of 9620f0f therefore stands
+for release 1.5, and no run was made at 8af5cb7.
+
+**Not yet signed off: release 1.6, the head of this tree.** Its sources hold
+one change of the design, and its layout is made anew:
+
+- The sequencer accepts a confirmation only while the capture store holds
+  its primary windows: the store's run must have begun at or before
+  `confirm_index`, and no release may have ended it. Any other confirmation
+  is dropped, counted in `CONFIRM_COUNT` and flagged in `CONFIRM_DROPPED`
+  (doc/interface.rst, Processing a subframe). Before, a confirmation that
+  the search's hold sent after the previous subframe's result, with its
+  primary symbols before the store resumed, was demodulated from zeros. Its
+  header then carried the lane's own offset and the start c - 147.
+- `ID` reads 0x534C_0305: all-layer revision 3.
+- The bench's `test=store_resume` runs that case at `BIN_LANES` 5 (in the
+  sign-off bench) and 13 (`make bench-lanes13`, in `make ci`). On the RTL
+  of release 1.5 it fails at both widths with a second result (N_ID_SL 250,
+  start 1954, fine offset 0). On the head of this tree it passes at both.
+- The post-route round routes a changed net over an antenna ratio again in
+  its next routing round. Before, such a net alone stopped the round.
+
+Run 044 (runs/044-release-1-6-trial.rst) was started as the release run, a
+clean checkout's `make signoff RUN=044 RECORD=--record` at commit 4d17e9d
+(the design change alone). Its first post-route round stopped in its fourth
+routing round on the antenna fault above. The build then went on at commit
+551c20a from the routed database, which does not make a release run. On
+its second post-route round's database the sign-off command passed every
+check that had reported when this was written, among them `slack` (42 of
+42), `electrical`, `clocks`, `bench` (with `test=store_resume`), `equiv`,
+`power` and `ir`. The design-rule check had not reported. The own checks
+read `clk_core` insertion 2.413 ns and skew 0.334 ns, and an idle ratio of
+9.73%. The run record lists every figure and what was not run. A clean
+checkout's `make signoff RECORD=--record` at the head's commit has not been
+run, so release 1.6 has no sign-off yet.
+
+**Release 1.4 is commit 9620f0f, with release 1.3's design and layout.** Run
+043 (runs/043-release-1-4.rst) was a clean checkout's uninterrupted `make
+signoff` at that commit, beside the locked limits, with no run name and no
+`RECORD`. It gave SIGNOFF PASS for `slss`: 30 checks passed, and `frozen`,
+`rebuilt`, `levels` and `faults` were not applicable. `record` compared the
+run's figures with release 1.3's in `runs/signoff.csv` and found them equal.
+Every own check and every hand-off view step passed, the target exited with
+0, and its output held no `FAIL` line. `make release` was started on run
+043's database. It stopped with the machine's session before its design-rule
+check had reported, so it gave no verdict. Each of the 15 checks that had
+reported by then had passed. `signoff/pending` is empty.
 
 Against release 1.3, only the make targets and the self-tests' output
 changed:
@@ -162,7 +213,8 @@ figures are in `runs/signoff.csv`.
 Each release builds from its own commit:
 
 1. Clone the repository beside the locked limits that `signoff` compares.
-2. Check out the commit: 2e13b3c, dc02677, b8e86b2, 230d089 or 9620f0f.
+2. Check out the commit: 2e13b3c, dc02677, b8e86b2, 230d089, 9620f0f or
+   8af5cb7.
 3. Run `make signoff RUN=NNN` in the clone with an empty `build/`. From
    9620f0f on, `RUN` may be left out, and the views then name the commit.
 
@@ -174,7 +226,10 @@ because the lock check of `slss` compares every locked file and release
 ## Targets and results
 
 These are release 1.3's figures from run 042 (commit 230d089, a clean
-checkout's `make signoff`). Run 043 (release 1.4, commit 9620f0f) gave the
+checkout's `make signoff`), and they hold for releases 1.4 and 1.5, whose
+design and layout are release 1.3's. Release 1.6 has no release run yet.
+Run 044's figures for its layout are in runs/044-release-1-6-trial.rst.
+Run 043 (release 1.4, commit 9620f0f) gave the
 same figures: its `record` check found the sign-off figures equal, and its
 own checks printed the same values. The own checks read the sign-off command's
 slow-corner SPEF of the sign-off database. Release 1.2's figures are in
@@ -211,6 +266,19 @@ limits: 2.45 ns of insertion delay and 0.45 ns of skew (design review M4).
 | die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | run 042 |
 
 ## Closed and open
+
+Closed by release 1.5 (commit 8af5cb7): the documents give the raw sample
+on which the window timer realigns after a store, and the sample on which a
+window opens when its index is not later than that one.
+
+Done for release 1.6 at the head of this tree, and open until its release
+run:
+
+- A confirmation whose primary windows the store does not hold is dropped,
+  counted and flagged, with `test=store_resume` at both widths.
+- Open: a clean checkout's `make signoff RECORD=--record` at the head's
+  commit, its own checks and views, and `make release`. doc/integration.rst
+  still holds run 043's tables and release 1.4's figures.
 
 Closed by release 1.4 (run 043):
 
@@ -261,6 +329,18 @@ Open, and not judged by the sign-off run:
 - the four surviving mutants listed in doc/verification.rst
 
 Other weaknesses that stay:
+
+- `store_start` keeps the first index of a run for as long as the run
+  goes on, and the demodulator and the sequencer compare with it modulo
+  2^24. A run of more than 2^23 decimated samples (about 4.4 s, which
+  acquisition without any confirmation reaches) makes every sample of the
+  next 2^23 look older than `store_start`. The demodulator would read it as
+  zero, and since release 1.6 the sequencer drops every confirmation then,
+  so acquisition finds nothing in that half of each 8.7 s. This was found
+  by reading the RTL, and no test runs that long. Holding `store_start` at no
+  less than `stored_index` - 2047 while a run goes on, which the plan's
+  statement of what the store holds already allows, would remove it. The
+  design was left as it is.
 
 - `make ci` prints the bad inputs' own `FAIL` lines in its case targets
   (`lef-check-cases`, `reset-report-cases`, `revision-view-cases`), under
