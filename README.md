@@ -424,6 +424,7 @@ PDK (`PDK_ROOT`). `build/` holds every result and is not committed.
 |---|---|
 | `make ci` | the test command: model self-test, unit tests, reset check, bench and coverage (4 jobs), the mutants (5 jobs) and the flow through placement in `build/ci` (6 threads) side by side, then the flow and floorplan checks and the early sign-off on that placement |
 | `make bench` | `signoff run signoff/slss.toml --only lock,design,bench` |
+| `make bench-lanes13` | the bench built at `BIN_LANES` 13 with Verilator in `build/bench_lanes13`, running `test=store_resume` |
 | `make coverage` | `signoff run signoff/slss.toml --only lock,coverage` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place`, `make cts`, `make route` | the flow into `build/slss`, to the stage named |
@@ -450,7 +451,9 @@ do not change. `make ci` in a clean clone of commit d2a11b5 passed in 822 s
 (13 min 42 s) with no other run on the machine, within CI's 20-minute aim
 (`.ci/run` itself was not run there). In a clean clone of commit 9620f0f it
 passed in 1,172 s beside run 043's design-rule check, so that time is not an
-idle machine's. The CI service passed commit 77f9ec8 in 648 s, commit
+idle machine's. In a clean clone of commit 5b927df, which adds `make
+bench-lanes13`, `.ci/run` with an empty `HOME` passed in 864 s beside run
+044's detailed routing. The CI service passed commit 77f9ec8 in 648 s, commit
 95ba239 in 801 s and commit ddcdfcb in 557 s.
 
 ## Hand-off views
