@@ -593,7 +593,10 @@ have been flushed since they opened, no subframe is in progress, no stream
 break occurs in that cycle, and the capture store holds the confirmation's
 primary symbols: the store's current run of consecutive samples began at or
 before c, the start of the useful part of the first primary symbol (defined
-under Results), and no release has ended that run. The start and fine offset
+under Results), no release has ended that run, and the store has not yet
+overwritten sample c. The store keeps the last 2,048 samples of a run, so a
+confirmation whose primary symbols are still stored meets this condition
+however long the run has lasted. The start and fine offset
 in a result's header are therefore always estimated from its own primary
 symbols. The capture store then keeps writing until the subframe's last sample
 and freezes, the demodulation region opens and reads the store, and the

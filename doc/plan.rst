@@ -193,7 +193,7 @@ capture
      output logic        frozen,
      output logic        stored_valid,    // at least one sample stored since reset
      output logic [23:0] stored_index,    // index of the newest stored sample
-     output logic [23:0] store_start,     // first index of the continuous run
+     output logic [23:0] store_start,     // oldest index that the store holds
      output logic        store_restart,   // next stored sample starts a run
      input  logic        rd_req,
      input  logic [10:0] rd_addr,         // decimated index mod 2048
@@ -205,16 +205,20 @@ capture
 A sample with decimated index ``d`` is stored at address ``d mod 2048`` (SRAM
 ``d[10:9]``, word ``d[8:0]``). While ``freeze_arm`` is high, the sample whose
 index equals ``freeze_last`` is the last one stored; ``frozen`` then rises and
-no sample is stored until ``freeze_release``. ``store_start`` is the index of
-the first sample of the continuous run: the first sample stored after a reset,
-after a release, or after a sample that was not stored (``dec_index`` not one
-more than ``stored_index``). The store holds every index from
-``max(store_start, stored_index - 2047)`` to ``stored_index``.
-``store_restart`` is high from a reset or a release until the next sample is
-stored, when ``store_start`` moves to that sample. The sequencer accepts a
-confirmation only with ``store_restart`` low and ``confirm_index`` not before
-``store_start`` (24-bit modular comparison), so the demodulator never reads
-the primary windows of an accepted confirmation as zeros. A write and a read
+no sample is stored until ``freeze_release``. A run of consecutive samples
+starts with the first sample stored after a reset, after a release, or after
+a sample that was not stored (``dec_index`` not one more than
+``stored_index``). The store holds every index of the current run from
+``store_start`` to ``stored_index``. ``store_start`` is the run's first
+index until the run has filled all 2,048 words. From then on each new sample
+of the run overwrites the word of ``store_start``, and ``store_start`` moves
+on by one, so ``stored_index`` - ``store_start`` never exceeds 2,047 and a
+24-bit modular comparison with ``store_start`` holds however long the run
+lasts. ``store_restart`` is high from a reset or a release until the next
+sample is stored, when ``store_start`` moves to that sample. The sequencer
+accepts a confirmation only with ``store_restart`` low and ``confirm_index``
+not before ``store_start`` (24-bit modular comparison), so the demodulator
+never reads the primary windows of an accepted confirmation as zeros. A write and a read
 of the same SRAM in one cycle cannot both proceed: the write wins and
 ``rd_gnt`` stays low. ``rd_data`` comes from the read register at the SRAM
 pins and a second register at the channel mouth, and a third stage north of

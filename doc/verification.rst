@@ -529,7 +529,15 @@ review S3 is observable. Every run of the sign-off bench uses ``BIN_LANES``
 expected results for 5 lanes alone, and the overrun steps of the
 stream-break run assume the evaluation of 39 cycles that 5 lanes give.
 ``SEARCH_SHIFT`` and ``SEARCH_THRESHOLD`` reach the search at one setting
-each besides their reset values. Scan shift is checked by its own
+each besides their reset values. No run lasts 2^23 decimated samples (about
+4.4 s), so a store run longer than half the index range is checked only by
+the unit bench of ``capture`` (``tests/unit/capture``, in ``make unit``). It
+streams 2^23 + 4,096 consecutive samples into the unit and, after each one,
+requires ``store_start`` to be the oldest index that the store holds. It
+reads the words of ``store_start`` and ``stored_index`` back at chosen
+points, and then checks a release and a run across the top of the index
+range. On the RTL of commit 5246a02, where ``store_start`` stayed at the
+run's first index, it fails from the 2,049th sample on. Scan shift is checked by its own
 simulation, and review findings R9, R15, R16, R17 and R18's port budgets by
 the flow and sign-off timing.
 

@@ -25,6 +25,7 @@ module capture (
   logic        store;
   logic        run_broken;
   logic        run_continues;
+  logic        run_full;
   logic [3:0]  write_select;
   logic [8:0]  write_word;
   logic [31:0] write_data;
@@ -33,6 +34,8 @@ module capture (
   // the next stored sample starts a new run and becomes store_start
   assign store_restart = run_broken;
   assign run_continues = stored_valid & ~run_broken & (dec_index == stored_index + 24'd1);
+  // the run fills all 2048 words, so its next sample overwrites store_start
+  assign run_full = (stored_index - store_start) == 24'd2047;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,8 +53,11 @@ module capture (
         stored_index <= dec_index;
       end
 
+      // store_start is the oldest index that the store holds
       if (store && !run_continues) begin
         store_start <= dec_index;
+      end else if (store && run_full) begin
+        store_start <= store_start + 24'd1;
       end
 
       if (freeze_release) begin

@@ -129,8 +129,8 @@ subframe start ``s``.
 
 A transform starts only once ``stored_index`` has reached the last sample of
 its window (s + 1782 for the secondary pair). A sample whose index lies before
-``store_start`` (24-bit modular comparison) is not read and enters the rotator
-as zero. The primary windows always lie in the store, because the sequencer
+``store_start``, the oldest index that the store holds (24-bit modular
+comparison), is not read and enters the rotator as zero. The primary windows always lie in the store, because the sequencer
 accepts a confirmation only when ``confirm_index`` is not before
 ``store_start``. The zeros fall only on the secondary and broadcast-channel
 windows of a subframe that the store resumed part way into. A broadcast-

@@ -1,10 +1,10 @@
-UNITS := control decoder demod demod_psbch front_end rx_fifo search
+UNITS := capture control decoder demod demod_psbch front_end rx_fifo search
 
 .PHONY: all $(UNITS)
 
 all: $(UNITS)
 
-control demod_psbch search:
+capture control demod_psbch search:
 	$(MAKE) -C $@ all
 
 decoder front_end rx_fifo:

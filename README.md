@@ -31,37 +31,43 @@ scripts that no make target runs (`scripts/handoff_doc.py` and
 for release 1.5, and no run was made at 8af5cb7.
 
 **Not yet signed off: release 1.6, the head of this tree.** Its sources hold
-one change of the design, and its layout is made anew:
+two changes of the design, and its layout is made anew:
 
 - The sequencer accepts a confirmation only while the capture store holds
   its primary windows: the store's run must have begun at or before
-  `confirm_index`, and no release may have ended it. Any other confirmation
-  is dropped, counted in `CONFIRM_COUNT` and flagged in `CONFIRM_DROPPED`
-  (doc/interface.rst, Processing a subframe). Before, a confirmation that
-  the search's hold sent after the previous subframe's result, with its
-  primary symbols before the store resumed, was demodulated from zeros. Its
-  header then carried the lane's own offset and the start c - 147.
+  `confirm_index`, no release may have ended it, and the store must not yet
+  have overwritten that sample. Any other confirmation is dropped, counted
+  in `CONFIRM_COUNT` and flagged in `CONFIRM_DROPPED` (doc/interface.rst,
+  Processing a subframe). Before, a confirmation that the search's hold sent
+  after the previous subframe's result, with its primary symbols before the
+  store resumed, was demodulated from zeros. Its header then carried the
+  lane's own offset and the start c - 147.
+- `capture`'s `store_start` is the oldest index that the store holds. Once a
+  run has filled all 2,048 words, it moves on by one with each new sample
+  (doc/plan.rst, capture). Before, it kept the run's first index for as
+  long as the run went on. The 24-bit modular comparisons with it then
+  failed after 2^23 samples (about 4.4 s) of one run, which acquisition
+  without an accepted confirmation reaches: the sequencer would have dropped
+  every confirmation for the next 2^23 samples, and release 1.5's
+  demodulator read such a confirmation's samples as zeros.
 - `ID` reads 0x534C_0305: all-layer revision 3.
-- The bench's `test=store_resume` runs that case at `BIN_LANES` 5 (in the
-  sign-off bench) and 13 (`make bench-lanes13`, in `make ci`). On the RTL
-  of release 1.5 it fails at both widths with a second result (N_ID_SL 250,
-  start 1954, fine offset 0). On the head of this tree it passes at both.
+- The bench's `test=store_resume` runs the first case at `BIN_LANES` 5 (in
+  the sign-off bench) and 13 (`make bench-lanes13`, in `make ci`). On the
+  RTL of release 1.5 it fails at both widths with a second result (N_ID_SL
+  250, start 1954, fine offset 0), and on the head of this tree it passes at
+  both. The unit bench of `capture` (`tests/unit/capture`, in `make unit`)
+  streams 2^23 + 4,096 consecutive samples and requires `store_start` to be
+  the oldest held index after each. It fails on commit 5246a02, whose
+  `capture` lacks the second change, and passes on the head.
 - The post-route round routes a changed net over an antenna ratio again in
   its next routing round. Before, such a net alone stopped the round.
 
-Run 044 (runs/044-release-1-6-trial.rst) was started as the release run, a
-clean checkout's `make signoff RUN=044 RECORD=--record` at commit 4d17e9d
-(the design change alone). Its first post-route round stopped in its fourth
-routing round on the antenna fault above. The build then went on at commit
-551c20a from the routed database, which does not make a release run. On
-its second post-route round's database the sign-off command passed every
-check that had reported when this was written, among them `slack` (42 of
-42), `electrical`, `clocks`, `bench` (with `test=store_resume`), `equiv`,
-`power` and `ir`. The design-rule check had not reported. The own checks
-read `clk_core` insertion 2.413 ns and skew 0.334 ns, and an idle ratio of
-9.73%. The run record lists every figure and what was not run. A clean
-checkout's `make signoff RECORD=--record` at the head's commit has not been
-run, so release 1.6 has no sign-off yet.
+Run 044 (runs/044-release-1-6-trial.rst) was started as the release run at
+commit 4d17e9d, which held the sequencer's change alone. Its first
+post-route round stopped on a changed net over an antenna ratio, which
+commit 551c20a mends, and its build went on at that commit, which does not
+make a release run. No run has been made at a commit with `capture`'s
+change, so release 1.6 has no sign-off yet.
 
 **Release 1.4 is commit 9620f0f, with release 1.3's design and layout.** Run
 043 (runs/043-release-1-4.rst) was a clean checkout's uninterrupted `make
@@ -276,6 +282,8 @@ run:
 
 - A confirmation whose primary windows the store does not hold is dropped,
   counted and flagged, with `test=store_resume` at both widths.
+- `store_start` stays the oldest index that the store holds however long a
+  run lasts, with the unit bench of `capture`.
 - Open: a clean checkout's `make signoff RECORD=--record` at the head's
   commit, its own checks and views, and `make release`. doc/integration.rst
   still holds run 043's tables and release 1.4's figures.
@@ -329,18 +337,6 @@ Open, and not judged by the sign-off run:
 - the four surviving mutants listed in doc/verification.rst
 
 Other weaknesses that stay:
-
-- `store_start` keeps the first index of a run for as long as the run
-  goes on, and the demodulator and the sequencer compare with it modulo
-  2^24. A run of more than 2^23 decimated samples (about 4.4 s, which
-  acquisition without any confirmation reaches) makes every sample of the
-  next 2^23 look older than `store_start`. The demodulator would read it as
-  zero, and since release 1.6 the sequencer drops every confirmation then,
-  so acquisition finds nothing in that half of each 8.7 s. This was found
-  by reading the RTL, and no test runs that long. Holding `store_start` at no
-  less than `stored_index` - 2047 while a run goes on, which the plan's
-  statement of what the store holds already allows, would remove it. The
-  design was left as it is.
 
 - `make ci` prints the bad inputs' own `FAIL` lines in its case targets
   (`lef-check-cases`, `reset-report-cases`, `revision-view-cases`), under
