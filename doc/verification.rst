@@ -531,7 +531,7 @@ stream-break run assume the evaluation of 39 cycles that 5 lanes give.
 ``SEARCH_SHIFT`` and ``SEARCH_THRESHOLD`` reach the search at one setting
 each besides their reset values. No run lasts 2^23 decimated samples (about
 4.4 s), so a store run longer than half the index range is checked only by
-the unit bench of ``capture`` (``tests/unit/capture``, in ``make unit``). It
+the unit bench ``tb_capture`` (``tests/unit/control``, in ``make unit``). It
 streams 2^23 + 4,096 consecutive samples into the unit and, after each one,
 requires ``store_start`` to be the oldest index that the store holds. It
 reads the words of ``store_start`` and ``stored_index`` back at chosen

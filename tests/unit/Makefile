@@ -1,10 +1,10 @@
-UNITS := capture control decoder demod demod_psbch front_end rx_fifo search
+UNITS := control decoder demod demod_psbch front_end rx_fifo search
 
 .PHONY: all $(UNITS)
 
 all: $(UNITS)
 
-capture control demod_psbch search:
+control demod_psbch search:
 	$(MAKE) -C $@ all
 
 decoder front_end rx_fifo:

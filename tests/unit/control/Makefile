@@ -5,7 +5,7 @@ THREADS   ?= 2
 PDK_ROOT  ?= /opt/pdk
 CELLS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAMS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-BENCHES   := tb_registers tb_result_out tb_sequencer
+BENCHES   := tb_capture tb_registers tb_result_out tb_sequencer
 
 RTL := $(addprefix $(ROOT)/rtl/, sequencer.sv sequencer_command.sv sequencer_counter.sv reg_file.sv metal_revision_bit.sv \
   axi_slave.sv result_out.sv capture.sv sync_cell.sv reset_sync.sv clock_gate.sv clock_mux.sv sram_sp_512x32.sv)

@@ -55,7 +55,7 @@ two changes of the design, and its layout is made anew:
   the sign-off bench) and 13 (`make bench-lanes13`, in `make ci`). On the
   RTL of release 1.5 it fails at both widths with a second result (N_ID_SL
   250, start 1954, fine offset 0), and on the head of this tree it passes at
-  both. The unit bench of `capture` (`tests/unit/capture`, in `make unit`)
+  both. The unit bench `tb_capture` (`tests/unit/control`, in `make unit`)
   streams 2^23 + 4,096 consecutive samples and requires `store_start` to be
   the oldest held index after each. It fails on commit 5246a02, whose
   `capture` lacks the second change, and passes on the head.
@@ -283,7 +283,7 @@ run:
 - A confirmation whose primary windows the store does not hold is dropped,
   counted and flagged, with `test=store_resume` at both widths.
 - `store_start` stays the oldest index that the store holds however long a
-  run lasts, with the unit bench of `capture`.
+  run lasts, with the unit bench `tb_capture`.
 - Open: a clean checkout's `make signoff RECORD=--record` at the head's
   commit, its own checks and views, and `make release`. doc/integration.rst
   still holds run 043's tables and release 1.4's figures.
