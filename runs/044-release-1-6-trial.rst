@@ -109,6 +109,17 @@ sequencer.
 ended, and that ended the run. The run therefore gave no verdict, and its
 figures were not written to ``runs/signoff.csv``.
 
+In the next session, ``signoff run signoff/slss.toml --only drc --out
+/var/cache/slss/r044-drc`` ran on the same build (the second round's
+database, unchanged, SHA-256 as above) from 09:37 to 11:55 UTC on 27
+December, beside run 045's routing::
+
+  PASS  drc          3 of 3 items passed, 8276 s
+  SIGNOFF PARTIAL slss (not signed off): 1 passed; not run: ...
+
+Its notes were those of run 043: the SRAMs as black boxes, and density not
+checked. ``goals`` was not run.
+
 Own checks
 ==========
 

@@ -44,3 +44,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 042,release run of release 1.3 at 230d089 (clean checkout beside the locked limits; SIGNOFF PASS; make release SIGNOFF PASS with record 21 of 21): placement and tree stage as run 041; first round clean in 4 routing rounds; the second round found every target met and changed nothing; clock-wires PASS on 2462 clock nets; clk_core insertion 2.394 ns; skew 0.342 ns; gate window 58 ps; core reset 0.138 to 0.153 ns; idle 9.68%; drc 3 of 3; goals 3 of 3,0.078,0,0.028,0,0,3846247
 043,release run of release 1.4 at 9620f0f (clean checkout beside the locked limits; plain make signoff without RUN or RECORD; SIGNOFF PASS 30 checks with record 21 of 21 against run 042's figures; exit 0 and no FAIL line in the output): views named by the commit; tree balance report and clock groups as run 042; first round clean in 4 routing rounds; the second round changed nothing; clock-wires PASS on 2462 clock nets; clk_core insertion 2.394 ns; skew 0.342 ns; idle 9.68%; drc 3 of 3 in 9250 s; goals 3 of 3,0.078,0,0.028,0,0,3846247
 044,release run of release 1.6 at 4d17e9d (clean checkout beside the locked limits; stopped in the first post-route round: a changed net over an antenna ratio left round 4 with no net to route) and continued at 551c20a from the routed database (not a release run): first round input setup -0.398 ns; clean in 3 routing rounds; -0.111 ns extracted (scan_en max_delay path); second round clean in 3 routing rounds; sign-off slack 42 of 42 and every other reported check passed; drc and goals not reported when the session ended; clk_core insertion 2.413 ns; skew 0.334 ns; idle 9.73%,0.224,,0.055,0,,3846247
+045,release run of release 1.6 at 5246a02 (clean checkout beside the locked limits; stopped at 11:19 UTC in the flow's final report stage when commit bc31cb1 changed capture): placement; tree; routed and final databases byte for byte run 044's (SHA-256 in the run record); global route 0 overflow; no post-route round and no sign-off,,,,0,,3846247
