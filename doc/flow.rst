@@ -673,7 +673,12 @@ After the tree, ``flow/repair.tcl`` runs these fixes before timing repair.
    zone roots to the numbers of their places. A zone root that the table does
    not name takes its place's mean over the zone roots measured there, since
    the roots of one zone share its mouth and pocket: the search registers
-   fill the northern western pocket only in some placements (run 040). Any other root
+   fill the northern western pocket only in some placements (run 040). A far
+   ungated root that the table does not name takes the mean over the five far
+   roots measured (-0.128 ns, from -0.088 to -0.170 ns), since
+   ``flow/ungated_trees.tcl`` numbers the far subtrees as it finds them and
+   their count follows the placement: run 046's placement gave a sixth,
+   ``clock_ungated_far_5``. Any other root
    that the table does not name stops the flow, and ``make balance-offsets``
    (in CI) writes the table again and compares. ``clk_axi`` is brought to the uncorrected ``clk_core`` mean.
    ``reports/clock_balance.rpt`` names the tree that set the target and gives

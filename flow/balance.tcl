@@ -17,8 +17,10 @@ source flow/clock_latency.tcl
 source flow/balance_offsets.tcl
 
 # A root's correction. A zone root that the table does not name takes its zone place's mean,
-# since a zone's roots share the mouth and the pocket; any other root that the table does
-# not name stops the flow.
+# since a zone's roots share the mouth and the pocket. A far ungated root that it does not
+# name takes the far roots' mean: the far subtrees are numbered as they are found, so their
+# count follows the placement, and each is a small tree fed from the ungated tap like the
+# others. Any other root that the table does not name stops the flow.
 proc balance_offset { tap } {
   if { [dict exists $::balance_offsets $tap] } {
     return [dict get $::balance_offsets $tap]
@@ -31,6 +33,13 @@ proc balance_offset { tap } {
         [dict get $::balance_zone_offsets $place]]
     }
     return [dict get $::balance_zone_offsets $place]
+  }
+  if { [regexp {^clock_ungated_far_[0-9]+$} $tap] } {
+    if { ![info exists ::balance_place_noted($tap)] } {
+      set ::balance_place_noted($tap) 1
+      puts [format "balance: %s takes the far roots' offset %.3f ns" $tap $::balance_far_offset]
+    }
+    return $::balance_far_offset
   }
   error "balance: flow/balance_offsets.tcl gives no offset for the root $tap"
 }

@@ -59,3 +59,5 @@ set ::balance_zone_offsets {
   1   -0.268
   2   -0.248
 }
+# the mean over the far ungated roots above, for a far root that they do not name
+set ::balance_far_offset -0.128

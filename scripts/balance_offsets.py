@@ -10,7 +10,9 @@ otherwise: a zone root's number is its zone's place (flow/zones.tcl), where runs
 numbered zones as they were found.
 
 The table also gives each zone place the mean offset of the zone roots measured there, for a
-region whose registers fill that zone in a later placement but did not in the runs given.
+region whose registers fill that zone in a later placement but did not in the runs given, and
+the mean offset of the far ungated subtrees' roots, for a far subtree that a later placement
+adds (flow/ungated_trees.tcl numbers them as it finds them).
 
 usage: balance_offsets.py OUT RUN:BALANCE_RPT:GROUPS_TSV[:OLD=NEW,...] [...]
 """
@@ -127,8 +129,13 @@ def main():
         for place in sorted(places):
             table.write(f"  {place:<3d} {sum(places[place]) / len(places[place]):+.3f}\n")
         table.write("}\n")
+        far = [mean for name, mean, _ in rows if re.fullmatch(r"clock_ungated_far_[0-9]+", name)]
+        if not far:
+            fail("no far ungated root in the runs given")
+        table.write("# the mean over the far ungated roots above, for a far root that they do not name\n")
+        table.write(f"set ::balance_far_offset {sum(far) / len(far):+.3f}\n")
     print(f"balance_offsets: wrote {out}: {len(names)} roots from {len(runs)} runs, "
-          f"{len(places)} zone places")
+          f"{len(places)} zone places, {len(far)} far roots")
 
 
 main()
