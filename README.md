@@ -66,8 +66,24 @@ Run 044 (runs/044-release-1-6-trial.rst) was started as the release run at
 commit 4d17e9d, which held the sequencer's change alone. Its first
 post-route round stopped on a changed net over an antenna ratio, which
 commit 551c20a mends, and its build went on at that commit, which does not
-make a release run. No run has been made at a commit with `capture`'s
-change, so release 1.6 has no sign-off yet.
+make a release run. Run 045 (runs/045-release-1-6-stopped.rst) was started
+as the release run at commit 5246a02 and was stopped before its post-route
+rounds when `capture` changed. Its databases were byte for byte run 044's.
+
+Run 046 (runs/046-release-1-6-trial.rst) is a trial of the head's design
+with `FLOW_CORES=12`, at commit bc31cb1 and, from the tree stage on, at
+332fb7a. Its tree stage first stopped on a sixth far ungated subtree that
+the offset table did not name, which 332fb7a mends. Global route had no
+overflow and detailed routing 0 violations. The first post-route round
+started at setup -0.115 ns and routed clean in four routing rounds.
+Its second round changed nothing, at sign-off
+setup +0.054 ns and hold +0.033 ns. When this was written, the sign-off
+command had passed each of the 20 checks that had reported, among them
+`slack` (42 of 42), `bench` (18 of 18), `equiv` and `clocks`. `drc`, `lvs`,
+`gatesim`, `mutants`, `power`, `ir`, `routing`, `rtl` and `goals` had not
+reported. The own clock checks read `clk_core` insertion 2.363 ns and skew
+0.348 ns. A clean checkout's `make signoff RECORD=--record` at the head's
+commit has not been run, so release 1.6 has no sign-off yet.
 
 **Release 1.4 is commit 9620f0f, with release 1.3's design and layout.** Run
 043 (runs/043-release-1-4.rst) was a clean checkout's uninterrupted `make
