@@ -382,7 +382,7 @@ logic.
      - 2
      - 0
    * - 1.6
-     - this release
+     - c993616
      - 0x534C_0305
      - 3
      - 0

@@ -5,19 +5,19 @@ slss,bench_idle_from_ns,1.45594e+06
 slss,bench_idle_to_ns,1.5601e+06
 slss,bench_result_latency_cycles,6273
 slss,bench_search_cycles_per_sample,59.984
-slss,cell_area_um2,1.73326e+06
+slss,cell_area_um2,1.73902e+06
 slss,core_area_um2,3.72671e+06
 slss,die_area_um2,3.84625e+06
 slss,excepted_endpoints,94
 slss,exceptions,10
-slss,hold_slack_ns,0.027662
+slss,hold_slack_ns,0.032504
 slss,max_delays_ns,8.68
 slss,period_ns,8.68
-slss,power_mw,75.8107
-slss,setup_slack_ns,0.07842
-slss,synth_cells,185131
+slss,power_mw,76.0002
+slss,setup_slack_ns,0.054282
+slss,synth_cells,186083
 slss,timed_endpoints,62616
-slss,wire_length_um,4.727e+06
+slss,wire_length_um,4.72103e+06
 slss_eco,bench_full_load_from_ns,1.35032e+06
 slss_eco,bench_full_load_to_ns,1.4012e+06
 slss_eco,bench_idle_from_ns,1.45573e+06

@@ -11,79 +11,64 @@ decoder and CRC-16. Results leave on a 64-bit stream, and software controls
 the block over AXI4-Lite. Four regional clock gates (search, capture,
 demodulation, decoder) close the regions between the 160 ms sync windows.
 
-![routed slss_eco, run 043](runs/043-routed.png)
+![routed slss_eco, run 047](runs/047-routed.png)
 
-**Signed off: release 1.5 is commit 8af5cb7, with release 1.4's design and
-layout.** It corrects two documents. doc/interface.rst (Acquisition and
-tracking) and doc/units/sequencer.rst (Window timer) now say that the window
-timer realigns with the first raw sample delivered after the store of a
-confirmed subframe's last sample, which at the specified rate is raw sample
-8 x (c + 1,772) + 9. A window whose index is not later than that sample
-opens on the sample after it. Before, the text had the window open on the
-index itself unless that sample had passed, and with `WINDOW_PERIOD` 1 or 2
-the window opened one raw sample later than it said.
+**Signed off: release 1.6 is commit c993616.** Run 047
+(runs/047-release-1-6.rst) was a clean checkout's uninterrupted `make
+signoff FLOW_CORES=12 CORES=12 RUN=047 RECORD=--record` at that commit,
+beside the locked limits. It gave SIGNOFF PASS for `slss`: 29 checks
+passed, and `frozen`, `rebuilt`, `levels`, `faults` and `record` were not
+applicable (`record` wrote the run's figures to `runs/signoff.csv`). Every own check and every hand-off
+view step passed, and the target exited with 0. `make release` was not
+run on run 047's database, so the `--release` bars have not been applied
+to release 1.6. `signoff/pending` is empty. The commits after c993616
+change only the README, doc/integration.rst's tables and figures,
+doc/interface.rst's `ID` table and the run records in `runs/`.
 
-Between 9620f0f and 8af5cb7, `rtl/`, `tb/`, `tests/`, `model/`,
-`constraints/`, `flow/`, `signoff/`, `design.json` and the Makefiles did not
-change. `git diff 9620f0f 8af5cb7` lists documents, run 043's record and two
-scripts that no make target runs (`scripts/handoff_doc.py` and
-`scripts/layout_picture.py`). Run 043's sign-off of 9620f0f therefore stands
-for release 1.5, and no run was made at 8af5cb7.
-
-**Not yet signed off: release 1.6, the head of this tree.** Its sources hold
-two changes of the design, and its layout is made anew:
+Release 1.6 changes the design in two places, and `ID` with them:
 
 - The sequencer accepts a confirmation only while the capture store holds
   its primary windows: the store's run must have begun at or before
   `confirm_index`, no release may have ended it, and the store must not yet
   have overwritten that sample. Any other confirmation is dropped, counted
   in `CONFIRM_COUNT` and flagged in `CONFIRM_DROPPED` (doc/interface.rst,
-  Processing a subframe). Before, a confirmation that the search's hold sent
-  after the previous subframe's result, with its primary symbols before the
-  store resumed, was demodulated from zeros. Its header then carried the
-  lane's own offset and the start c - 147.
+  Processing a subframe). In release 1.5, a confirmation that the search's
+  hold sent after the previous subframe's result, with its primary symbols
+  before the store resumed, was demodulated from zeros. Its header then
+  carried the lane's own offset and the start c - 147.
 - `capture`'s `store_start` is the oldest index that the store holds. Once a
   run has filled all 2,048 words, it moves on by one with each new sample
-  (doc/plan.rst, capture). Before, it kept the run's first index for as
-  long as the run went on. The 24-bit modular comparisons with it then
-  failed after 2^23 samples (about 4.4 s) of one run, which acquisition
-  without an accepted confirmation reaches: the sequencer would have dropped
-  every confirmation for the next 2^23 samples, and release 1.5's
-  demodulator read such a confirmation's samples as zeros.
-- `ID` reads 0x534C_0305: all-layer revision 3.
-- The bench's `test=store_resume` runs the first case at `BIN_LANES` 5 (in
-  the sign-off bench) and 13 (`make bench-lanes13`, in `make ci`). On the
-  RTL of release 1.5 it fails at both widths with a second result (N_ID_SL
-  250, start 1954, fine offset 0), and on the head of this tree it passes at
-  both. The unit bench `tb_capture` (`tests/unit/control`, in `make unit`)
+  (doc/plan.rst, capture). The 24-bit modular comparisons with it then hold
+  in a run of any length.
+- `ID` reads 0x534C_0305: layer revision 3.
+
+Its tests and flow change with it:
+
+- The bench's `test=store_resume` runs the case of the fault at `BIN_LANES`
+  5 (in the sign-off bench) and 13 (`make bench-lanes13`, in `make ci`). On
+  the RTL of release 1.5 it fails at both widths with a second result
+  (N_ID_SL 250, start 1954, fine offset 0), and on release 1.6 it passes at
+  both.
+- The unit bench `tb_capture` (`tests/unit/control`, in `make unit`)
   streams 2^23 + 4,096 consecutive samples and requires `store_start` to be
-  the oldest held index after each. It fails on commit 5246a02, whose
-  `capture` lacks the second change, and passes on the head.
+  the oldest held index after each. It fails on the `capture` of commit
+  5246a02, which keeps the run's first index, and passes on release 1.6.
 - The post-route round routes a changed net over an antenna ratio again in
-  its next routing round. Before, such a net alone stopped the round.
+  its next routing round, where before such a net stopped the round.
+- The tree stage gives a far ungated root that `flow/balance_offsets.tcl`
+  does not name the far roots' mean offset (-0.128 ns). Release 1.6's
+  placement splits the ungated sinks into six far subtrees, where the table
+  names five.
 
-Run 044 (runs/044-release-1-6-trial.rst) was started as the release run at
-commit 4d17e9d, which held the sequencer's change alone. Its first
-post-route round stopped on a changed net over an antenna ratio, which
-commit 551c20a mends, and its build went on at that commit, which does not
-make a release run. Run 045 (runs/045-release-1-6-stopped.rst) was started
-as the release run at commit 5246a02 and was stopped before its post-route
-rounds when `capture` changed. Its databases were byte for byte run 044's.
-
-Run 046 (runs/046-release-1-6-trial.rst) is a trial of the head's design
-with `FLOW_CORES=12`, at commit bc31cb1 and, from the tree stage on, at
-332fb7a. Its tree stage first stopped on a sixth far ungated subtree that
-the offset table did not name, which 332fb7a mends. Global route had no
-overflow and detailed routing 0 violations. The first post-route round
-started at setup -0.115 ns and routed clean in four routing rounds.
-Its second round changed nothing, at sign-off
-setup +0.054 ns and hold +0.033 ns. When this was written, the sign-off
-command had passed each of the 20 checks that had reported, among them
-`slack` (42 of 42), `bench` (18 of 18), `equiv` and `clocks`. `drc`, `lvs`,
-`gatesim`, `mutants`, `power`, `ir`, `routing`, `rtl` and `goals` had not
-reported. The own clock checks read `clk_core` insertion 2.363 ns and skew
-0.348 ns. A clean checkout's `make signoff RECORD=--record` at the head's
-commit has not been run, so release 1.6 has no sign-off yet.
+**Release 1.5 is commit 8af5cb7, with release 1.4's design and layout.** It
+corrects two documents. doc/interface.rst (Acquisition and tracking) and
+doc/units/sequencer.rst (Window timer) say that the window timer realigns
+with the first raw sample delivered after the store of a confirmed
+subframe's last sample, which at the specified rate is raw sample
+8 x (c + 1,772) + 9, and that a window whose index is not later than that
+sample opens on the sample after it. Between 9620f0f and 8af5cb7 only
+documents, run 043's record and two scripts that no make target runs
+changed, so run 043's sign-off of 9620f0f stands for release 1.5.
 
 **Release 1.4 is commit 9620f0f, with release 1.3's design and layout.** Run
 043 (runs/043-release-1-4.rst) was a clean checkout's uninterrupted `make
@@ -235,8 +220,8 @@ figures are in `runs/signoff.csv`.
 Each release builds from its own commit:
 
 1. Clone the repository beside the locked limits that `signoff` compares.
-2. Check out the commit: 2e13b3c, dc02677, b8e86b2, 230d089, 9620f0f or
-   8af5cb7.
+2. Check out the commit: 2e13b3c, dc02677, b8e86b2, 230d089, 9620f0f,
+   8af5cb7 or c993616.
 3. Run `make signoff RUN=NNN` in the clone with an empty `build/`. From
    9620f0f on, `RUN` may be left out, and the views then name the commit.
 
@@ -247,62 +232,56 @@ because the lock check of `slss` compares every locked file and release
 
 ## Targets and results
 
-These are release 1.3's figures from run 042 (commit 230d089, a clean
-checkout's `make signoff`), and they hold for releases 1.4 and 1.5, whose
-design and layout are release 1.3's. Release 1.6 has no release run yet.
-Run 044's figures for its layout are in runs/044-release-1-6-trial.rst.
-Run 043 (release 1.4, commit 9620f0f) gave the
-same figures: its `record` check found the sign-off figures equal, and its
-own checks printed the same values. The own checks read the sign-off command's
-slow-corner SPEF of the sign-off database. Release 1.2's figures are in
+These are release 1.6's figures from run 047 (commit c993616, a clean
+checkout's `make signoff RECORD=--record`). The own checks read the sign-off
+command's slow-corner SPEF of the sign-off database. Releases 1.3 to 1.5
+share run 042's figures (runs/042-release-1-3.rst), release 1.2's are in
 runs/031-release-1-2.rst, release 1.1's in runs/029-release-1-1.rst and
 release 1.0's in runs/026-clean-checkout.rst. The clock report
-(`scripts/clock_report.tcl`) holds release 1.3 to targets tighter than the
+(`scripts/clock_report.tcl`) holds the tree to targets tighter than the
 limits: 2.45 ns of insertion delay and 0.45 ns of skew (design review M4).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 042 |
-| result latency | at most 11,520 cycles | 6,273 | bench `test=workload`, run 042 |
-| bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 042 |
-| coverage, lines / branches | at least 90% / 90% | 98.91% / 97.84% | run 042 |
-| mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% (29 of 30 and 17 of 20; four survivors, doc/verification.rst) | run 042 |
-| synthesized logic cells (size check) | at most 96,000 | 87,423 | run 042 |
-| cells as placed | the specification's sizing (doc/plan.rst, Sizing): 68,544 synthesized cells at `BIN_LANES` 5, the lowest accepted value, about 2.2 times the 32,000 estimate at every value | 114,001 placed cells as the sign-off command counts them: macros, ties and antenna diodes in, the 19,038 decap cells and the fill left out. 1,456 of them are spare cells, with 520 spare ties | run 042 |
-| spare cells | about 1% of the placed cells, every row point within about 150 um of a group | 104 groups, 1.28% of 114,001, farthest row point 144.0 um, none used | run 042 |
-| starting utilization | 52% | 52.31% (66.11% as placed) | run 042 |
-| global route overflow | none | 0 | run 042 |
-| detailed route violations | none | 0 after the flow's route, and 0 in the check of the post-route round's last routing round | run 042 |
-| insertion delay, `clk_core` | at most 2.7 ns | 2.394 ns | run 042 |
-| skew, `clk_core` | at most 0.6 ns | 0.342 ns (release 1.2: 0.553 ns) | run 042 |
-| skew, `clk_rx` | at most 0.5 ns | 0.219 ns | run 042 |
-| regional gate arrival window | at most 150 ps | 58 ps | run 042 |
-| gate enables checked | 4 in `func`, 4 in `shift` | 4 and 4, `GATE` setup slack 5.420 to 5.913 ns, `SCE` 18.659 to 19.187 ns | run 042 |
-| idle power ratio | at most 15% of full load | 9.68%: standard cells 9.956 mW idle (1,455,936 to 1,560,096 ns of the workload) against 102.891 mW at full load (1,350,318 to 1,401,208 ns) | run 042 |
-| static IR drop | at most 3% per rail | VDD 0.14%, VSS 0.12%, with ideal supplies at the TopMetal2 pins (the top's drop adds to it) | run 042 |
-| setup, `func`, slow corner | no negative slack | +0.078 ns | run 042 |
-| hold, both modes, every corner | no negative slack | met, worst +0.028 ns (fast corner) | run 042 |
-| slew, capacitance, fanout | within the library's and the SDC's limits | none over (19 of 19 items) | run 042 |
-| LVS | clean | clean, 13 of 13 items | run 042 |
-| DRC | clean | clean, 3 of 3 items, 862 KLayout rules (the kit's deck; density not checked by the command; SRAMs as black boxes) | run 042 |
-| die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | run 042 |
+| search throughput | at most 60 cycles a sample | 59.984 | bench `test=workload`, run 047 |
+| result latency | at most 11,520 cycles | 6,273 | bench `test=workload`, run 047 |
+| bench runs | all pass | 18 of 18 bench items, 24 of 24 gate-level items, five directed runs on the final netlist | run 047 |
+| coverage, lines / branches | at least 90% / 90% | 99.16% / 98.12% | run 047 |
+| mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% (29 of 30 and 17 of 20; four survivors, doc/verification.rst) | run 047 |
+| synthesized logic cells (size check) | at most 96,000 | 87,899 | run 047 |
+| cells as placed | the specification's sizing (doc/plan.rst, Sizing): 68,544 synthesized cells at `BIN_LANES` 5, the lowest accepted value, about 2.2 times the 32,000 estimate at every value | 114,628 placed cells as the sign-off command counts them: macros, ties and antenna diodes in, the 19,019 decap cells and the fill left out. 1,456 of them are spare cells, with 520 spare ties | run 047 |
+| spare cells | about 1% of the placed cells, every row point within about 150 um of a group | 104 groups, 1.27% of 114,628, farthest row point 144.0 um, none used | run 047 |
+| starting utilization | 52% | 52.41% (66.27% as placed) | run 047 |
+| global route overflow | none | 0 | run 047 |
+| detailed route violations | none | 0 after the flow's route, and 0 in the check of the post-route round's last routing round | run 047 |
+| insertion delay, `clk_core` | at most 2.7 ns | 2.363 ns | run 047 |
+| skew, `clk_core` | at most 0.6 ns | 0.348 ns (release 1.2: 0.553 ns) | run 047 |
+| skew, `clk_rx` | at most 0.5 ns | 0.014 ns | run 047 |
+| regional gate arrival window | at most 150 ps | 41 ps | run 047 |
+| gate enables checked | 4 in `func`, 4 in `shift` | 4 and 4, `GATE` setup slack 5.554 to 6.087 ns, `SCE` 18.999 to 19.586 ns | run 047 |
+| idle power ratio | at most 15% of full load | 9.78%: standard cells 10.094 mW idle (1,455,936 to 1,560,096 ns of the workload) against 103.213 mW at full load (1,350,318 to 1,401,208 ns) | run 047 |
+| static IR drop | at most 3% per rail | VDD 0.16%, VSS 0.12%, with ideal supplies at the TopMetal2 pins (the top's drop adds to it) | run 047 |
+| setup, `func`, slow corner | no negative slack | +0.054 ns | run 047 |
+| hold, both modes, every corner | no negative slack | met, worst +0.033 ns (fast corner) | run 047 |
+| slew, capacitance, fanout | within the library's and the SDC's limits | none over (19 of 19 items) | run 047 |
+| LVS | clean | clean, 13 of 13 items | run 047 |
+| DRC | clean | clean, 3 of 3 items, the kit's KLayout deck (density not checked by the command; SRAMs as black boxes) | run 047 |
+| die area (goal) | at most 3,850,000 um2 | 3,846,247 um2 | run 047 |
 
 ## Closed and open
 
-Closed by release 1.5 (commit 8af5cb7): the documents give the raw sample
-on which the window timer realigns after a store, and the sample on which a
-window opens when its index is not later than that one.
-
-Done for release 1.6 at the head of this tree, and open until its release
-run:
+Closed by release 1.6 (run 047):
 
 - A confirmation whose primary windows the store does not hold is dropped,
   counted and flagged, with `test=store_resume` at both widths.
 - `store_start` stays the oldest index that the store holds however long a
   run lasts, with the unit bench `tb_capture`.
-- Open: a clean checkout's `make signoff RECORD=--record` at the head's
-  commit, its own checks and views, and `make release`. doc/integration.rst
-  still holds run 043's tables and release 1.4's figures.
+- The trunk, skew and idle targets are met on run 047's database:
+  `clk_core` insertion 2.363 ns, skew 0.348 ns and idle ratio 9.78%.
+
+Closed by release 1.5 (commit 8af5cb7): the documents give the raw sample
+on which the window timer realigns after a store, and the sample on which a
+window opens when its index is not later than that one.
 
 Closed by release 1.4 (run 043):
 
@@ -311,8 +290,8 @@ Closed by release 1.4 (run 043):
 - A passing `make signoff` prints no `FAIL` line: the self-tests in it print
   a bad input's own `FAIL` lines only when the self-test fails on it.
 
-Closed on run 042's database (release 1.3), and again on run 043's, which
-equals it:
+Closed on run 047's database (release 1.6), as on run 042's (release 1.3)
+and run 043's:
 
 - The floorplan keeps every store off the paths between a unit and its pins
   (doc/flow.rst, SRAMs), with `result_out` at the east pins, and no row
@@ -327,15 +306,15 @@ equals it:
 - Every own check passes, among them the floorplan check's spare-cell item,
   the abstract's LEF check and the SDC checks of the views.
 - The review's items for this release (doc/design_review.rst):
-  - K1: `clk_core` skew is 0.342 ns, against release 1.2's 0.553 ns. The
+  - K1: `clk_core` skew is 0.348 ns, against release 1.2's 0.553 ns. The
     ungated branch is split by place and every root is padded (M1, M4).
   - K2 and M2: no post-route round splits or routes a clock net, `make
-    clock-wires` passes on 2,462 clock nets, and the hold round is gone.
+    clock-wires` passes on 2,460 clock nets, and the hold round is gone.
   - K4: `busy` and `SEARCH_OVERRUN` are ordinary scan flip-flops. The scan
     shift passes through 8 chains of 11,540 flip-flops.
   - L1: the release run.
   - L2: the metal revision field of `ID`.
-  - L3: the core reset tree, 0.138 to 0.153 ns.
+  - L3: the core reset tree, 0.150 to 0.163 ns.
   - M3: no clock net is over 8 loads.
   - D1 to D5: each with a test that fails without its mend.
 - `signoff/pending` is empty.
@@ -366,11 +345,11 @@ Other weaknesses that stay:
   specified rate. The overrun steps therefore run at 1.75 times, and a
   1.5-times step checks that nothing overruns (doc/interface.rst, Search
   overrun).
-- Hold slack is +0.028 ns at the fast corner in runs 042 and 043. The post-route
+- Hold slack is +0.033 ns at the fast corner in run 047. The post-route
   round repairs hold with a 0.05 ns margin against its estimate.
-- The post-route round's second round has not repaired anything since its
-  mend. In runs 042 and 043 it found every target met and changed nothing. Where it
-  must repair, two faults stay open:
+- The post-route round's second round repairs only when its input misses a
+  target. In runs 042, 043 and 047 it found every target met and changed
+  nothing. Two faults of its repair stay open:
   - Its repair counts an antenna diode as a load against the fanout limit
     of 8, where the sign-off command counts a diode as capacitance only. In
     run 041 this split a net of 8 loads and a diode, and setup fell to
@@ -385,8 +364,11 @@ Other weaknesses that stay:
 - The balance's offsets come from runs 037 and 038, on the taller die. In
   runs 041 and 042, which share one placement and tree, the roots' own
   offsets lie within 0.064 ns of the table. The one exception is
-  `clock_ungated_far_3`, which held 1 sink against 10 before (0.104 ns). A
-  later change to the trees would need the offsets measured again.
+  `clock_ungated_far_3`, which held 1 sink against 10 before (0.104 ns).
+  Release 1.6's placement splits the ungated sinks into six far subtrees.
+  The sixth, `clock_ungated_far_5` (51 sinks in run 047), is not in the
+  table and takes the far roots' mean offset. A later change to the trees
+  would need the offsets measured again.
 - The metal revision ties are placed after global placement, not by the
   floorplan script, because before placement neither the AXI pins nor the
   read logic have a place.
@@ -415,7 +397,7 @@ Other weaknesses that stay:
   in one hold, catches bit 11 of the search's repeat power. Its margin is
   narrow (scores 703 apart), and the generator stops with an error when a
   change of the search loses it.
-- The bench's runs took `rtl_simulation_s` 29.5 s in run 042, beside the
+- The bench's runs took `rtl_simulation_s` 42.1 s in run 047, beside the
   run's other jobs. They have not been timed on an idle machine. Its four
   new steps ride in existing entries, because the sign-off command allows
   twelve runs.
@@ -466,7 +448,8 @@ passed in 1,172 s beside run 043's design-rule check, so that time is not an
 idle machine's. In a clean clone of commit 5b927df, which adds `make
 bench-lanes13`, `.ci/run` with an empty `HOME` passed in 864 s beside run
 044's detailed routing. The CI service passed commit 77f9ec8 in 648 s, commit
-95ba239 in 801 s and commit ddcdfcb in 557 s.
+95ba239 in 801 s, commit ddcdfcb in 557 s and commit c993616 (release 1.6)
+in 935 s.
 
 ## Hand-off views
 
@@ -475,8 +458,8 @@ the database that sign-off reads and the sign-off command's extraction of it.
 Release 1.2's commit also wrote its change view `slss_eco_change.rst` (each
 spare cell used with its group and site, every net connected, disconnected or
 routed again, and the layers whose masks changed). The tables in
-`doc/integration.rst` were written from run 043's views of release 1.4
-(`scripts/handoff_doc.py`), which name the run by its commit, 9620f0f:
+`doc/integration.rst` were written from run 047's views of release 1.6
+(`scripts/handoff_doc.py`):
 
 | file | view |
 |---|---|
@@ -502,7 +485,10 @@ it needs a reason from a timing or sign-off report, a review finding or a
 failing test, stated in its commit message. Release 1.3 changes it for two
 review findings: release 1.2's overrun break (K3) and the revision field of
 `ID` (L2), adds two assertions for surviving mutants (L4), and mends the
-five faults D1 to D5, each with a test that fails without the mend.
+five faults D1 to D5, each with a test that fails without the mend. Release
+1.6 changes the sequencer and `capture` to mend a fault that
+`test=store_resume` and the unit bench `tb_capture` show, each failing
+without the mend.
 
 ## Documents
 
