@@ -5,8 +5,10 @@
 Run 047 is ``make signoff FLOW_CORES=12 CORES=12 RUN=047 RECORD=--record``
 in a clean clone of commit c993616 with an empty ``build/``, beside the
 locked limits. It started at 22:50 UTC on 27 December and ended at 02:21
-UTC on 28 December (3 h 31 min), without a stop. Its output holds no make
-error and no line with ``FAIL``, so the target exited with 0. It is release 1.6's release run::
+UTC on 28 December (3 h 31 min), without a stop. The target ran in the
+background, and its exit status was not kept. Its output holds no make
+error and no line with ``FAIL``, either of which a failing target prints.
+It is release 1.6's release run::
 
   SIGNOFF PASS slss: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -56,7 +58,8 @@ extraction of it::
   eco: input setup -0.115 ns, hold 0.006 ns, 32 slew and 4 capacitance misses, 0 nets over the fanout limit without diodes, 0 nets with routing violations
   eco: 191 nets to route, 91 cells placed
 
-It buffered 29 nets for slew, resized 15 cells and added 6 hold buffers.
+Its repair inserted 41 buffers in 80 nets, buffered 29 nets for slew,
+resized 15 cells and added 6 hold buffers.
 Its estimate after repair was setup +0.25 ns and hold +0.05 ns. Its
 routing rounds, each from the second on routing again only the nets at the
 faults of the round before:
@@ -228,10 +231,16 @@ command's slow-corner extraction:
   ``scripts/handoff_doc.py`` wrote the tables of doc/integration.rst from
   these views.
 
-Not run
-=======
+Release run
+===========
 
-``make release`` was not run on this database. The full run ended at
-TBD_END UTC, and a ``--release`` run repeats the design-rule check, which
-took TBD_DRCS s here, so it could not have reported before this record
-was committed.
+``make release CORES=12`` ran in the same clone from 02:23 to 03:00 UTC on
+28 December, on the same database, after ``scripts/release_ready.py`` had
+found the run's 19 figures in ``runs/signoff.csv``. It exited with 0::
+
+  SIGNOFF PASS slss: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` passed 21 of 21 items against this run's own figures, and every
+other check passed again, ``drc`` 3 of 3 in 1,818 s among them. Its
+``drc`` notes that the kit's extra rules were not run in a release of over
+10,000 cells. The full run's ``drc`` above ran them.

@@ -46,4 +46,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 044,release run of release 1.6 at 4d17e9d (clean checkout beside the locked limits; stopped in the first post-route round: a changed net over an antenna ratio left round 4 with no net to route) and continued at 551c20a from the routed database (not a release run): first round input setup -0.398 ns; clean in 3 routing rounds; -0.111 ns extracted (scan_en max_delay path); second round clean in 3 routing rounds; sign-off slack 42 of 42 and every other reported check passed; drc and goals not reported when the session ended; clk_core insertion 2.413 ns; skew 0.334 ns; idle 9.73%,0.224,,0.055,0,,3846247
 045,release run of release 1.6 at 5246a02 (clean checkout beside the locked limits; stopped at 11:19 UTC in the flow's final report stage when commit bc31cb1 changed capture): placement; tree; routed and final databases byte for byte run 044's (SHA-256 in the run record); global route 0 overflow; no post-route round and no sign-off,,,,0,,3846247
 046,trial of release 1.6's design at bc31cb1 and from the tree stage at 332fb7a (clean checkout beside the locked limits; FLOW_CORES=12; not a release run): tree stage first stopped on an unnamed far ungated root (mended in 332fb7a); global route 0 overflow; detailed route 0 violations; first round input setup -0.115 ns; clean in 4 routing rounds; +0.054 ns and hold +0.033 ns extracted; second round changed nothing; 20 sign-off checks passed and drc; lvs; gatesim; mutants and goals unreported when the session's results were committed; clk_core insertion 2.363 ns; skew 0.348 ns,0.054,,0.033,0,0,3846247
-047,release run of release 1.6 at c993616 (clean checkout beside the locked limits; FLOW_CORES=12 CORES=12; RECORD): SIGNOFF PASS with 29 checks; placed; tree; routed and final databases byte for byte run 046's; global route 0 overflow; detailed route 0 violations; first round input setup -0.115 ns; clean in 4 routing rounds; second round changed nothing; drc 3 of 3 in 6396 s; every own check and view step passed; clk_core insertion 2.363 ns; skew 0.348 ns; idle 9.78%,0.054,,0.033,0,0,3846247
+047,release run of release 1.6 at c993616 (clean checkout beside the locked limits; FLOW_CORES=12 CORES=12; RECORD): SIGNOFF PASS with 29 checks; placed; tree; routed and final databases byte for byte run 046's; global route 0 overflow; detailed route 0 violations; first round input setup -0.115 ns; clean in 4 routing rounds; second round changed nothing; drc 3 of 3 in 6396 s; every own check and view step passed; make release SIGNOFF PASS with 30 checks (record 21 of 21); clk_core insertion 2.363 ns; skew 0.348 ns; idle 9.78%,0.054,,0.033,0,0,3846247

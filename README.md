@@ -16,14 +16,15 @@ demodulation, decoder) close the regions between the 160 ms sync windows.
 **Signed off: release 1.6 is commit c993616.** Run 047
 (runs/047-release-1-6.rst) was a clean checkout's uninterrupted `make
 signoff FLOW_CORES=12 CORES=12 RUN=047 RECORD=--record` at that commit,
-beside the locked limits. It gave SIGNOFF PASS for `slss`: 29 checks
-passed, and `frozen`, `rebuilt`, `levels`, `faults` and `record` were not
-applicable (`record` wrote the run's figures to `runs/signoff.csv`). Every own check and every hand-off
-view step passed, and the target exited with 0. `make release` was not
-run on run 047's database, so the `--release` bars have not been applied
-to release 1.6. `signoff/pending` is empty. The commits after c993616
-change only the README, doc/integration.rst's tables and figures,
-doc/interface.rst's `ID` table and the run records in `runs/`.
+beside the locked limits. It gave SIGNOFF PASS for `slss`: 29 checks passed,
+and `frozen`, `rebuilt`, `levels`, `faults` and `record` were not applicable
+(`record` wrote the run's figures to `runs/signoff.csv`). Every own check
+and every hand-off view step passed, and the run's output holds no make
+error and no `FAIL` line (its exit status was not kept). `make release` then
+gave SIGNOFF PASS on the same database (30 checks, `record` 21 of 21 against
+the run's own figures) and exited with 0. `signoff/pending` is empty. The
+commits after c993616 change only the README, doc/integration.rst's tables
+and figures, doc/interface.rst's `ID` table and the run records in `runs/`.
 
 Release 1.6 changes the design in two places, and `ID` with them:
 
@@ -278,6 +279,7 @@ Closed by release 1.6 (run 047):
   run lasts, with the unit bench `tb_capture`.
 - The trunk, skew and idle targets are met on run 047's database:
   `clk_core` insertion 2.363 ns, skew 0.348 ns and idle ratio 9.78%.
+- `make release` gives SIGNOFF PASS on run 047's database.
 
 Closed by release 1.5 (commit 8af5cb7): the documents give the raw sample
 on which the window timer realigns after a store, and the sample on which a
